@@ -324,9 +324,9 @@ credit for every entry of its return buffer after every core reset, and at most
 unchanged. ``l2_ch<n>_valid`` is never high when the count is zero.
 
 Retry-free latency: with EDC four rclk cycles behind its data and a credit
-available, the rising edge of cclk on which ``l2_ch<n>_valid`` is first seen
-high comes at most 18 cclk cycles after the rclk edge on which the PHY launched
-the burst.
+available, the cclk edge that sets ``l2_ch<n>_valid`` for a burst comes at most
+18 cclk periods after the earlier of the two rclk edges on which the PHY
+launched the burst's lanes.
 
 Reissue port
 ------------
@@ -396,6 +396,13 @@ destination held in reset completes at once with the stored value. After a ring
 reset, the node reads each value back from every destination that is out of
 reset before it serves any access or refresh, and only a destination that is
 itself in reset gets the reset value.
+
+Until its refresh is done, a lane drops every burst, and the tracker stays in
+the fail phase of a resynchronization, so tags that arrive meanwhile are
+accepted and failed (and later reissued), never lost. The top's credit counter
+and reissue port work from the first cycle after the core reset ends; only the
+attempt count waits for the top's refresh (records before it count no
+attempt).
 
 Channel node (node ``1 + n``):
 
