@@ -1,0 +1,277 @@
+Capoeira-RRA design review
+==========================
+
+The plan was reviewed before any design work, against the statement of work
+alone. The review worked concrete cases through the plan, recomputed its
+budgets for area, pins, timing, clocks and power, and reported only faults that
+it could show with a failing case. Each fault was fixed in the plan or in the
+interface document, and no requirement was eased.
+
+A blocker gives wrong data marked good, or a hang. A major finding misses a
+target or a function in a case that the block must handle. A minor finding is
+a risk to closure or a fault with a bounded effect. A run of the testbench is
+named by its ``+test`` name. A cover whose test or script is not written yet,
+or whose check has not run yet, says so in the last column.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-1
+     - Tags A, B and C are due one cycle apart. A times out, its burst arrives
+       one cycle later and takes B's tag with a good EDC, and every later read
+       reaches L2 with the previous read's data. A burst lost inside a window
+       wider than one cycle does the same.
+     - blocker
+     - Any loss of alignment starts a resynchronization that fails and reissues
+       the tags concerned and drops bursts until their windows have closed. The
+       PHY must return a burst for every read.
+     - message model, align
+     - not written yet
+   * - DR-2
+     - Lane 1 loses burst k, and its burst k+1 arrives inside the deskew window.
+       From then on every word joins lane 0's burst k with lane 1's burst k+1,
+       both with a good EDC.
+     - blocker
+     - Each lane stamps its bursts with a count of its rclk cycles. The first
+       pair sets the lane offset, and a pair that disagrees is a lane error,
+       which starts a resynchronization. The lane skew limit of one rclk cycle
+       is part of the interface.
+     - align, skew
+     - not written yet
+   * - DR-3
+     - At depth 6 with one rclk cycle of lane skew the earlier lane needs 7
+       entries, drops about one burst in 14 and then raises a lane error. A
+       plain Gray counter wrapped at 6, 10 or 12 changes several bits at once.
+     - major
+     - The plan derives the minimum depth (8 at one rclk cycle of skew), and
+       the depth is chosen nearest the size estimate only above it. A depth
+       that is not a power of two uses a cyclic Gray code.
+     - skew. No run sets a depth below the minimum, because the testbench
+       takes no parameter override.
+     - not written yet
+   * - DR-4
+     - With both pointers at 11, a core reset alone zeroes the read pointer and
+       the reader pops 11 stale words as good. A PHY reset with rclk stopped
+       leaves the write pointer as it was, and it jumps several Gray bits when
+       rclk restarts.
+     - blocker
+     - The core reset also clears every rclk domain. The read side stays empty
+       until a write-side flag, raised after a running rclk has reset the
+       pointers, has crossed into cclk. After any reset the tracker drops
+       bursts until the first new tag's window opens.
+     - reset_core, reset_phy
+     - not written yet
+   * - DR-5
+     - With no credit, burst B is written to slot 5 on edge m+1 while a credit
+       arrives. The one-cycle release reads slot 5 on the same edge, gets the
+       old word and sends it with B's tag. Filling a hole one cycle before it
+       becomes the oldest slot fails the same way.
+     - major
+     - A slot can be released from the buffer from the second edge after its
+       write.
+     - pipeline model, credit
+     - not written yet
+   * - DR-6
+     - Software sets ``EDC_LATENCY`` to 6. A PHY reset puts the lane copies
+       back to 4 and nothing sends 6 again, so every burst fails its EDC until
+       the attempt limit. A ring write during a PHY reset is never
+       acknowledged.
+     - major
+     - The node keeps each value and sends it again when a destination leaves
+       reset, and the destination takes no traffic until then. An access to a
+       destination in reset completes with the stored value.
+     - reset_core, reset_phy, reset_ring
+     - not written yet
+   * - DR-7
+     - rclk1 runs 0.6 ns behind rclk0 and the PHY reset is released at 0.1 ns.
+       Lane 1's first active edge is at 2.6 ns and lane 0's at 3.0 ns, so a
+       burst launched between them is kept by one lane only.
+     - major
+     - The PHY waits 8 rclk cycles after releasing a PHY reset before it
+       asserts valid, and the lane offset is learned on the first pair.
+     - reset_phy
+     - not written yet
+   * - DR-8
+     - The partition was sized at 58% of its synthesized area. Scan flops
+       (350 um²), taps, the tree and repair (8% to 24%) bring a 6,600 um² core
+       to 69% to 79% utilization.
+     - major
+     - The partition is sized for a final 58%, 1.25 times the synthesized area
+       over 0.58, about 85 um by 100 um, on a 95 um pitch in a die about 770 um
+       wide.
+     - floorplan check on the placed and routed partition, in CI after global
+       placement
+     - not written yet
+   * - DR-9
+     - A grid fed at one source point per bump on a 50 um pitch drops about
+       2.7% at 1.6 W/mm², and the block draws 1.7 to 2.0 W/mm² (2.4 in the
+       band). The plan gave the top only 1.5% and the partition 1.0%, where a
+       partition's own drop is about 0.2%.
+     - major
+     - The split is 0.5% in a partition and 2.0% at the top. Each bump is
+       several source points across its pad on the M9 straps, over an M7, M8
+       and M9 mesh.
+     - signoff ir at both levels with the SRAMs at 2.0 mW and the bump sources,
+       IR sum script
+     - not run yet
+   * - DR-10
+     - With the partitions on the die's south edge, the 2,728 PHY, reset and
+       scan ports drive partition pins with no buffer, which the electrical
+       check fails. The top may route only M7 over a partition, so no buffer
+       fits above it.
+     - major
+     - A strip of standard-cell rows about 5 um tall between the die's south
+       edge and the partitions holds one buffer for each such port.
+     - signoff timing (electrical) on the placed top, floorplan check of pin
+       sides
+     - not run yet
+   * - DR-11
+     - A reissued burst that fails again matched two rules. Filling the hole
+       would release failed data as good, and taking a slot as a new hole
+       would take a 65th slot.
+     - major
+     - A burst that matches a hole and fails again only counts one more attempt
+       and queues another reissue.
+     - pipeline model, edc
+     - not written yet
+   * - DR-12
+     - The SRAM clock offset shrinks at the fast corner to about 0.56 of its
+       slow value and leaves almost no hold margin at the SRAM inputs.
+     - minor
+     - The offset is derived for the fast corner and covers the 50 ps hold
+       there, 150 ps at the slow corner and about 84 ps at the fast one.
+     - signoff timing (hold at FF) at the top, SRAM offset line of the skew
+       script
+     - not run yet
+   * - DR-13
+     - The corridor at the notch's west end carries about 588 wires, about 84%
+       of its M4 and M6 tracks after the router's adjustment.
+     - minor
+     - M2 and M3 are opened there, and each group's SRAMs stand in one row so
+       that M4 stays free elsewhere.
+     - global route congestion map of the top
+     - not run yet
+   * - DR-14
+     - The top estimate is low. The 64-slot tag and state array, the input and
+       output registers and the release select come to about 1,430 cells per
+       aligner.
+     - minor
+     - Cells are counted at the first synthesis, and the planned size is
+       corrected in the plan.
+     - first synthesis cell count in the runs table
+     - not run yet
+   * - DR-15
+     - The reissue grant could change while valid is high and ready is low. If
+       reissues counted against the 64-read limit, a channel with 64 reads out
+       and a hole at its head would deadlock.
+     - minor
+     - The port holds channel and tag until the scheduler accepts. The limit
+       counts a read once, from its first issue until its release.
+     - reissue, message model
+     - not written yet
+   * - DR-16
+     - During a long PHY reset the reissues fail again, and every read in
+       flight ends with an L2 error.
+     - minor
+     - While a channel's PHY reset is held, its reissues and attempt counts are
+       held.
+     - reset_phy, with the reset held longer than the attempt limit times the
+       timeout
+     - not written yet
+   * - DR-17
+     - In shift mode every crossing becomes a tclk path whose D-pin checks
+       ASAP7's scan flops keep, so hold repair could put buffers on the Gray
+       pointer paths.
+     - minor
+     - Such hold is met by balancing the trees below the tclk muxes, or cut by
+       a named exception with its reason, and never by buffers on the Gray
+       pointer paths.
+     - signoff timing in shift mode, Gray spread script after any hold repair
+     - not run yet
+   * - DR-18
+     - The kit's ``fakeregfile_64x64`` model is single-port and ORs each write
+       into the old word, unlike its two-clock LEF and Liberty.
+     - minor
+     - The project models the macro as a two-clock 1R1W memory from its
+       Liberty and names that model under the macro.
+     - signoff macros check, gate-level simulation of the top
+     - not run yet
+
+Second review
+-------------
+
+The interface document added rules for resynchronization, resets and
+configuration to the plan, and these changes were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SR-1
+     - The window is 40 to 44 and bursts return at age 42. After a loss at
+       cycle 0 the one-phase rule failed the tags issued up to cycle 4 and
+       dropped bursts until cycle 48. The tag issued at cycle 5 lost its burst
+       (back at 47), and the burst of the read issued at cycle 7 arrived at
+       49, inside that tag's window, and took it with a good EDC.
+     - blocker
+     - The two-phase rule of the interface document. Every tag fails until
+       tags pause for more than a window width, and bursts are then dropped
+       until the last failed tag's window has closed.
+     - align
+     - not written yet
+   * - SR-2
+     - After a reset one lane could open while the other still waited for its
+       configuration. The first pair then joined halves of two bursts and set
+       an offset one burst off, which every later pair matched.
+     - blocker
+     - The join opens only after both lanes are out of reset, configured and
+       empty together for 8 cclk cycles.
+     - reset_phy, skew
+     - not written yet
+   * - SR-3
+     - Asserting a PHY reset zeroed the write pointer while the read side was
+       still open. The read side took the jump as new entries and popped stale
+       words as good data.
+     - blocker
+     - The read side closes at once from a reset synchronizer in the cclk
+       domain that is asserted asynchronously, and the write pointer is reset
+       only 4 rclk cycles later.
+     - reset_phy
+     - not written yet
+   * - SR-4
+     - A core reset left the L2 credits and the scheduler's count of reads
+       undefined. The credit count could exceed L2's return buffer, and the
+       scheduler could wait for reads that the block had discarded.
+     - major
+     - The credit counter starts at zero, L2 returns its credits after every
+       core reset, and the scheduler forgets every outstanding read (interface
+       document, sections Retry aligner and L2 port, and Resets).
+     - reset_core
+     - not written yet
+   * - SR-5
+     - After a ring reset the node held reset values while the destinations
+       used the configured ones. A later PHY or core reset refreshed a working
+       channel with the defaults, for example ``EDC_LATENCY`` 4 where 6 was in
+       use.
+     - major
+     - After a ring reset the node reads every value back from each
+       destination that is out of reset before it serves any access or
+       refresh.
+     - reset_ring
+     - not written yet

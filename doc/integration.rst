@@ -1,0 +1,276 @@
+Capoeira-RRA chip integration
+=============================
+
+Capoeira-RRA sits in a memory partition between the GDDR6 data PHY and the L2
+slices, next to the read scheduler. It serves eight x16 channels (four
+dual-channel devices), and the chip places three of them for its 384-bit
+interface. The block is one hard macro, ``rra_top``, with eight copies of the
+channel partition inside. Its ports and registers are specified in the
+Capoeira-RRA interface document, and its structure and budgets in the design
+plan. These notes give what the surrounding chip must provide and what it gets.
+
+Environment
+-----------
+
+The block relies on its neighbors for the rules below, and does not check them
+at its ports. Where the interface document gives the outcome of a broken rule
+(an overflow bit, a lane error or a resynchronization), the block reports it,
+and otherwise the outcome is not specified.
+
+PHY, for each channel:
+
+- Both lanes assert valid for every read that the scheduler issued on the
+  channel, in issue order, one burst per read.
+- The two lanes of a burst are launched within one rclk cycle of each other at
+  the partition pins. The block adds one matched buffer between each port and
+  its partition pin, so the limit holds at the block's ports too.
+- The EDC bytes follow their data by exactly ``EDC_LATENCY`` rclk cycles.
+- After releasing ``phy_rst_ch<n>_n`` the PHY waits at least 8 rclk cycles
+  before it asserts valid. The lane clock may stop while the reset is held.
+- Data, DBI, EDC and valid arrive at most 400 ps after their lane's rclk.
+
+Scheduler, for each channel:
+
+- It sends a read's tag on ``sched_ch<n>_tag_valid`` and ``sched_ch<n>_tag``
+  when it issues the read, at most one tag a cycle.
+- A tag is not used again while a read with that tag is outstanding on the
+  channel.
+- It keeps at most 64 reads of the channel between a read's first issue and
+  its release at the L2 port. A reissue does not count again.
+- When it accepts a reissue (``sched_reissue_valid`` and
+  ``sched_reissue_ready`` high together), it issues the read again and sends
+  the same tag again on the channel's tag port.
+- It may hold ``sched_reissue_ready`` low for any time. The block keeps the
+  request stable until it is accepted.
+- At every core reset it forgets every outstanding read of the block.
+
+L2, for each channel:
+
+- It takes every word that ``l2_ch<n>_valid`` marks, since the port has no
+  ready.
+- It returns one credit, one cycle of ``l2_ch<n>_credit`` high, for each entry
+  of its return buffer that frees up.
+- At every core reset it clears its return buffer and returns one credit for
+  each entry again, at most 64 in all. The block's credit count starts at zero.
+- A word with ``l2_ch<n>_error`` set carries no valid data.
+
+Ring host:
+
+- It sends one request frame on ``ring_in`` and waits for the response on
+  ``ring_out`` before it sends the next.
+
+Return window
+~~~~~~~~~~~~~
+
+``WINDOW_START`` and ``WINDOW_END`` are counted in cclk cycles at the tag
+tracker, from a tag's arrival there to its burst leaving the lane join. The
+expected age is the read latency from issue to the PHY's launch, plus about 10
+cycles in the block (6 rclk cycles of capture and 3 to 4 cclk cycles of
+crossing and pop), minus the tag pipe's delay. The window must cover the
+spread around that age, which is the cclk phase (up to one cycle), the lane
+skew (up to 1.06 cycles) and the PHY's own variation. A wide window costs time
+at every resynchronization, which waits for a pause in the tags longer than
+the window's width and then drains until ``WINDOW_END`` after the last failed
+tag.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - port
+     - source
+     - frequency
+     - notes
+   * - ``cclk``
+     - chip clock generator
+     - 1,062.5 MHz
+     - North edge near the middle. Insertion to any flop is at most 595 ps, about
+       550 ps planned.
+   * - ``rclk_ch<n>_l<l>``
+     - PHY byte lane
+     - 1,000 MHz
+     - South edge at the middle of its lane's half of partition n. Same
+       reference as cclk with drifting phase, asynchronous to every other
+       clock.
+   * - ``ring_clk``
+     - configuration host
+     - 200 MHz
+     - West edge, asynchronous.
+   * - ``tclk``
+     - test controller
+     - 200 MHz
+     - West edge, used in shift mode only.
+
+The block has no divided or forwarded clock at its boundary.
+
+``cclk_rst_n``, ``phy_rst_ch<n>_n`` and ``ring_rst_n`` can be asserted and
+released at any time, because each is synchronized inside the block in every
+domain it resets. A pulse lasts at least 16 cycles of the slowest running
+clock that the reset clears. A core reset clears the traffic state of all
+channels, a PHY reset that of one channel, and a ring reset the ring alone,
+with the configuration in use kept. While its logic is in reset a port ignores
+its inputs and holds its valid outputs low. The interface document's Resets
+section gives the full rules, and the design plan what each reset does inside.
+
+Port timing
+-----------
+
+The budgets below are at the block's ports in func mode. Each input is taken as
+driven by ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - clock
+     - budget
+   * - ``phy_ch<n>_l<l>_*``
+     - ``rclk_ch<n>_l<l>``
+     - input 400 ps
+   * - ``sched_ch<n>_tag*``, ``sched_reissue_ready``
+     - ``cclk``
+     - input 425 ps
+   * - ``sched_reissue_valid``, ``_channel``, ``_tag``
+     - ``cclk``
+     - output 425 ps
+   * - ``l2_ch<n>_valid``, ``_data``, ``_tag``, ``_error``
+     - ``cclk``
+     - output 515 ps
+   * - ``l2_ch<n>_credit``
+     - ``cclk``
+     - input 515 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - input and output 2.0 ns
+
+Scan
+----
+
+The block has 96 scan chains of at most 1,000 flops each. Chain 8n+k is chain k
+of partition n, and chains 64 to 95 hold the top's own flops. Each chain keeps
+to one clock domain or has a lockup latch where it changes. ASAP7's scan flop
+has only an inverted output, so the data of a chain is inverted at each flop,
+and the expected values at ``scan_out`` must count the inversions in the chain's
+order. The SRAMs are not in the chains, and the block has no memory test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks and state
+   * - ``func``
+     - 0
+     - 0
+     - Each tree carries its own clock.
+   * - ``shift``
+     - 1
+     - 1
+     - Every clock entry selects ``tclk``, clock gates are open and the reset
+       synchronizers are held released.
+   * - capture
+     - 1
+     - 0
+     - Flops take their functional inputs on ``tclk``. This state is not a
+       timed mode, so its timing is not signed off.
+
+``scan_mode`` is static, because it switches the clock muxes at every clock
+entry.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - ports
+   * - south
+     - ``phy_ch<n>_l<l>_*``, ``rclk_ch<n>_l<l>``, ``phy_rst_ch<n>_n`` and
+       ``scan_in`` and ``scan_out`` bits 8n+7 to 8n, under partition n, with
+       lane 0 in the west half and lane 1 in the east half
+   * - north
+     - ``l2_ch<n>_*`` of channels 1 to 7 above their aligner group, ``cclk``
+       near the middle
+   * - west
+     - ``l2_ch0_*``, ``ring_in_*``, ``ring_out_*``, ``ring_clk``,
+       ``ring_rst_n``, ``tclk``, ``scan_mode``, ``scan_en``, ``cclk_rst_n``,
+       ``scan_in`` and ``scan_out`` bits 95 to 64
+   * - notch, south-facing inner edge
+     - ``sched_ch<n>_tag_valid``, ``sched_ch<n>_tag``
+   * - notch, west-facing inner edge
+     - ``sched_reissue_*``
+
+The outline is L-shaped, about 770 um by 165 um, with the scheduler's corner
+(about 190 um by 30 um) cut out at the north-east above channels 6 and 7. The
+block routes signals on M1 to M7 and leaves M8 and M9 to power.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. It is fed from flip-chip
+bumps on a 50 um pitch for each rail over the whole outline, landing on its M9
+straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
+block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
+partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
+in the package and bumps is the chip's share and comes on top. The block's
+power at the sustained workload is reported by sign-off, and the README gives
+the current figure.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels from their final routed
+databases. They are build products and are not kept in the repository. Those of
+the top are what the chip uses, and those of the partition serve flat timing
+and the top's own build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - view
+     - content
+     - one for each
+   * - GDS
+     - layout, with the partitions and SRAMs merged in the top's
+     - level
+   * - LEF
+     - abstract with pins and obstructions
+     - level
+   * - Liberty
+     - boundary timing at the slow and fast corners
+     - level and corner
+   * - netlist
+     - routed Verilog netlist
+     - level
+   * - SPEF
+     - extracted parasitics
+     - level and corner
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+     - level and mode
+
+The partition's views land in ``build/channel/views/`` and the top's in
+``build/top/views/``. The Liberty views give each level's boundary alone, so
+paths inside the partitions count only in flat timing with the SPEF of both
+levels. Timing that involves the SRAMs rests on their typical-only view, with a
+10% derate, and is an estimate.
+
+Open points
+-----------
+
+The block is not signed off until one full run passes at every level. The
+README gives the current state, with every open item and its figure.
+
+The interface document does not yet bound the time from the release of a reset
+to the end of the configuration refresh, during which the channel ignores read
+tags and lane data. Until it does, the scheduler has no stated time after which
+a tag that it sends following a core reset is certain to count.

@@ -1,0 +1,879 @@
+Capoeira-RRA design plan
+========================
+
+Capoeira-RRA is the read return path of a graphics processor's memory
+partition. It takes read bursts for eight x16 GDDR6 channels from the data PHY,
+checks their EDC, aligns the two byte lanes of each channel, matches each burst
+to the read tag that the scheduler issued, and returns the bursts to L2 in
+request order. A read that fails is reissued through one reissue port shared by
+the eight channels, and the bursts behind it wait in a holding buffer until it
+returns. The chip has three of these blocks for its 384-bit interface, and each
+one serves four dual-channel devices.
+
+The block runs at 1,062.5 MHz (cclk, 0.941 ns) in ASAP7 and is built as two
+levels. The channel partition ``rra_channel`` is hardened once and placed eight
+times along the south edge, facing the data PHY. The top ``rra_top`` holds the
+eight retry aligners with their 32 SRAMs, the reissue arbiter, the tag pipe and
+the ring master. What is seen at the ports and in the registers is specified in
+the Capoeira-RRA interface document, which this plan does not repeat.
+
+Data flow
+---------
+
+A channel returns one 32-byte burst per nanosecond, 256 GB/s for the block. Each
+byte lane delivers its half of the burst in one cycle of its own recovered clock
+as 128 data bits, 16 DBI bits and 16 EDC bits with a valid. The EDC bytes follow
+their data by ``EDC_LATENCY`` rclk cycles (four in the latency target). The core
+clock is 6.25% faster than the lane clocks, so the read side of every crossing
+drains faster than the write side fills it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - unit
+     - instances
+     - clock
+     - function
+   * - ``rra_lane_capture``
+     - ``u_capture_l0``, ``u_capture_l1``
+     - rclk
+     - Input register, DBI decode, CRC-8 of each half burst over the transmitted
+       data and DBI, a delay store that keeps the decoded burst and its CRC
+       until the EDC arrives, EDC compare, lane stamp.
+   * - ``rra_elastic_buffer``
+     - ``u_buffer_l0``, ``u_buffer_l1``
+     - rclk, cclk
+     - ``EB_DEPTH`` entries of 128 data bits, two EDC flags and the 4-bit stamp.
+       Gray write pointer into cclk, Gray read pointer back into rclk.
+   * - ``rra_lane_join``
+     - ``u_join``
+     - cclk
+     - Pops both lanes together into one 256-bit word and checks the stamps
+       against the learned lane offset.
+   * - ``rra_tag_tracker``
+     - ``u_tracker``
+     - cclk
+     - 64 outstanding tags with their arrival times, window match, timeout and
+       resynchronization, partition output register.
+   * - ``rra_ring_node``
+     - ``u_ring_node`` (both levels)
+     - ring_clk
+     - Register store, ring frames, configuration handshakes to each
+       destination domain.
+   * - ``rra_retry_aligner``
+     - ``u_aligner_ch<n>``
+     - cclk
+     - Bypass path, slot and hole tables, attempt counts, in-order release, L2
+       credit counter, reissue queue.
+   * - ``rra_holding_buffer``
+     - ``u_buffer_ch<n>``
+     - cclk
+     - Four ``rra_sram_64x64`` (``u_sram0`` to ``u_sram3``), 64 bursts of 256
+       bits. SRAM ``k`` holds data bits 64k+63 to 64k.
+   * - ``rra_reissue_arbiter``
+     - ``u_arbiter``
+     - cclk
+     - Round-robin choice of one channel's reissue for the shared port.
+   * - ``rra_tag_pipe``
+     - ``u_tag_pipe``
+     - cclk
+     - Registers the read tags at the notch and carries them to the partitions
+       in a fixed number of stages.
+   * - ``rra_ring_master``
+     - ``u_ring_master``
+     - ring_clk
+     - Host side of the ring at the west edge.
+
+A burst is captured on its lane's rclk, decoded and checked, and written into
+its lane's elastic buffer with the lane's stamp. The write pointer crosses into
+cclk in Gray code. The join pops both lanes in the same cycle, and the tracker
+gives the joined burst the oldest tag if the burst arrives inside that tag's
+return window. The record leaves the partition from a register as
+``burst_valid``, ``burst_data``, ``burst_tag``, ``burst_status`` and
+``burst_hold``.
+
+In the aligner, a good burst that belongs to the oldest slot goes straight to
+the L2 output register when a credit is available. Any other burst is written
+to the holding buffer in arrival order. A failed burst leaves a hole, which the
+reissued read fills when it returns. The release decision compares the incoming
+tag with the oldest held slot and selects between the bypass word and the
+buffer's read word in one cycle. A slot is released from the buffer only from
+the second edge after its write, because the 1R1W SRAM returns the old word for
+a read on the edge that writes it. The kit's own model of ``fakeregfile_64x64``
+is single-port and merges writes into the old word, so the project models the
+macro as a two-clock 1R1W memory from its Liberty view.
+
+Because retry ordering is a main job of the block, the reissue and release
+protocol is model-checked before the aligner RTL is written, in a message model
+and a cycle-by-cycle model of the aligner pipeline, which the protocol models
+document describes.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 22 14 22
+
+   * - clock
+     - source
+     - SDC name (top, partition)
+     - frequency
+     - domain
+   * - core
+     - chip clock generator
+     - ``cclk``, ``cclk``
+     - 1,062.5 MHz
+     - read sides, join, tracker, aligners, SRAMs, arbiter, tag pipe
+   * - lane recovered
+     - PHY byte lane
+     - ``rclk_ch<n>_l<l>``, ``rclk0`` and ``rclk1``
+     - 1,000 MHz
+     - capture and write side of one lane
+   * - ring
+     - configuration host
+     - ``ring_clk``, ``ring_clk``
+     - 200 MHz
+     - ring master, nodes, stored configuration
+   * - scan shift
+     - test controller
+     - ``tclk``, ``tclk``
+     - 200 MHz
+     - every flop in shift mode
+
+The lane clocks come from the same reference as cclk but drift in phase, so
+they are asynchronous to cclk, to ring_clk and to each other. There are two
+modes. In ``func`` each tree carries its own clock. In ``shift`` the
+``rra_clock_mux`` at every clock entry of both levels selects tclk, so every
+tree carries tclk, ``scan_en`` is high, and ``scan_mode`` holds every reset
+synchronizer released.
+
+Every crossing goes through a wrapper and is bounded in the constraints with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Clock
+groups are not used, because they would remove the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - crossing
+     - scheme
+     - bound
+   * - write pointer, rclk to cclk
+     - Gray (cyclic Gray for a depth that is not a power of two), ``rra_sync``
+     - 500 ps, spread at most 120 ps
+   * - read pointer, cclk to rclk
+     - Gray, ``rra_sync``
+     - 500 ps, spread at most 120 ps
+   * - buffer entries, rclk to cclk
+     - held from the write until the pointer has crossed
+     - one cclk period
+   * - lane open flag, rclk to cclk
+     - level through ``rra_sync``
+     - one cclk period
+   * - configuration and status, ring_clk to and from cclk and rclk
+     - request and acknowledge levels through ``rra_sync``, data held
+     - one period of the faster clock
+   * - reset release
+     - ``rra_reset_sync`` in each domain that the reset clears
+     - not timed
+
+An entry is read at least two cclk edges after its write pointer reaches the
+first synchronizer stage, so bounding the entry paths at one cclk period keeps
+the data ahead of the pointer that announces it.
+
+Resets
+------
+
+The block has three reset inputs, ``cclk_rst_n``, ``phy_rst_ch<n>_n`` and
+``ring_rst_n``. Each is asserted asynchronously and released through an
+``rra_reset_sync`` of two stages in every domain it resets. Registers use the
+synchronizer outputs as synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizer stages themselves are the only flops with
+an asynchronous clear.
+
+Each rclk domain takes the AND of the core reset and its channel's PHY reset.
+The cclk domain of each partition also has a view of its lanes' reset, asserted
+asynchronously, which closes the read sides, and the ring domain has a view of
+every destination's reset for the refresh rule below.
+
+Core reset
+   Clears the cclk domain of both levels and all sixteen rclk domains. The core
+   reset reaches the rclk domains too because the two sides of an elastic buffer
+   must never hold pointers from different epochs. Tags in the trackers,
+   buffered bursts, slots, holes, reissue queues and credit counts are lost. The
+   ring domain keeps the configuration. After the release each destination is
+   refreshed, the trackers start in the fail phase of a resynchronization, the
+   joins wait to open, and the credit counters start at zero. The scheduler and
+   L2 have the duties that the interface document lists for a core reset.
+
+PHY reset of channel n
+   Clears the two rclk domains of channel n and nothing else. As soon as the
+   reset is asserted, the cclk view closes both read sides and the join, before
+   any pointer changes. Writes stop at once, and the write pointer is reset only
+   four rclk cycles later, so that the read side is closed by then. A lane clock
+   can stop during the reset. The write side therefore raises its open flag only
+   after a running rclk has reset its pointers and its configuration has arrived,
+   and the read side stays empty until that flag has crossed into cclk. The
+   tracker times out the channel's outstanding tags and resynchronizes, and while
+   the reset is held the channel's reissues and attempt counts are held. The
+   other channels see nothing.
+
+Ring reset
+   Clears the ring domain alone. Traffic goes on with the configuration copies
+   that the destinations hold. When the reset is released, each node reads back
+   every value from each destination that is out of reset before it serves any
+   access or refresh. A destination that is itself in reset at that time gets
+   the reset value.
+
+Configuration lives in the ring domain, and each domain that uses a value keeps
+its own copy, written by a request and acknowledge handshake. When a
+destination leaves reset it is sent every value again, and it takes no traffic
+until that refresh is done. A ring access to a destination held in reset
+completes at once with the stored value. The readback after a ring reset keeps
+the stored values equal to those in use, so a later refresh cannot load
+defaults into a working channel.
+
+No port accepts a transfer while the logic behind it is in reset. Inputs are
+ignored and valid outputs are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - port
+     - ignored or held low during
+   * - ``phy_ch<n>_l<l>_*``
+     - core reset, PHY reset of channel n, the lane's refresh, and while the
+       join is closed (bursts are dropped)
+   * - ``sched_ch<n>_tag_valid``
+     - core reset and the refresh of the partition's cclk domain
+   * - ``l2_ch<n>_credit``, ``l2_ch<n>_valid``
+     - core reset
+   * - ``sched_reissue_valid``, ``sched_reissue_ready``
+     - core reset, and for one channel while its PHY reset is held or
+       ``burst_hold`` is high (no new request of that channel is offered)
+   * - ``ring_in_valid``, ``ring_out_valid``
+     - ring reset
+
+Loss of alignment and resynchronization
+---------------------------------------
+
+A channel loses alignment when its oldest tag times out, when a burst arrives
+with no tag outstanding or before the oldest tag's window opens, or when the
+lanes disagree on their offset. Matching by time alone would then give every
+later burst the previous read's tag with a good EDC. The tracker therefore
+resynchronizes in two phases, as the interface document's Tag tracker section
+specifies.
+
+1. Fail. Every outstanding tag and every arriving tag leaves with status
+   timeout, one record a cycle, and every burst is dropped. The phase ends when
+   no tag is outstanding and no tag has arrived for more than
+   ``WINDOW_END - WINDOW_START`` cycles.
+2. Drain. Bursts are dropped until the last failed tag's window has closed.
+   Tags that arrive are kept.
+
+``burst_hold`` is high in both phases. A core reset, a PHY reset of the channel
+and its refresh start the fail phase with no tag outstanding.
+
+The rule separates the two sets of bursts in time. Let t_f be the arrival of
+the last failed tag. Every failed read's burst returns by t_f + WINDOW_END,
+which is the end of the drain. The first kept tag arrives at some t_k greater
+than t_f + WINDOW_END - WINDOW_START, so its burst returns no earlier than
+t_k + WINDOW_START, which is after t_f + WINDOW_END. No burst of a failed read
+can therefore take a kept tag.
+
+The fail phase always ends. While ``burst_hold`` is high the channel's holes are
+not reissued and cannot be released, so the scheduler reaches its limit of 64
+reads and must pause, at the latest after 64 further tags.
+
+The lanes stamp each burst with a count of their own rclk cycles, modulo 16.
+The join opens only when both lanes are out of reset, configured, and empty
+together for 8 cclk cycles, and the first pair after it opens sets the lane
+offset. Eight cycles (7.5 ns) exceed the lane skew limit of one rclk cycle plus
+the difference between the two lanes' crossing delays, so no half of a burst
+can still be on its way when the join opens. A pair that disagrees with the
+offset is a lane error, which empties both lanes, closes the join and starts a
+resynchronization.
+
+Retry-free latency
+------------------
+
+The interface document bounds the time from the PHY's launch edge to the L2
+port at 18 cclk cycles (16.94 ns), with EDC four rclk cycles behind its data and
+a credit available. The path is counted edge by edge below. T_c is the cclk
+period (0.941 ns), s the lane skew (at most one rclk cycle, 1.0 ns), and a_w the
+arrival of the Gray write pointer at its first synchronizer stage, which
+includes the pointer's clock-to-output, its wire and the stage's setup time
+(bounded at 500 ps, about 100 ps with the pointer register placed beside the
+synchronizer). Time counts from the earlier lane's launch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - step
+     - edge
+     - time after launch (ns)
+   * - PHY launches the burst on the earlier lane
+     - rclk 0
+     - 0
+   * - input register
+     - rclk 1
+     - 1.0
+   * - DBI decode and CRC-8 in two stages into the delay store
+     - rclk 2, 3
+     - 3.0
+   * - EDC launched at ``EDC_LATENCY`` 4 and captured
+     - rclk 5
+     - 5.0
+   * - EDC compared, burst written into the elastic buffer, write pointer
+       advanced (later lane)
+     - rclk 6
+     - 6.0 + s
+   * - first synchronizer stage samples the pointer
+     - E1
+     - below 6.0 + s + a_w + T_c
+   * - second synchronizer stage
+     - E2
+     - E1 + T_c
+   * - read side registers that both lanes hold data
+     - E3
+     - E1 + 2 T_c
+   * - join pops both lanes
+     - E4
+     - E1 + 3 T_c
+   * - tag match into the partition output register
+     - E5
+     - E1 + 4 T_c
+   * - aligner input register
+     - E6
+     - E1 + 5 T_c
+   * - release decision into the L2 output register
+     - E7
+     - below 6.0 + s + a_w + 7 T_c
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - case
+     - s (ns)
+     - a_w (ns)
+     - E7 (ns)
+     - E7 (cclk)
+   * - lanes aligned, pointer arrival neglected
+     - 0
+     - 0
+     - 12.59
+     - 13.4
+   * - lane skew at its limit
+     - 1.0
+     - 0
+     - 13.59
+     - 14.4
+   * - lane skew and pointer arrival at their limits
+     - 1.0
+     - 0.5
+     - 14.09
+     - 15.0
+
+The worst case leaves 3.0 cycles of margin to the bound. The bound is counted to
+the edge that loads the L2 output register. Counted to the next edge, at which
+L2 samples the valid, every figure grows by one cycle and the worst margin is
+2.0 cycles. Each repeater stage added to the burst path costs one cycle, so the
+burst path can take two repeater stages and not a third. One rclk cycle of lane
+skew costs 1.06 cycles, because the join waits for the later lane.
+
+Elastic buffer depth
+--------------------
+
+An entry stays occupied from its write until the write side sees the read
+pointer that frees it. The write side writes one burst per rclk cycle, so the
+depth must cover every write made during that round trip. The round trip for
+an entry of the earlier lane, written at rclk edge 0, runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - step
+     - time bound (ns)
+   * - the later lane writes its half of the burst (lane skew)
+     - s = 1.000
+   * - its write pointer reaches the first cclk stage
+     - a_w = 0.500
+   * - cclk phase, two synchronizer stages, registered data flags, pop (E1 to
+       E4)
+     - below 4 T_c = 3.764
+   * - the read pointer reaches the first rclk stage
+     - a_r = 0.500
+   * - total, before the first rclk stage samples the read pointer
+     - below 5.764
+
+The first rclk stage samples the new read pointer at edge R1 = 6 at the latest,
+the second stage at edge 7, and the write side can reuse the entry at edge 8.
+It has written at each of edges 0 to 7 by then, so it needs R1 + 2 = 8 entries.
+The write side's full check compares its pointer with the synchronized read
+pointer directly, and a registered full flag would add one entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 24 20 20
+
+   * - lane skew s
+     - a_w + a_r
+     - pop edge
+     - R1
+     - entries needed
+   * - 1.0 ns
+     - 1.0 ns
+     - E4
+     - 6
+     - 8
+   * - 1.0 ns
+     - 0.2 ns
+     - E4
+     - 5
+     - 7
+   * - 1.0 ns
+     - 1.0 ns
+     - E3
+     - 5
+     - 7
+   * - 0
+     - 1.0 ns
+     - E4
+     - 5
+     - 7
+
+The minimum depth is therefore 8 at one rclk cycle of skew with both pointer
+buses at their 500 ps bound. With the pointer registers placed beside their
+synchronizers (about 0.1 ns each way), or with a read side that pops one cycle
+earlier, 7 entries are used and the eighth is spare. A depth of 6 fails in every
+case with skew. The earlier lane finds its buffer full whenever the cclk phase
+puts the pop late, and drops a burst, which the design review's finding DR-3
+showed at about one burst in 14. The drop then surfaces as a lane error.
+
+``EB_DEPTH`` is chosen within 6 to 12, never below this minimum, nearest the
+partition's size estimate. Depths 10 and 12 need a cyclic Gray code, because a
+plain Gray counter wrapped at those depths changes several bits at once.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is sized for a final utilization of at most 58%, counting scan
+flops, taps, the clock tree and repair buffers. The synthesized cell area
+A_synth grows by about 9% when the flops become scan flops, and by another 8% to
+24% for taps, the clock tree and repair. The plan takes a factor of 1.25 for
+both, so the core area is
+
+   A_core = 1.25 × A_synth / 0.58
+
+The width stays at 85 um so that the pitch and the die width hold, and the
+height is A_core / 85 um rounded up to whole 0.27 um rows. A_synth is taken from
+the first synthesis, whose figures stand in the runs table, and the outline is
+recomputed from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - plan estimate
+   * - cells
+     - 22,000
+   * - synthesized cell area A_synth
+     - about 3,900 um²
+   * - core area A_core
+     - about 8,400 um²
+   * - outline
+     - 85 um wide, 100 um tall
+
+The PHY pins are on the south edge, lane 0 in the west half and lane 1 in the
+east half, with each rclk pin at the middle of its half. The PHY reset and the
+scan ports are on the south edge too, because the top brings them out to ports
+beneath the partition. The burst output, read tags, ``cclk`` (at the middle),
+``cclk_rst_n``, ``tclk``, ``scan_mode`` and ``scan_en`` are on the north edge.
+The ring enters on the west edge with ``ring_clk`` and ``ring_rst_n`` and leaves
+on the east edge. Every port has a buffer next to its pin.
+
+Inside, each lane's capture unit sits in its half along the south edge. The
+elastic buffers sit in the middle, with each Gray pointer register and its
+first synchronizer stage placed together at the lane boundary. The join, the
+tracker and the output register run along the north edge.
+
+Die
+~~~
+
+The die is L-shaped. The eight partitions sit along the south edge in channel
+order at a 95 um pitch, with 10 um channels between them (the limit is 12 um)
+and 10 um at each end, which makes the die 8 × 85 + 7 × 10 + 2 × 10 = 770 um
+wide. A strip of standard-cell rows about 5 um tall lies between the die's
+south edge and the partitions and holds one buffer for each PHY, reset and scan
+port, because the top may route only M7 over a partition. The band above the
+partitions is about 60 um tall, which makes the die about 165 um tall.
+
+The scheduler neighbor takes the north-east corner above channels 6 and 7,
+about 190 um by 30 um. That leaves a 30 um corridor under the notch for the
+buses of channels 6 and 7 and the read-tag wires, about 588 wires in all.
+
+The eight aligner groups, each with its four SRAMs (8.36 um by 28 um each) in
+one 28 um row and its logic, are spread evenly in channel order over the
+580 um of band west of the notch, one every 72.5 um. The offset from a
+partition to its group therefore grows from about 16 um at channel 0 to about
+174 um at channel 7. The horizontal part of each 256-bit bus runs in the band on
+M4 and M6, and also on M2 and M3 at the notch's west end, where the corridor is
+fullest, because M7 is vertical. Keeping each group's SRAMs in one row leaves M4
+free over the rest of the band. If placed timing shows a hop longer than one
+cycle, that channel gets a repeater stage in the RTL.
+
+SRAMs are placed R0 or MY with their pin edge facing their group's logic, and
+are never rotated. L2 ports leave on the north edge above each group, and
+channel 0's on the west edge. Read tags enter on the notch's south-facing inner
+edge, and the reissue port on its west-facing inner edge beside the arbiter.
+cclk enters on the north edge near the middle of the die. The ring, ``tclk``,
+the scan control and the core reset enter on the west edge.
+
+The partition port budgets follow from this floorplan. The PHY inputs keep the
+top's 400 ps plus the strip buffer, and the burst outputs and read tags leave
+and reach registers at both levels, so most of the cclk period goes to the hop
+across the band. The figures and their derivation stand with the partition
+constraints in the runs records.
+
+Clock plan
+----------
+
+cclk enters on the north edge near the middle and passes the top's clock mux
+into a placed trunk. The trunk runs along the band and drops to each
+partition's cclk pin at the middle of its north edge and to each aligner
+group's leaf cluster. The eight partition pins are balanced to each other, and
+each partition's tree is the same netlist and layout. Each rclk enters at its
+partition pin through one strip buffer and has its own tree inside the
+partition, sixteen trees in all, none of them at the top. ring_clk gets a
+balanced tree over all nodes, so the node-to-node hops need no hold repair.
+tclk reaches every clock mux of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - target
+     - limit
+     - plan
+   * - cclk insertion, block pin to any flop
+     - 595 ps
+     - about 550 ps
+   * - cclk trunk, block pin to partition pin
+     -
+     - 300 ps, the eight pins within 20 ps
+   * - cclk tree inside a partition, pin to flops
+     -
+     - 250 ps
+   * - cclk skew inside a partition
+     - 80 ps
+     - 50 ps
+   * - cclk skew over the hierarchy
+     - 100 ps
+     - top flops within 25 ps of the partition flops' mean
+   * - rclk insertion from the partition pin
+     - 350 ps
+     - 300 ps
+   * - rclk skew in each domain
+     - 80 ps
+     - 60 ps
+   * - SRAM clock pins, early against the top's flops
+     -
+     - 150 ps at the slow corner (132 to 200)
+
+The top's flops and the partitions' flops share the 100 ps skew budget, so the
+partitions are held to 50 ps inside and the trunk to 20 ps between them.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM inputs (write data, mask, addresses and enables) need 50 ps of hold
+after the SRAM clock. On 32 SRAMs with 142 inputs each, meeting it by delay
+alone would take about 4,500 hold buffers. The SRAM clock pins are therefore
+clocked early by an offset Δ against the flops that drive them. The hold
+condition at an SRAM input is
+
+   Δ + t_cq + t_wire ≥ t_hold + u_hold + d_ocv
+
+with the SRAM's hold t_hold (50 ps, derated by 10% to 55 ps because the macro
+has only a typical view), the hold uncertainty u_hold (8 ps), and d_ocv, the 5%
+early and late derates on the two clock branches below their common point,
+about 11 ps for branches of up to 200 ps at the slow corner (112 ps at the
+fast one). The launching
+flop's clock-to-output and wire are left as margin. The offset is made of
+buffer stages, and at the fast corner buffer delays shrink to about 0.56 of their
+slow value, while the SRAM's hold does not. So
+
+   Δ_fast ≥ 55 + 8 + 11 = 74 ps, and Δ_slow ≥ 74 / 0.56 = 132 ps
+
+The plan is 150 ps at the slow corner, about 84 ps at the fast one. The offset
+costs the same amount of setup on the paths into the SRAM, which leaves
+0.941 - 0.030 - 0.055 - 0.150 = 0.706 ns for a register's clock-to-output and
+wire, and it gives 150 ps to the paths out of the SRAM, which carry the release
+select. The offset is kept below 200 ps, so that the write paths keep at least
+0.65 ns. The skew script
+counts registers only, and reports the SRAM offset on its own line. These
+figures rest on the typical-only SRAM view and are estimates.
+
+Gray pointer buses
+~~~~~~~~~~~~~~~~~~
+
+Each partition has four Gray pointer buses, two write pointers into cclk and two
+read pointers into rclk, 32 in the block. Each is bounded at 500 ps from its
+source register to its first synchronizer stage, and the arrival spread across
+its bits at that stage must be within 120 ps at every corner. The spread counts
+each bit's launch clock arrival, clock-to-output and wire. A spread far below a
+pointer step (0.941 ns or 1.0 ns) means that a sample holds either the old or
+the new pointer, never a mix of two steps, and the 500 ps bound is the a_w and
+a_r used in the latency and depth derivations above.
+
+To meet it, every bit of one pointer register hangs on one clock leaf buffer,
+and the register is placed as a cluster beside its first synchronizer stage at
+the lane boundary. No hold buffer is placed on a Gray pointer path. A project
+script reports each bus's spread and bound at every corner.
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode every tree carries tclk, so functional paths between domains
+become tclk paths, and ASAP7's scan flops keep their D-pin checks. Their hold is
+met by balancing the trees below the tclk muxes, or is cut by a named exception
+with its reason. It is never met with hold buffers on the Gray pointer paths.
+
+Power
+-----
+
+Power comes from flip-chip bumps on a 50 um pitch for each rail, over an M7, M8
+and M9 mesh that covers the die. Sign-off models each bump as several source
+points across its pad on the M9 straps. The partitions' grids end in power pins
+on M6, which the top's M7 straps join. The SRAMs' power pins are M4 stripes,
+which the top reaches with M5 straps over each SRAM row.
+
+The static IR drop must stay within 2.5% of the supply on each rail, with each
+SRAM taken at 2.0 mW (64 mW for the 32). The budget is split between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - IR limit
+     - measured from
+   * - ``rra_channel``
+     - 0.5%
+     - its M6 power pins to its cells
+   * - ``rra_top``
+     - 2.0%
+     - the bumps to its cells, SRAM pins and partition pins
+   * - block
+     - 2.5%
+     - the bumps to any cell
+
+The drops add because the current of a partition's cell flows first through the
+top's mesh from the bumps to the partition's pins, and then through the
+partition's grid to the cell. Each level's sign-off sees only its own part,
+since the partition is run with ideal supplies at its pins, so the two limits
+must sum to the block's 2.5%. The top takes most of the budget because it
+carries the current of all eight partitions and the SRAMs across the die. The
+design review (DR-9) estimated about 2.7% for such a die fed at one source point
+per bump, which the several source points per bump and the M7 to M9 mesh must
+bring under 2%. A partition of 85 um by 100 um under its own M6 pins drops
+about 0.2%. A project script adds the two levels' worst drops.
+
+Scan
+----
+
+Every flop except the reset synchronizer stages becomes a scan flop. The reset
+synchronizers keep their asynchronous clear, which no ASAP7 scan flop has, and
+``scan_mode`` holds them released. The SRAMs are outside the chains, and the
+plan has no memory test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - level
+     - chains
+     - ports
+     - limit
+   * - ``rra_channel``
+     - 8
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 1,000 flops a chain, 8,000 a partition
+   * - ``rra_top``, own flops
+     - 32
+     - chains 64 to 95 of the top's ``scan_in`` and ``scan_out``
+     - 1,000 flops a chain
+   * - block
+     - 96
+     - chain 8n+k is chain k of partition n
+     -
+
+Chains follow these rules.
+
+- A chain stays in one clock entry's domain (``cclk``, ``rclk0``, ``rclk1`` or
+  ``ring_clk`` in a partition, ``cclk`` or ``ring_clk`` at the top), or has a
+  lockup latch at each change of domain.
+- The chains of a level are split between its domains in proportion to their
+  flops, counted at the first synthesis, and balanced so that the longest chain
+  is as short as it can be.
+- The two stages of a synchronizer are stitched one after the other, first stage
+  then second, so the first stage keeps the second as its only load. No chain
+  ends on a first stage, because the scan output would load its possibly
+  metastable output.
+- ASAP7's scan flop has only an inverted output, so a chain inverts at each
+  flop, and the scan shift simulation accounts for it.
+
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. Clock gates take
+``scan_en`` as their test enable. A full load takes the longest chain's length
+in tclk cycles, at most 5 us.
+
+Threshold voltages and layers
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - cells
+     - threshold voltage
+   * - flops, lockup latches, clock buffers, clock gates, clock muxes
+     - LVT
+   * - logic, repair and hold buffers
+     - LVT, swapped to SLVT where timing needs it
+   * - SLVT share of each level
+     - at most 35% of cells
+
+SLVT cells that have slack to spare after closure are swapped back to LVT to
+save leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - level
+     - signal routing
+     - power
+   * - ``rra_channel``
+     - M1 to M6
+     - rails and straps up to M6, power pins on M6
+   * - ``rra_top``
+     - M1 to M7, only M7 over a partition
+     - M7 straps, M8 and M9 for power only
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - level
+     - contents
+     - plan estimate (cells)
+   * - ``rra_channel``
+     - two lane captures with their delay stores (about 4,200 each), two elastic
+       buffers (about 2,000 each at depth 8), join, tag tracker (about 3,000),
+       ring node, crossings, tree and repair buffers
+     - 22,000
+   * - ``rra_top``
+     - eight aligners with their 64-slot tag and state arrays (about 2,000
+       each), tag pipe, arbiter, ring master, port buffers, tree and repair
+       buffers
+     - 16,000, likely 20,000 to 25,000
+   * - block
+     - eight partitions and the top, with 32 SRAMs
+     - 192,000
+
+Cells are counted at the first synthesis. ``EB_DEPTH`` is then set as the
+elastic buffer section says. A level that is still off its estimate has its
+planned size corrected here from the runs table, and the design is neither
+padded nor cut to reach it.
+
+Targets
+-------
+
+Every target holds at SS, 0.63 V, 100 C with 5% OCV on cells and nets, and hold
+also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - value
+     - checked by
+   * - cclk period
+     - 0.941 ns
+     - signoff timing
+   * - rclk, ring_clk, tclk periods
+     - 1.0 ns, 5.0 ns, 5.0 ns (tclk in shift mode)
+     - signoff timing
+   * - setup uncertainty
+     - 30 ps on cclk and rclk, 150 ps on ring_clk and tclk
+     - signoff timing
+   * - hold uncertainty
+     - 8 ps
+     - signoff timing
+   * - PHY inputs
+     - 400 ps after their rclk
+     - signoff timing
+   * - scheduler ports
+     - 425 ps input and output
+     - signoff timing
+   * - L2 data, L2 credits
+     - 515 ps output, 515 ps input
+     - signoff timing
+   * - ring ports
+     - 2.0 ns input and output
+     - signoff timing
+   * - port drive and load
+     - BUFx2_ASAP7_75t_L, 5 fF
+     - signoff timing
+   * - clock skew
+     - 80 ps in each rclk domain and each partition, 100 ps for cclk over the
+       hierarchy
+     - signoff timing, skew script
+   * - insertion delay
+     - 350 ps for rclk from the partition pin, 595 ps for cclk from the block pin
+     - skew script
+   * - SRAM clock offset
+     - covers 50 ps hold at FF
+     - signoff timing at FF, skew script
+   * - Gray pointer buses
+     - spread 120 ps, source to synchronizer 500 ps
+     - signoff timing, Gray spread script
+   * - SLVT share
+     - at most 35% of cells
+     - Vt script
+   * - partition utilization
+     - at most 58%
+     - floorplan check, signoff placement figure
+   * - channels between partitions
+     - at most 12 um
+     - floorplan check
+   * - routing layers
+     - M1 to M6 in a partition, M1 to M7 at the top, M8 and M9 power only
+     - signoff routing, floorplan check
+   * - static IR drop
+     - 0.5% partition, 2.0% top, 2.5% in sum, SRAMs at 2.0 mW
+     - signoff ir, IR sum script
+   * - scan chains
+     - at most 1,000 flops, rules above
+     - scan shift simulation, floorplan check
+   * - throughput
+     - 256 GB/s (at least 255 measured)
+     - bench workload run
+   * - retry-free latency
+     - at most 18 cclk cycles
+     - bench workload run
