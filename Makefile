@@ -11,6 +11,7 @@ all: place
 -include tb/tb.mk
 -include flow/channel.mk
 -include flow/top.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,4 @@
+# level: channel
+# def: build/checks/absent/placed.def
+# expect: def read
+# reason: not placed yet
