@@ -1,5 +1,5 @@
 module rra_channel #(
-  parameter int EB_DEPTH = 8
+  parameter int EB_DEPTH = 10
 ) (
   // core clock and reset
   input  logic         cclk,

@@ -1,0 +1,93 @@
+# channel partition: synthesis, floorplan, placement and views
+
+CHANNEL_DIR := $(BUILD)/channel
+CHANNEL_SDC := constraints/rra_channel/func.sdc
+CHANNEL_SHIFT_SDC := constraints/rra_channel/shift.sdc
+CHANNEL_PARAMETERS ?=
+CHANNEL_CLOCKS := cclk rclk0 rclk1 ring_clk tclk
+
+# modules that only the top instantiates
+TOP_ONLY_RTL := rtl/rra_top.sv rtl/rra_retry_aligner.sv rtl/rra_holding_buffer.sv rtl/rra_sram_64x64.sv \
+  rtl/rra_reissue_arbiter.sv rtl/rra_tag_pipe.sv rtl/rra_ring_master.sv
+CHANNEL_RTL := $(filter-out $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+
+CHANNEL_SUMS := $(CHANNEL_DIR)/sums
+channel_sum = $(addprefix $(CHANNEL_SUMS)/,$(addsuffix .sum,$(1)))
+
+export SS_LIBS
+export CHANNEL_DIR
+
+.PHONY: synth-channel equiv-channel floorplan place views picture-channel early-channel channel-ci FORCE
+
+# a stage reruns only when the content of an input changed
+$(CHANNEL_SUMS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# synthesis
+synth-channel: $(CHANNEL_DIR)/synth/synth.v
+
+# parameters kept in a file that changes only with them
+$(CHANNEL_DIR)/parameters: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(CHANNEL_PARAMETERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHANNEL_DIR)/synth/synth.v: $(CHANNEL_DIR)/parameters $(call channel_sum,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,rra_channel,$(CHANNEL_DIR)/synth,$(CHANNEL_SDC),$(CHANNEL_RTL),$(CHANNEL_PARAMETERS))
+
+# floorplan: outline, pins, taps, power grid, then the scan flops
+$(call channel_sum,$(CHANNEL_DIR)/synth/synth.v): $(CHANNEL_DIR)/synth/synth.v
+
+floorplan: $(CHANNEL_DIR)/3_scan.odb
+
+$(CHANNEL_DIR)/2_floorplan.odb: $(call channel_sum,$(CHANNEL_DIR)/synth/synth.v $(CHANNEL_SDC) \
+    flow/channel/libraries.tcl flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/grid.tcl)
+	$(call pnr_stage,flow/channel/floorplan.tcl,$(CHANNEL_DIR)/logs/2_floorplan.log)
+
+$(CHANNEL_DIR)/3_scan.odb: $(CHANNEL_DIR)/2_floorplan.odb $(call channel_sum,flow/channel/scan_swap.tcl)
+	$(call pnr_stage,flow/channel/scan_swap.tcl,$(CHANNEL_DIR)/logs/3_scan.log)
+
+# placement: global, chains by location, port buffers, detailed
+place: $(CHANNEL_DIR)/placed.def
+
+$(CHANNEL_DIR)/4_global.odb: $(CHANNEL_DIR)/3_scan.odb $(call channel_sum,flow/channel/global_place.tcl flow/channel/checks.tcl)
+	$(call pnr_stage,flow/channel/global_place.tcl,$(CHANNEL_DIR)/logs/4_global.log)
+
+$(CHANNEL_DIR)/5_stitched.odb: $(CHANNEL_DIR)/4_global.odb $(call channel_sum,flow/channel/scan_stitch.tcl)
+	$(call pnr_stage,flow/channel/scan_stitch.tcl,$(CHANNEL_DIR)/logs/5_stitched.log)
+
+$(CHANNEL_DIR)/6_placed.odb $(CHANNEL_DIR)/placed.def &: $(CHANNEL_DIR)/5_stitched.odb \
+    $(call channel_sum,flow/channel/detail_place.tcl flow/channel/checks.tcl)
+	$(call pnr_stage,flow/channel/detail_place.tcl,$(CHANNEL_DIR)/logs/6_placed.log)
+
+# abstract and timing views for the top, one session a corner
+CHANNEL_CORNERS := SS TT FF
+views: $(CHANNEL_DIR)/views/rra_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_DIR)/views/rra_channel_$(corner).lib)
+
+$(CHANNEL_DIR)/views/views.sdc: $(CHANNEL_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(CHANNEL_DIR)/views/rra_channel.lef: $(CHANNEL_DIR)/6_placed.odb $(call channel_sum,flow/channel/abstract.tcl)
+	$(call pnr_stage,flow/channel/abstract.tcl,$(CHANNEL_DIR)/logs/abstract.log)
+
+$(CHANNEL_DIR)/views/rra_channel_%.lib: $(CHANNEL_DIR)/6_placed.odb $(CHANNEL_DIR)/views/views.sdc \
+    $(call channel_sum,flow/channel/timing_view.tcl)
+	VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(CHANNEL_DIR)/logs/view_$*.log flow/channel/timing_view.tcl \
+	  > $(CHANNEL_DIR)/logs/view_$*.log.out 2>&1 || (tail -30 $(CHANNEL_DIR)/logs/view_$*.log.out; exit 1)
+
+# picture of the placed partition
+picture-channel: $(CHANNEL_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/images/rra_channel_placed.png \
+	  openroad -no_init -no_splash -exit flow/channel/picture.tcl > $(CHANNEL_DIR)/logs/picture.log 2>&1
+
+# early sign-off on the placed layout
+early-channel: $(CHANNEL_DIR)/placed.def
+	signoff run signoff/rra_channel.toml --early $< --out $(CHANNEL_DIR)/so_early
+
+# the flow through global placement, as continuous integration runs it
+channel-ci: $(CHANNEL_DIR)/4_global.odb
