@@ -334,8 +334,9 @@ Reissue port
 Each channel queues the tags to reissue in the order in which they failed. The
 arbiter offers one request at a time on ``sched_reissue_valid``,
 ``sched_reissue_channel`` and ``sched_reissue_tag``, and keeps all three stable
-until the scheduler accepts it. A channel with ``burst_hold`` high, or in PHY
-reset, is not offered, but a request already offered stays until accepted.
+until the scheduler accepts it. A channel is not offered from the third cycle after its ``burst_hold``
+rises (two cycles pass through the aligner's and the arbiter's input registers),
+but a request already offered stays until accepted.
 
 Channels are served round robin. The pointer names the channel with the highest
 priority. When the scheduler accepts a request of channel ``c``, the pointer
@@ -488,5 +489,14 @@ Resets
    * - ``ring_rst_n``
      - Resets the ring domain alone. Traffic continues with the configuration in use, which the nodes read back from the destinations.
 
-No port accepts a transfer while the logic behind it is in reset: inputs are
-ignored and valid outputs are low.
+Every reset is asserted asynchronously and released through a two-flop
+synchronizer in each clock domain that it resets. The logic of a domain leaves
+reset on the second rising edge of its clock after the reset input rises, and
+the reset ends there. No port accepts a transfer while the logic behind it is in
+reset: inputs are ignored and valid outputs are low. The first transfer that a
+port accepts is the one sampled on the next rising edge after the reset ends
+(the third edge after the input rises). For a port whose logic also waits for
+its configuration refresh, the Registers section says what happens meanwhile.
+
+The ring master clears the done and error bits of every request that it takes
+from ``ring_in``, since only a node sets them.
