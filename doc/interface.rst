@@ -226,7 +226,8 @@ bytes on either lane do not match has status EDC error.
 The PHY must obey these rules, which the block relies on:
 
 - It asserts ``valid`` on both lanes of a channel for every read that the
-  scheduler issued on that channel, in issue order, one burst per read.
+  scheduler issued on that channel, in issue order, one burst per read, and no
+  later than 8 cclk cycles after the read's return window closes.
 - The two lanes of a burst are launched within one rclk cycle of each other,
   measured at the partition pins (the lane skew limit).
 - After it releases ``phy_rst_ch<n>_n`` it waits at least 8 rclk cycles before
@@ -278,11 +279,15 @@ alignment or reset. It has two phases.
    timeout (the cause's status for the first), at one record per cycle, and
    every burst is dropped. ``burst_hold`` is high. The phase ends when no tag is
    outstanding and no tag has arrived for more than ``WINDOW_END -
-   WINDOW_START`` cycles.
-2. Drain: bursts are dropped until the last failed tag's window has closed
-   (``WINDOW_END`` cycles after its arrival). Tags that arrive are kept and
-   matched normally afterwards, because their windows open only after the
-   drain. ``burst_hold`` stays high.
+   WINDOW_START + 8`` cycles.
+2. Drain: bursts are dropped until 8 cycles after the last failed tag's window
+   has closed (``WINDOW_END + 8`` cycles after its arrival). Tags that arrive are
+   kept and matched normally afterwards, because their windows open only after
+   the drain. ``burst_hold`` stays high.
+
+The 8 cycles are the lateness margin. A burst that arrives up to 8 cclk cycles
+after its window closed is dropped safely. The PHY must never deliver a burst
+later than that, because it could then be taken by a later read.
 
 A core reset, a PHY reset of the channel and its configuration refresh put the
 tracker into the fail phase with no tag outstanding, as if the last tag had
@@ -317,11 +322,17 @@ belongs to the oldest slot goes to L2 directly in the cycle after it reaches the
 aligner's input register. A burst written into the holding buffer can be
 released from the second cycle after the cycle in which it was written.
 
+The scheduler never issues a tag on a channel while an earlier read with that
+tag is between its first issue and its release at L2, except as that read's
+reissue.
+
 A credit counter starts at zero after a core reset, counts up for every cycle
 with ``l2_ch<n>_credit`` high, and down for every release. L2 must return one
 credit for every entry of its return buffer after every core reset, and at most
 64 in all. In a cycle that has both a credit and a release, the count is
-unchanged. ``l2_ch<n>_valid`` is never high when the count is zero.
+unchanged. ``l2_ch<n>_valid`` is never high when the count is zero. A credit
+seen at the port on one edge can be spent on a release from the second edge
+after it.
 
 Retry-free latency: with EDC four rclk cycles behind its data and a credit
 available, the cclk edge that sets ``l2_ch<n>_valid`` for a burst comes at most
