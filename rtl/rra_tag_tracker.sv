@@ -178,8 +178,12 @@ module rra_tag_tracker (
   logic       fail_done;
   logic       drain_done;
 
-  assign fail_done = !lane_held && (count == 7'd0) && !arrival && (quiet > ({1'b0, window_end} - {1'b0, window_start}));
-  assign drain_done = quiet >= {1'b0, window_end};
+  // both ends carry the lateness margin, so a burst up to that late after its
+  // window is dropped and tags kept through the drain open after it
+  localparam logic [8:0] LATE_MARGIN = 9'd8;
+
+  assign fail_done = !lane_held && (count == 7'd0) && !arrival && (quiet > ({1'b0, window_end} - {1'b0, window_start} + LATE_MARGIN));
+  assign drain_done = quiet >= ({1'b0, window_end} + LATE_MARGIN);
 
   always_ff @(posedge clk) begin
     if (!active_n) begin
