@@ -128,11 +128,11 @@ check, which shows that each check can fail.
    * - messages
      - 0
      - none
-     - no error, 502,139 states, about 40 s
+     - no error, 655,641 states, about 31 s
    * - messages
      - 1
      - every burst fails its EDC
-     - no error, 134,498 states, about 10 s
+     - no error, 180,972 states, about 8 s
    * - messages
      - 2
      - three reads allowed for two slots
@@ -147,7 +147,7 @@ check, which shows that each check can fail.
      - another read's data marked good
    * - messages
      - 5
-     - a burst may arrive at age 5 (``WINDOW_END + 3``)
+     - a burst may arrive at age 7 (``WINDOW_END + LATE_MARGIN + 3``)
      - another read's data marked good
    * - messages
      - 6
