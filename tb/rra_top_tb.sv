@@ -1,0 +1,1602 @@
+`timescale 1ns/1ps
+module rra_top_tb;
+  import rra_tb_pkg::*;
+  import rra_ref_model::*;
+
+  typedef struct {
+    logic [7:0] tag;
+    logic [255:0] data;
+    longint earliest_ps;
+    int attempt;
+    bit lost;
+    bit duplicate;
+    int late_cycles;
+    int corrupt;
+  } lane_burst_t;
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  random_source rng;
+  int errors;
+  bit finished = 1'b0;
+  longint watchdog_ns;
+
+  // clocks and resets
+  logic cclk;
+  logic ring_clk;
+  logic tclk;
+  logic rclk [CHANNELS][LANES];
+  int cclk_high_ps = 470;
+  int cclk_low_ps = 471;
+  int cclk_stretch_ps = 0;
+  int rclk_phase_ps [CHANNELS][LANES];
+  bit rclk_stopped [CHANNELS];
+  logic cclk_rst_n;
+  logic ring_rst_n;
+  logic phy_rst_n [CHANNELS];
+
+  // design ports
+  logic phy_valid [CHANNELS][LANES];
+  logic [127:0] phy_data [CHANNELS][LANES];
+  logic [15:0] phy_dbi [CHANNELS][LANES];
+  logic [15:0] phy_edc [CHANNELS][LANES];
+  logic tag_valid [CHANNELS];
+  logic [7:0] tag_value [CHANNELS];
+  logic sched_reissue_valid;
+  logic sched_reissue_ready;
+  logic [2:0] sched_reissue_channel;
+  logic [7:0] sched_reissue_tag;
+  logic l2_valid [CHANNELS];
+  logic [255:0] l2_data [CHANNELS];
+  logic [7:0] l2_tag [CHANNELS];
+  logic l2_error [CHANNELS];
+  logic l2_credit [CHANNELS];
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_mode;
+  logic scan_en;
+  logic [95:0] scan_in;
+  logic [95:0] scan_out;
+
+  rra_top dut (
+    .cclk(cclk),
+    .cclk_rst_n(cclk_rst_n),
+    .phy_rst_ch0_n(phy_rst_n[0]),
+    .rclk_ch0_l0(rclk[0][0]),
+    .phy_ch0_l0_valid(phy_valid[0][0]),
+    .phy_ch0_l0_data(phy_data[0][0]),
+    .phy_ch0_l0_dbi(phy_dbi[0][0]),
+    .phy_ch0_l0_edc(phy_edc[0][0]),
+    .rclk_ch0_l1(rclk[0][1]),
+    .phy_ch0_l1_valid(phy_valid[0][1]),
+    .phy_ch0_l1_data(phy_data[0][1]),
+    .phy_ch0_l1_dbi(phy_dbi[0][1]),
+    .phy_ch0_l1_edc(phy_edc[0][1]),
+    .phy_rst_ch1_n(phy_rst_n[1]),
+    .rclk_ch1_l0(rclk[1][0]),
+    .phy_ch1_l0_valid(phy_valid[1][0]),
+    .phy_ch1_l0_data(phy_data[1][0]),
+    .phy_ch1_l0_dbi(phy_dbi[1][0]),
+    .phy_ch1_l0_edc(phy_edc[1][0]),
+    .rclk_ch1_l1(rclk[1][1]),
+    .phy_ch1_l1_valid(phy_valid[1][1]),
+    .phy_ch1_l1_data(phy_data[1][1]),
+    .phy_ch1_l1_dbi(phy_dbi[1][1]),
+    .phy_ch1_l1_edc(phy_edc[1][1]),
+    .phy_rst_ch2_n(phy_rst_n[2]),
+    .rclk_ch2_l0(rclk[2][0]),
+    .phy_ch2_l0_valid(phy_valid[2][0]),
+    .phy_ch2_l0_data(phy_data[2][0]),
+    .phy_ch2_l0_dbi(phy_dbi[2][0]),
+    .phy_ch2_l0_edc(phy_edc[2][0]),
+    .rclk_ch2_l1(rclk[2][1]),
+    .phy_ch2_l1_valid(phy_valid[2][1]),
+    .phy_ch2_l1_data(phy_data[2][1]),
+    .phy_ch2_l1_dbi(phy_dbi[2][1]),
+    .phy_ch2_l1_edc(phy_edc[2][1]),
+    .phy_rst_ch3_n(phy_rst_n[3]),
+    .rclk_ch3_l0(rclk[3][0]),
+    .phy_ch3_l0_valid(phy_valid[3][0]),
+    .phy_ch3_l0_data(phy_data[3][0]),
+    .phy_ch3_l0_dbi(phy_dbi[3][0]),
+    .phy_ch3_l0_edc(phy_edc[3][0]),
+    .rclk_ch3_l1(rclk[3][1]),
+    .phy_ch3_l1_valid(phy_valid[3][1]),
+    .phy_ch3_l1_data(phy_data[3][1]),
+    .phy_ch3_l1_dbi(phy_dbi[3][1]),
+    .phy_ch3_l1_edc(phy_edc[3][1]),
+    .phy_rst_ch4_n(phy_rst_n[4]),
+    .rclk_ch4_l0(rclk[4][0]),
+    .phy_ch4_l0_valid(phy_valid[4][0]),
+    .phy_ch4_l0_data(phy_data[4][0]),
+    .phy_ch4_l0_dbi(phy_dbi[4][0]),
+    .phy_ch4_l0_edc(phy_edc[4][0]),
+    .rclk_ch4_l1(rclk[4][1]),
+    .phy_ch4_l1_valid(phy_valid[4][1]),
+    .phy_ch4_l1_data(phy_data[4][1]),
+    .phy_ch4_l1_dbi(phy_dbi[4][1]),
+    .phy_ch4_l1_edc(phy_edc[4][1]),
+    .phy_rst_ch5_n(phy_rst_n[5]),
+    .rclk_ch5_l0(rclk[5][0]),
+    .phy_ch5_l0_valid(phy_valid[5][0]),
+    .phy_ch5_l0_data(phy_data[5][0]),
+    .phy_ch5_l0_dbi(phy_dbi[5][0]),
+    .phy_ch5_l0_edc(phy_edc[5][0]),
+    .rclk_ch5_l1(rclk[5][1]),
+    .phy_ch5_l1_valid(phy_valid[5][1]),
+    .phy_ch5_l1_data(phy_data[5][1]),
+    .phy_ch5_l1_dbi(phy_dbi[5][1]),
+    .phy_ch5_l1_edc(phy_edc[5][1]),
+    .phy_rst_ch6_n(phy_rst_n[6]),
+    .rclk_ch6_l0(rclk[6][0]),
+    .phy_ch6_l0_valid(phy_valid[6][0]),
+    .phy_ch6_l0_data(phy_data[6][0]),
+    .phy_ch6_l0_dbi(phy_dbi[6][0]),
+    .phy_ch6_l0_edc(phy_edc[6][0]),
+    .rclk_ch6_l1(rclk[6][1]),
+    .phy_ch6_l1_valid(phy_valid[6][1]),
+    .phy_ch6_l1_data(phy_data[6][1]),
+    .phy_ch6_l1_dbi(phy_dbi[6][1]),
+    .phy_ch6_l1_edc(phy_edc[6][1]),
+    .phy_rst_ch7_n(phy_rst_n[7]),
+    .rclk_ch7_l0(rclk[7][0]),
+    .phy_ch7_l0_valid(phy_valid[7][0]),
+    .phy_ch7_l0_data(phy_data[7][0]),
+    .phy_ch7_l0_dbi(phy_dbi[7][0]),
+    .phy_ch7_l0_edc(phy_edc[7][0]),
+    .rclk_ch7_l1(rclk[7][1]),
+    .phy_ch7_l1_valid(phy_valid[7][1]),
+    .phy_ch7_l1_data(phy_data[7][1]),
+    .phy_ch7_l1_dbi(phy_dbi[7][1]),
+    .phy_ch7_l1_edc(phy_edc[7][1]),
+    .sched_ch0_tag_valid(tag_valid[0]),
+    .sched_ch0_tag(tag_value[0]),
+    .sched_ch1_tag_valid(tag_valid[1]),
+    .sched_ch1_tag(tag_value[1]),
+    .sched_ch2_tag_valid(tag_valid[2]),
+    .sched_ch2_tag(tag_value[2]),
+    .sched_ch3_tag_valid(tag_valid[3]),
+    .sched_ch3_tag(tag_value[3]),
+    .sched_ch4_tag_valid(tag_valid[4]),
+    .sched_ch4_tag(tag_value[4]),
+    .sched_ch5_tag_valid(tag_valid[5]),
+    .sched_ch5_tag(tag_value[5]),
+    .sched_ch6_tag_valid(tag_valid[6]),
+    .sched_ch6_tag(tag_value[6]),
+    .sched_ch7_tag_valid(tag_valid[7]),
+    .sched_ch7_tag(tag_value[7]),
+    .l2_ch0_valid(l2_valid[0]),
+    .l2_ch0_data(l2_data[0]),
+    .l2_ch0_tag(l2_tag[0]),
+    .l2_ch0_error(l2_error[0]),
+    .l2_ch0_credit(l2_credit[0]),
+    .l2_ch1_valid(l2_valid[1]),
+    .l2_ch1_data(l2_data[1]),
+    .l2_ch1_tag(l2_tag[1]),
+    .l2_ch1_error(l2_error[1]),
+    .l2_ch1_credit(l2_credit[1]),
+    .l2_ch2_valid(l2_valid[2]),
+    .l2_ch2_data(l2_data[2]),
+    .l2_ch2_tag(l2_tag[2]),
+    .l2_ch2_error(l2_error[2]),
+    .l2_ch2_credit(l2_credit[2]),
+    .l2_ch3_valid(l2_valid[3]),
+    .l2_ch3_data(l2_data[3]),
+    .l2_ch3_tag(l2_tag[3]),
+    .l2_ch3_error(l2_error[3]),
+    .l2_ch3_credit(l2_credit[3]),
+    .l2_ch4_valid(l2_valid[4]),
+    .l2_ch4_data(l2_data[4]),
+    .l2_ch4_tag(l2_tag[4]),
+    .l2_ch4_error(l2_error[4]),
+    .l2_ch4_credit(l2_credit[4]),
+    .l2_ch5_valid(l2_valid[5]),
+    .l2_ch5_data(l2_data[5]),
+    .l2_ch5_tag(l2_tag[5]),
+    .l2_ch5_error(l2_error[5]),
+    .l2_ch5_credit(l2_credit[5]),
+    .l2_ch6_valid(l2_valid[6]),
+    .l2_ch6_data(l2_data[6]),
+    .l2_ch6_tag(l2_tag[6]),
+    .l2_ch6_error(l2_error[6]),
+    .l2_ch6_credit(l2_credit[6]),
+    .l2_ch7_valid(l2_valid[7]),
+    .l2_ch7_data(l2_data[7]),
+    .l2_ch7_tag(l2_tag[7]),
+    .l2_ch7_error(l2_error[7]),
+    .l2_ch7_credit(l2_credit[7]),
+    .sched_reissue_valid(sched_reissue_valid),
+    .sched_reissue_ready(sched_reissue_ready),
+    .sched_reissue_channel(sched_reissue_channel),
+    .sched_reissue_tag(sched_reissue_tag),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .tclk(tclk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  rra_tb_ring_host u_ring_host (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // scheduler, phy and l2 settings of each channel
+  bit traffic_on [CHANNELS];
+  bit checking [CHANNELS];
+  bit disturbed_mode [CHANNELS];
+  int read_limit [CHANNELS];
+  int read_delay_ps [CHANNELS];
+  int skew_ps [CHANNELS];
+  int edc_latency [CHANNELS];
+  int window_start [CHANNELS];
+  int window_end [CHANNELS];
+  int attempt_limit;
+  int corrupt_percent [CHANNELS];
+  int corrupt_most [CHANNELS];
+  int forced_plan [CHANNELS];
+  int issue_budget [CHANNELS];
+  bit phy_silent [CHANNELS];
+  int bucket_ps [CHANNELS];
+  logic [7:0] next_tag [CHANNELS];
+  logic [7:0] reissue_queue [CHANNELS][$];
+  int corrupt_plan [CHANNELS][256];
+  longint issued_reads [CHANNELS];
+
+  // one-shot faults on the next new read of a channel
+  bit fault_armed [CHANNELS];
+  bit fault_lost [CHANNELS][LANES];
+  bit fault_duplicate [CHANNELS][LANES];
+  int fault_late [CHANNELS][LANES];
+
+  // phy lanes
+  lane_burst_t lane_queue [CHANNELS][LANES][$];
+  longint lane_edges [CHANNELS][LANES];
+  longint edges_since_release [CHANNELS][LANES];
+  longint release_ps [CHANNELS];
+  logic [15:0] edc_slot [CHANNELS][LANES][16];
+  bit edc_slot_full [CHANNELS][LANES][16];
+  longint launches [CHANNELS][LANES];
+  longint first_launch_ps [CHANNELS][LANES];
+  bit pairing_by_time [CHANNELS];
+  bit previous_sent [CHANNELS];
+  bit first_cycle_armed = 1'b0;
+  logic [7:0] previous_tag [CHANNELS];
+
+  // l2
+  int credit_pool [CHANNELS];
+  int credits_owed [CHANNELS];
+  int credit_count [CHANNELS];
+  int credit_percent [CHANNELS];
+  int drain_cycles [CHANNELS];
+  longint credit_due [CHANNELS][$];
+  longint releases [CHANNELS];
+  longint error_releases [CHANNELS];
+  longint issue_to_l2_min_ps [CHANNELS];
+
+  // reissue port
+  typedef struct {
+    logic [7:0] tag;
+    longint since_ps;
+  } expected_reissue_t;
+
+  int ready_percent;
+  int ready_hold_percent;
+  int ready_low_most;
+  int ready_low_left;
+  bit offer_open;
+  int offer_channel;
+  logic [7:0] offer_tag;
+  int pointer;
+  bit pointer_known;
+  int offer_waits;
+  int longest_offer_wait;
+  expected_reissue_t expected_reissues [CHANNELS][$];
+  longint accepted_reissues [CHANNELS];
+  longint phy_reset_from_ps [CHANNELS];
+  longint round_robin_checks;
+  int accepted_order [$];
+
+  // models and measurement
+  channel_model model [CHANNELS];
+  longint cclk_cycles;
+  longint last_cclk_ps;
+  int reset_cycles;
+  bit window_open;
+  longint window_bytes;
+  longint window_open_ps;
+  longint window_close_ps;
+
+  // $realtime goes through a real variable, because Verilator scales it as an integer inside a product
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function automatic void finish_run(string reason);
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0 && reason == "") $display("BENCH PASS");
+    else if (reason != "") $display("BENCH FAIL %s", reason);
+    else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    if (finished) return;
+    errors++;
+    if (errors <= 20) $display("%0.3f ns BENCH ERROR %s", now_ps() / 1000.0, message);
+    if (errors >= 20) finish_run($sformatf("%0d errors in test %s", errors, test_name));
+  endfunction
+
+  // clocks
+  initial begin
+    cclk = 1'b0;
+    forever begin
+      #(cclk_low_ps / 1000.0);
+      cclk = 1'b1;
+      #(cclk_high_ps / 1000.0);
+      cclk = 1'b0;
+      if (cclk_stretch_ps > 0) begin
+        #(cclk_stretch_ps / 1000.0);
+        cclk_stretch_ps = 0;
+      end
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.3;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_CLK_PS / 2000.0);
+      ring_clk = 1'b0;
+      #(RING_CLK_PS / 2000.0);
+    end
+  end
+
+  initial begin
+    tclk = 1'b0;
+    #0.7;
+    forever begin
+      tclk = 1'b1;
+      #(TCLK_PS / 2000.0);
+      tclk = 1'b0;
+      #(TCLK_PS / 2000.0);
+    end
+  end
+
+  // lanes: each rclk runs on a grid of its own phase, and stops while its channel is told to
+  for (genvar n = 0; n < CHANNELS; n++) begin : g_channel
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      initial begin
+        longint last_fall;
+        longint now;
+        longint next;
+        rclk[n][l] = 1'b0;
+        last_fall = 0;
+        #0.001;
+        forever begin
+          if (rclk_stopped[n]) wait (!rclk_stopped[n]);
+          now = now_ps();
+          next = rclk_phase_ps[n][l] + ((now - rclk_phase_ps[n][l]) / RCLK_PS + 1) * RCLK_PS;
+          while (next < last_fall + RCLK_PS / 2 - 100 || next <= now) next += RCLK_PS;
+          #((next - now) / 1000.0);
+          if (!rclk_stopped[n]) begin
+            rclk[n][l] = 1'b1;
+            #(RCLK_PS / 2000.0);
+            rclk[n][l] = 1'b0;
+            last_fall = now_ps();
+          end
+        end
+      end
+
+      // the bench drives and samples on falling edges, a half cycle away from every design edge
+      always @(negedge rclk[n][l]) lane_edge(n, l);
+    end
+
+    always @(negedge phy_rst_n[n]) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_queue[n][l].delete();
+        for (int slot = 0; slot < 16; slot++) edc_slot_full[n][l][slot] = 1'b0;
+      end
+      phy_reset_from_ps[n] = now_ps();
+    end
+
+    always @(posedge phy_rst_n[n]) begin
+      release_ps[n] = now_ps();
+      for (int l = 0; l < LANES; l++) begin
+        edges_since_release[n][l] = 0;
+        first_launch_ps[n][l] = -1;
+      end
+    end
+  end
+
+  // phy: one burst per lane and rclk cycle, EDC exactly edc_latency cycles after its data
+  task automatic launch(int n, int l, lane_burst_t burst, longint now);
+    logic [127:0] sent;
+    logic [15:0] dbi;
+    logic [15:0] edc;
+    int slot;
+    int flipped;
+    dbi_encode(burst.data[128 * l +: 128], sent, dbi);
+    edc = lane_edc(sent, dbi);
+    // the flipped bit is drawn once, because a compound assignment may evaluate its index twice
+    flipped = int'(rng.below(128));
+    case (burst.corrupt)
+      1: sent[flipped] = ~sent[flipped];
+      2: dbi[flipped % 16] = ~dbi[flipped % 16];
+      3: edc[flipped % 16] = ~edc[flipped % 16];
+      default: ;
+    endcase
+    phy_valid[n][l] <= 1'b1;
+    phy_data[n][l] <= sent;
+    phy_dbi[n][l] <= dbi;
+    slot = int'((lane_edges[n][l] + longint'(edc_latency[n])) % 16);
+    edc_slot[n][l][slot] = edc;
+    edc_slot_full[n][l][slot] = 1'b1;
+    launches[n][l]++;
+    if (l == 0 && burst.attempt == 1) model[n].note_launch(burst.tag, now - RCLK_PS / 2);
+    if (first_launch_ps[n][l] < 0) first_launch_ps[n][l] = now - RCLK_PS / 2;
+  endtask
+
+  function automatic void note_sent(int n, logic [7:0] tag);
+    if (pairing_by_time[n] && previous_sent[n]) model[n].note_neighbors(previous_tag[n], tag);
+    previous_sent[n] = 1'b1;
+    previous_tag[n] = tag;
+  endfunction
+
+  task automatic lane_edge(int n, int l);
+    longint now;
+    int slot;
+    bit launched;
+    lane_burst_t burst;
+    now = now_ps();
+    lane_edges[n][l]++;
+    edges_since_release[n][l]++;
+    slot = int'(lane_edges[n][l] % 16);
+    if (edc_slot_full[n][l][slot]) begin
+      phy_edc[n][l] <= edc_slot[n][l][slot];
+      edc_slot_full[n][l][slot] = 1'b0;
+    end else begin
+      phy_edc[n][l] <= 16'(rng.next64());
+    end
+    launched = 1'b0;
+    if (phy_rst_n[n] === 1'b1 && edges_since_release[n][l] >= 8
+        && lane_queue[n][l].size() > 0 && lane_queue[n][l][0].earliest_ps <= now) begin
+      burst = lane_queue[n][l].pop_front();
+      if (l == 0 && burst.late_cycles == 0) note_sent(n, burst.tag);
+      if (burst.late_cycles > 0) begin
+        burst.earliest_ps = now + longint'(burst.late_cycles) * RCLK_PS;
+        burst.late_cycles = 0;
+        lane_queue[n][l].push_front(burst);
+      end else if (!burst.lost && !phy_silent[n]) begin
+        launch(n, l, burst, now);
+        launched = 1'b1;
+        if (burst.duplicate) begin
+          burst.duplicate = 1'b0;
+          burst.corrupt = 0;
+          burst.attempt = 0;
+          lane_queue[n][l].push_front(burst);
+        end
+      end
+    end
+    if (!launched) begin
+      phy_valid[n][l] <= 1'b0;
+      phy_data[n][l] <= {rng.next64(), rng.next64()};
+      phy_dbi[n][l] <= 16'(rng.next64());
+    end
+  endtask
+
+  // scheduler: a tag at most once per ns on average, reissues first, at most read_limit reads open
+  task automatic push_burst(int n, logic [7:0] tag, int attempt, longint now);
+    lane_burst_t burst;
+    bit corrupting;
+    int kind;
+    int lane;
+    int index;
+    burst.tag = tag;
+    burst.data = model[n].data_of(tag);
+    burst.attempt = attempt;
+    burst.lost = 1'b0;
+    burst.duplicate = 1'b0;
+    burst.late_cycles = 0;
+    burst.corrupt = 0;
+    corrupting = (attempt <= corrupt_plan[n][tag]);
+    kind = rng.range(1, 3);
+    lane = int'(rng.below(2));
+    if (corrupting) begin
+      model[n].note_failure(tag, !disturbed_mode[n]);
+      index = model[n].find(tag);
+      if (!disturbed_mode[n] && index >= 0 && model[n].reads[index].counted < attempt_limit)
+        expected_reissues[n].push_back('{tag: tag, since_ps: now + read_delay_ps[n]});
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_burst_t copy;
+      copy = burst;
+      copy.earliest_ps = now + read_delay_ps[n] + (l == 1 ? skew_ps[n] : 0);
+      if (corrupting && l == lane) copy.corrupt = kind;
+      if (attempt == 1 && fault_armed[n]) begin
+        copy.lost = fault_lost[n][l];
+        copy.duplicate = fault_duplicate[n][l];
+        copy.late_cycles = fault_late[n][l];
+      end
+      lane_queue[n][l].push_back(copy);
+    end
+    if (attempt == 1 && fault_armed[n]) begin
+      fault_armed[n] = 1'b0;
+      enter_disturbed(n);
+    end
+  endtask
+
+  function automatic void enter_disturbed(int n);
+    disturbed_mode[n] = 1'b1;
+    model[n].disturb();
+    expected_reissues[n].delete();
+  endfunction
+
+  task automatic schedule(int n, longint now, longint cycle_ps);
+    logic [7:0] tag;
+    logic [255:0] data;
+    int attempt;
+    int index;
+    bit issue;
+    tag_valid[n] <= 1'b0;
+    tag_value[n] <= 8'(rng.next64());
+    if (cclk_rst_n !== 1'b1) return;
+    bucket_ps[n] += int'(cycle_ps);
+    if (bucket_ps[n] > 2 * RCLK_PS) bucket_ps[n] = 2 * RCLK_PS;
+    if (bucket_ps[n] < RCLK_PS) return;
+    issue = 1'b0;
+    attempt = 1;
+    tag = '0;
+    if (reissue_queue[n].size() > 0) begin
+      tag = reissue_queue[n].pop_front();
+      index = model[n].find(tag);
+      if (index >= 0) begin
+        model[n].note_attempt(tag);
+        attempt = model[n].reads[index].attempts;
+        issue = 1'b1;
+      end
+    end else if (traffic_on[n] && issue_budget[n] != 0 && model[n].outstanding() < read_limit[n]) begin
+      for (int tries = 0; tries < 256; tries++) begin
+        tag = next_tag[n];
+        next_tag[n] = next_tag[n] + 8'd1;
+        if (model[n].find(tag) < 0) break;
+      end
+      data = rng.word256();
+      model[n].first_issue(tag, data, now);
+      if (disturbed_mode[n]) begin
+        model[n].reads[model[n].reads.size() - 1].disturbed = 1'b1;
+        model[n].reads[model[n].reads.size() - 1].possible = 1;
+      end
+      if (forced_plan[n] >= 0) begin
+        corrupt_plan[n][tag] = forced_plan[n];
+        forced_plan[n] = -1;
+      end else if (corrupt_percent[n] > 0 && rng.chance(corrupt_percent[n])) begin
+        corrupt_plan[n][tag] = rng.range(1, corrupt_most[n]);
+      end else begin
+        corrupt_plan[n][tag] = 0;
+      end
+      if (issue_budget[n] > 0) issue_budget[n]--;
+      issued_reads[n]++;
+      issue = 1'b1;
+    end
+    if (!issue) return;
+    bucket_ps[n] -= RCLK_PS;
+    tag_valid[n] <= 1'b1;
+    tag_value[n] <= tag;
+    push_burst(n, tag, attempt, now);
+  endtask
+
+  // l2: a credit pool per channel, credits back drain_cycles after each release
+  task automatic l2_port(int n, longint now);
+    string message;
+    int index;
+    if (cclk_rst_n !== 1'b1) begin
+      if (reset_cycles >= 2 && l2_valid[n] !== 1'b0) error($sformatf("channel %0d l2 valid during the core reset", n));
+      l2_credit[n] <= 1'b0;
+      credit_count[n] = 0;
+      credits_owed[n] = credit_pool[n];
+      credit_due[n].delete();
+      return;
+    end
+    // l2_credit still holds what the design sampled on the previous rising edge, which may pay for this release
+    credit_count[n] += (l2_credit[n] === 1'b1 ? 1 : 0);
+    if (l2_valid[n] === 1'b1) begin
+      if (credit_count[n] < 1) error($sformatf("channel %0d l2 valid with no credit", n));
+      if ($isunknown({l2_tag[n], l2_error[n]}) || (!l2_error[n] && $isunknown(l2_data[n])))
+        error($sformatf("channel %0d l2 outputs unknown while valid", n));
+      releases[n]++;
+      if (l2_error[n] === 1'b1) error_releases[n]++;
+      index = model[n].find(l2_tag[n]);
+      if (index >= 0 && model[n].reads[index].attempts == 1 && !model[n].reads[index].retried
+          && (issue_to_l2_min_ps[n] < 0 || now - model[n].reads[index].issue_ps < issue_to_l2_min_ps[n]))
+        issue_to_l2_min_ps[n] = now - model[n].reads[index].issue_ps;
+      // A read issued in the first cycle after a core reset is reported once if it is skipped,
+      // so that the reads behind it are still checked.
+      if (checking[n] && model[n].outstanding() > 0 && model[n].reads[0].after_reset && model[n].reads[0].tag != l2_tag[n]) begin
+        error($sformatf("channel %0d tag %0d, issued in the first cycle after the core reset, was skipped: tag %0d came first",
+                        n, model[n].reads[0].tag, l2_tag[n]));
+        void'(model[n].reads.pop_front());
+      end
+      if (checking[n]) begin
+        message = model[n].note_release(l2_tag[n], l2_data[n], l2_error[n], now);
+        if (message != "") error($sformatf("channel %0d %s", n, message));
+      end else if (index >= 0) begin
+        model[n].reads.delete(index);
+      end
+      if (window_open) window_bytes += 32;
+      credit_due[n].push_back(cclk_cycles + longint'(drain_cycles[n]));
+    end else if (l2_valid[n] !== 1'b0) begin
+      error($sformatf("channel %0d l2 valid unknown", n));
+    end
+    credit_count[n] -= (l2_valid[n] === 1'b1 ? 1 : 0);
+    while (credit_due[n].size() > 0 && credit_due[n][0] <= cclk_cycles) begin
+      credits_owed[n]++;
+      void'(credit_due[n].pop_front());
+    end
+    if (credits_owed[n] > 0 && rng.chance(credit_percent[n])) begin
+      l2_credit[n] <= 1'b1;
+      credits_owed[n]--;
+    end else begin
+      l2_credit[n] <= 1'b0;
+    end
+  endtask
+
+  // reissue port: stable while waiting, round robin from one past the last accepted channel
+  function automatic void check_round_robin(int channel, longint now);
+    int other;
+    if (!pointer_known) return;
+    round_robin_checks++;
+    for (int step = 0; step < CHANNELS; step++) begin
+      other = (pointer + step) % CHANNELS;
+      if (other == channel) return;
+      if (!disturbed_mode[other] && phy_rst_n[other] === 1'b1 && expected_reissues[other].size() > 0
+          && now - expected_reissues[other][0].since_ps > 60000)
+        error($sformatf("round robin: channel %0d offered with the pointer at %0d while channel %0d has waited since %0.3f ns",
+                        channel, pointer, other, expected_reissues[other][0].since_ps / 1000.0));
+    end
+  endfunction
+
+  task automatic accept_reissue(int channel, logic [7:0] tag);
+    string message;
+    accepted_reissues[channel]++;
+    if (!checking[channel]) begin
+      reissue_queue[channel].push_back(tag);
+      return;
+    end
+    message = model[channel].reissue(tag);
+    if (message != "") begin
+      error($sformatf("channel %0d %s", channel, message));
+      return;
+    end
+    if (!disturbed_mode[channel]) begin
+      if (expected_reissues[channel].size() == 0 || expected_reissues[channel][0].tag != tag)
+        error($sformatf("channel %0d reissue of tag %0d out of the order of failure (expected %0s)", channel, tag,
+                        expected_reissues[channel].size() ? $sformatf("tag %0d", expected_reissues[channel][0].tag) : "none"));
+      else
+        void'(expected_reissues[channel].pop_front());
+    end
+    reissue_queue[channel].push_back(tag);
+  endtask
+
+  task automatic reissue_port(longint now);
+    bit valid;
+    bit ready;
+    int channel;
+    logic [7:0] tag;
+    valid = (sched_reissue_valid === 1'b1);
+    channel = int'(sched_reissue_channel);
+    tag = sched_reissue_tag;
+    if (cclk_rst_n !== 1'b1) begin
+      if (reset_cycles >= 2 && sched_reissue_valid !== 1'b0) error("reissue valid during the core reset");
+      offer_open = 1'b0;
+      pointer_known = 1'b0;
+      sched_reissue_ready <= 1'b0;
+      return;
+    end
+
+    // ready driven now is sampled on the same rising edge as the valid seen now
+    if (ready_low_left > 0) begin
+      ready_low_left--;
+      ready = 1'b0;
+    end else if (ready_low_most > 0 && rng.chance(ready_hold_percent)) begin
+      ready_low_left = rng.range(2, ready_low_most);
+      ready = 1'b0;
+    end else begin
+      ready = rng.chance(ready_percent);
+    end
+    sched_reissue_ready <= ready;
+
+    if (sched_reissue_valid !== 1'b0 && sched_reissue_valid !== 1'b1) error("reissue valid unknown");
+    if (valid && $isunknown({sched_reissue_channel, sched_reissue_tag})) error("reissue channel or tag unknown while valid");
+    if (offer_open && (!valid || channel != offer_channel || tag != offer_tag))
+      error($sformatf("reissue request of channel %0d tag %0d changed before it was accepted", offer_channel, offer_tag));
+    if (valid && !offer_open) begin
+      check_round_robin(channel, now);
+      if (phy_rst_n[channel] !== 1'b1 && now - phy_reset_from_ps[channel] > 40000)
+        error($sformatf("reissue of channel %0d offered during its PHY reset", channel));
+      offer_waits = 0;
+    end
+    if (valid && ready) begin
+      accepted_order.push_back(channel);
+      accept_reissue(channel, tag);
+      pointer = (channel + 1) % CHANNELS;
+      pointer_known = 1'b1;
+      offer_open = 1'b0;
+    end else begin
+      offer_open = valid;
+      if (valid) begin
+        offer_waits++;
+        if (offer_waits > longest_offer_wait) longest_offer_wait = offer_waits;
+      end
+    end
+    offer_channel = channel;
+    offer_tag = tag;
+  endtask
+
+  // everything on cclk is driven and sampled on the falling edge. What is sampled there is seen by
+  // the design on the next rising edge, which is the time that the checks use.
+  always @(negedge cclk) begin
+    longint now;
+    longint cycle_ps;
+    now = now_ps() + cclk_low_ps;
+    cycle_ps = now - last_cclk_ps;
+    last_cclk_ps = now;
+    cclk_cycles++;
+    if (cclk_rst_n !== 1'b1) reset_cycles++;
+    else reset_cycles = 0;
+    reissue_port(now);
+    for (int n = 0; n < CHANNELS; n++) l2_port(n, now);
+    if (first_cycle_armed && cclk_rst_n === 1'b1) begin
+      first_cycle_armed = 1'b0;
+      first_cycle_accesses();
+    end else begin
+      for (int n = 0; n < CHANNELS; n++) schedule(n, now, cycle_ps);
+    end
+  end
+
+  // ring host: one process serves every request, so that each call stays small
+  localparam int RING_READ = 0;
+  localparam int RING_WRITE = 1;
+  localparam int RING_REFUSED = 2;
+  localparam int RING_NOWHERE = 3;
+
+  int ring_kind;
+  bit ring_write_bit;
+  int ring_node;
+  logic [7:0] ring_address;
+  logic [15:0] ring_data;
+  logic [15:0] ring_expected;
+  logic [15:0] ring_mask;
+  string ring_what;
+  bit ring_pending;
+  logic [31:0] ring_response;
+
+  task automatic ring_serve();
+    bit timed_out;
+    logic [31:0] request;
+    logic [31:0] response;
+    request = u_ring_host.frame(ring_write_bit, ring_node, ring_address, ring_data);
+    u_ring_host.access(request, 200, response, timed_out);
+    ring_response = response;
+    if (timed_out) begin
+      error($sformatf("ring: no response to %h (%s)", request, ring_what));
+    end else if (ring_kind == RING_NOWHERE) begin
+      if (response[30]) error($sformatf("ring: %s came back done: %h", ring_what, response));
+    end else if (response[31] != request[31] || response[28:25] != request[28:25] || response[23:16] != ring_address) begin
+      error($sformatf("ring: response %h to request %h changed the write bit, node or address (%s)", response, request, ring_what));
+    end else if (ring_kind == RING_REFUSED) begin
+      if (!response[30] || !response[29]) error($sformatf("ring: %s answered %h, not an error frame", ring_what, response));
+    end else if (!response[30] || response[29] || ((response[15:0] ^ ring_expected) & ring_mask) != 16'h0000) begin
+      error($sformatf("ring: %s at node %0d address %h answered %h, expected data %h under mask %h", ring_what, ring_node,
+                      ring_address, response, ring_expected, ring_mask));
+    end
+  endtask
+
+  initial begin
+    ring_pending = 1'b0;
+    forever begin
+      wait (ring_pending);
+      ring_serve();
+      ring_pending = 1'b0;
+    end
+  end
+
+  task automatic ring_op(int kind, bit write, int node, logic [7:0] address, logic [15:0] data, logic [15:0] expected,
+                         logic [15:0] mask, string what);
+    ring_kind = kind;
+    ring_write_bit = write;
+    ring_node = node;
+    ring_address = address;
+    ring_data = data;
+    ring_expected = expected;
+    ring_mask = mask;
+    ring_what = what;
+    ring_pending = 1'b1;
+    wait (!ring_pending);
+    if (finished) wait (!finished);
+  endtask
+
+  task automatic ring_write(int node, logic [7:0] address, logic [15:0] data, logic [15:0] mask);
+    ring_op(RING_WRITE, 1'b1, node, address, data, data, mask, "write");
+  endtask
+
+  task automatic ring_read(int node, logic [7:0] address, output logic [15:0] value);
+    ring_op(RING_READ, 1'b0, node, address, 16'h0000, 16'h0000, 16'h0000, "read");
+    value = ring_response[15:0];
+  endtask
+
+  task automatic ring_expect(int node, logic [7:0] address, logic [15:0] expected, logic [15:0] mask, string what);
+    ring_op(RING_READ, 1'b0, node, address, 16'h0000, expected, mask, what);
+  endtask
+
+  // configuration, kept in step with the phy and the model
+  task automatic set_edc_latency(int n, int value);
+    ring_write(1 + n, REG_EDC_LATENCY, 16'(value), 16'h0007);
+    edc_latency[n] = value;
+  endtask
+
+  task automatic set_window(int n, int first, int last);
+    ring_write(1 + n, REG_WINDOW_START, 16'(first), 16'h00ff);
+    ring_write(1 + n, REG_WINDOW_END, 16'(last), 16'h00ff);
+    window_start[n] = first;
+    window_end[n] = last;
+  endtask
+
+  task automatic set_attempt_limit(int value);
+    ring_write(0, REG_ATTEMPT_LIMIT, 16'(value), 16'h000f);
+    attempt_limit = value;
+    for (int n = 0; n < CHANNELS; n++) model[n].attempt_limit = value;
+  endtask
+
+  task automatic expect_status(int n, logic [15:0] expected, logic [15:0] mask, string what);
+    ring_expect(1 + n, REG_STATUS, expected, mask, $sformatf("channel %0d STATUS %s", n, what));
+  endtask
+
+  // resets
+  task automatic forget_traffic();
+    for (int n = 0; n < CHANNELS; n++) begin
+      model[n].forget();
+      reissue_queue[n].delete();
+      expected_reissues[n].delete();
+      for (int l = 0; l < LANES; l++) begin
+        lane_queue[n][l].delete();
+        for (int slot = 0; slot < 16; slot++) edc_slot_full[n][l][slot] = 1'b0;
+      end
+      bucket_ps[n] = 0;
+      fault_armed[n] = 1'b0;
+      disturbed_mode[n] = 1'b0;
+    end
+  endtask
+
+  task automatic core_reset(int hold_ns);
+    @(posedge cclk);
+    #0.1;
+    cclk_rst_n = 1'b0;
+    forget_traffic();
+    #(hold_ns);
+    @(posedge cclk);
+    #0.1;
+    cclk_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge cclk);
+  endtask
+
+  function automatic int outstanding_reads();
+    int total;
+    total = 0;
+    for (int n = 0; n < CHANNELS; n++) total += model[n].outstanding() + reissue_queue[n].size();
+    return total;
+  endfunction
+
+  task automatic stop_traffic();
+    for (int n = 0; n < CHANNELS; n++) traffic_on[n] = 1'b0;
+  endtask
+
+  // every read issued so far must come back
+  bit drain_pending;
+  int drain_limit_ns;
+  string drain_what;
+
+  task automatic drain_serve();
+    longint deadline;
+    deadline = now_ps() + longint'(drain_limit_ns) * 1000;
+    stop_traffic();
+    while (outstanding_reads() > 0 && now_ps() < deadline) wait_cycles(16);
+    if (outstanding_reads() > 0) begin
+      for (int n = 0; n < CHANNELS; n++)
+        if (model[n].outstanding() > 0)
+          error($sformatf("%s: channel %0d still has %0d reads open, the oldest tag %0d (attempts %0d, counted failures %0d)",
+                          drain_what, n, model[n].outstanding(), model[n].reads[0].tag, model[n].reads[0].attempts,
+                          model[n].reads[0].counted));
+      finish_run($sformatf("reads never returned (%s)", drain_what));
+    end
+  endtask
+
+  initial begin
+    drain_pending = 1'b0;
+    forever begin
+      wait (drain_pending);
+      drain_serve();
+      drain_pending = 1'b0;
+    end
+  end
+
+  task automatic drain(int limit_ns, string what);
+    drain_limit_ns = limit_ns;
+    drain_what = what;
+    drain_pending = 1'b1;
+    wait (!drain_pending);
+    if (finished) wait (!finished);
+  endtask
+
+  task automatic start_traffic(int mask);
+    for (int n = 0; n < CHANNELS; n++)
+      if (mask[n]) traffic_on[n] = 1'b1;
+  endtask
+
+  function automatic void set_skew(int n, int skew);
+    skew_ps[n] = skew;
+    rclk_phase_ps[n][1] = (rclk_phase_ps[n][0] + skew) % RCLK_PS;
+  endfunction
+
+  // run set-up
+  task automatic set_defaults();
+    attempt_limit = 4;
+    ready_percent = 100;
+    ready_hold_percent = 0;
+    ready_low_most = 0;
+    ready_low_left = 0;
+    offer_open = 1'b0;
+    offer_channel = 0;
+    offer_tag = '0;
+    pointer = 0;
+    pointer_known = 1'b0;
+    offer_waits = 0;
+    longest_offer_wait = 0;
+    round_robin_checks = 0;
+    window_open = 1'b0;
+    window_bytes = 0;
+    window_open_ps = 0;
+    window_close_ps = 0;
+    cclk_cycles = 0;
+    last_cclk_ps = 0;
+    reset_cycles = 0;
+    cclk_stretch_ps = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      model[n] = new(n);
+      traffic_on[n] = 1'b0;
+      checking[n] = 1'b1;
+      disturbed_mode[n] = 1'b0;
+      read_limit[n] = 64;
+      read_delay_ps[n] = 16000;
+      edc_latency[n] = 4;
+      window_start[n] = 16;
+      window_end[n] = 48;
+      corrupt_percent[n] = 0;
+      corrupt_most[n] = 1;
+      forced_plan[n] = -1;
+      issue_budget[n] = -1;
+      phy_silent[n] = 1'b0;
+      bucket_ps[n] = 0;
+      next_tag[n] = 8'(17 * n);
+      issued_reads[n] = 0;
+      fault_armed[n] = 1'b0;
+      release_ps[n] = 0;
+      phy_reset_from_ps[n] = 0;
+      credit_pool[n] = 32;
+      credits_owed[n] = 0;
+      credit_count[n] = 0;
+      credit_percent[n] = 100;
+      drain_cycles[n] = 2;
+      releases[n] = 0;
+      error_releases[n] = 0;
+      issue_to_l2_min_ps[n] = -1;
+      accepted_reissues[n] = 0;
+      rclk_stopped[n] = 1'b0;
+      pairing_by_time[n] = 1'b0;
+      previous_sent[n] = 1'b0;
+      previous_tag[n] = '0;
+      for (int tag = 0; tag < 256; tag++) corrupt_plan[n][tag] = 0;
+      for (int l = 0; l < LANES; l++) begin
+        fault_lost[n][l] = 1'b0;
+        fault_duplicate[n][l] = 1'b0;
+        fault_late[n][l] = 0;
+        lane_edges[n][l] = 0;
+        edges_since_release[n][l] = 0;
+        launches[n][l] = 0;
+        first_launch_ps[n][l] = -1;
+        phy_valid[n][l] = 1'b0;
+        phy_data[n][l] = '0;
+        phy_dbi[n][l] = '0;
+        phy_edc[n][l] = '0;
+        for (int slot = 0; slot < 16; slot++) begin
+          edc_slot[n][l][slot] = '0;
+          edc_slot_full[n][l][slot] = 1'b0;
+        end
+      end
+      rclk_phase_ps[n][0] = int'(rng.below(RCLK_PS));
+      set_skew(n, 0);
+      tag_valid[n] = 1'b0;
+      tag_value[n] = '0;
+      l2_credit[n] = 1'b0;
+      phy_rst_n[n] = 1'b0;
+    end
+    sched_reissue_ready = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cclk_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  endtask
+
+  // every reset from the start, released together, then time for the configuration refresh
+  task automatic power_on();
+    #100;
+    @(posedge cclk);
+    #0.1;
+    for (int n = 0; n < CHANNELS; n++) phy_rst_n[n] = 1'b1;
+    ring_rst_n = 1'b1;
+    cclk_rst_n = 1'b1;
+    #200;
+  endtask
+
+  function automatic void open_window();
+    window_open = 1'b1;
+    window_bytes = 0;
+    window_open_ps = now_ps();
+  endfunction
+
+  function automatic void close_window();
+    window_open = 1'b0;
+    window_close_ps = now_ps();
+  endfunction
+
+  function automatic void expect_all_reissues(string what);
+    for (int n = 0; n < CHANNELS; n++)
+      if (expected_reissues[n].size() > 0)
+        error($sformatf("%s: channel %0d never asked to reissue tag %0d", what, n, expected_reissues[n][0].tag));
+  endfunction
+
+  // run 1: every channel at one burst per ns, for throughput, latency and power
+  task automatic test_workload();
+    real gigabytes_per_s;
+    real worst_cclk;
+    longint worst_ps;
+    for (int n = 0; n < CHANNELS; n++) set_skew(n, n * 1000 / (CHANNELS - 1));
+    power_on();
+    start_traffic(8'hff);
+    #250;
+    for (int n = 0; n < CHANNELS; n++) model[n].latency_from_ps = now_ps();
+    open_window();
+    #2000;
+    close_window();
+    drain(2000, "workload");
+    worst_ps = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (model[n].worst_latency_ps > worst_ps) worst_ps = model[n].worst_latency_ps;
+      if (accepted_reissues[n] != 0) error($sformatf("channel %0d reissued %0d reads in clean traffic", n, accepted_reissues[n]));
+      if (error_releases[n] != 0) error($sformatf("channel %0d released %0d reads with error in clean traffic", n, error_releases[n]));
+    end
+    gigabytes_per_s = real'(window_bytes) / ((window_close_ps - window_open_ps) / 1000.0);
+    worst_cclk = worst_ps / (period_ns * 1000.0);
+    if (finished) return;
+    $display("FIGURE steady_start_ns %0.3f", window_open_ps / 1000.0);
+    $display("FIGURE steady_end_ns %0.3f", window_close_ps / 1000.0);
+    $display("FIGURE l2_gbytes_per_s %0.3f", gigabytes_per_s);
+    $display("FIGURE retry_free_latency_cclk %0.3f", worst_cclk);
+    if (gigabytes_per_s < 255.0) error($sformatf("throughput %0.3f GB/s is below 255", gigabytes_per_s));
+    if (worst_cclk > 18.0) error($sformatf("retry-free latency %0.3f cclk is above 18", worst_cclk));
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the workload");
+    expect_status(0, 16'h0000, 16'h003f, "after the workload");
+    expect_status(7, 16'h0000, 16'h003f, "after the workload");
+  endtask
+
+  // run 2: EDC errors, retries that fail again, and reads that reach the attempt limit
+  task automatic test_edc_retry();
+    power_on();
+    for (int n = 0; n < CHANNELS; n++) begin
+      corrupt_percent[n] = 5;
+      corrupt_most[n] = 3;
+    end
+    forced_plan[0] = 2;
+    forced_plan[1] = 4;
+    forced_plan[2] = 3;
+    forced_plan[3] = 5;
+    start_traffic(8'hff);
+    #600;
+    drain(3000, "retries at the default limit");
+    if (model[1].errors_released == 0 || model[3].errors_released == 0) error("no read reached the attempt limit of 4");
+    expect_all_reissues("limit 4");
+    set_attempt_limit(2);
+    for (int n = 0; n < CHANNELS; n++) corrupt_most[n] = 2;
+    forced_plan[4] = 1;
+    forced_plan[5] = 2;
+    start_traffic(8'hff);
+    #400;
+    drain(3000, "retries at a limit of 2");
+    if (model[5].errors_released == 0) error("no read reached the attempt limit of 2");
+    expect_all_reissues("limit 2");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after EDC errors");
+    expect_status(5, 16'h0000, 16'h003f, "after EDC errors");
+  endtask
+
+  // run 3: lost, late and duplicated bursts on both lanes and on one, at three lane skews
+  localparam int FAULT_KINDS = 6;
+
+  function automatic void arm_fault(int n, int kind);
+    int late;
+    late = 0;
+    if (issue_to_l2_min_ps[n] > 0)
+      late = int'(((window_end[n] + 2) * period_ns * 1000.0 - (issue_to_l2_min_ps[n] - 3 * period_ns * 1000.0)) / RCLK_PS);
+    if (late < 1) late = 1;
+    for (int l = 0; l < LANES; l++) begin
+      fault_lost[n][l] = 1'b0;
+      fault_duplicate[n][l] = 1'b0;
+      fault_late[n][l] = 0;
+    end
+    case (kind)
+      0: begin fault_lost[n][0] = 1'b1; fault_lost[n][1] = 1'b1; end
+      1: fault_lost[n][1] = 1'b1;
+      2: begin fault_late[n][0] = late; fault_late[n][1] = late; end
+      3: fault_late[n][0] = late;
+      4: begin fault_duplicate[n][0] = 1'b1; fault_duplicate[n][1] = 1'b1; end
+      default: fault_duplicate[n][1] = 1'b1;
+    endcase
+    if (kind == 0 || kind == 4 || kind == 5) pairing_by_time[n] = 1'b1;
+    fault_armed[n] = 1'b1;
+  endfunction
+
+  // channel n keeps the lane skew skews[n % 3] and gets fault kind (n + 2 * round) % 6, so three
+  // rounds give every kind at every skew. Even channels get the faults on both lanes. Traffic never pauses on its own, so each fail phase lasts
+  // until the scheduler's read limit stops the tags.
+  task automatic test_alignment();
+    int skews [3] = '{0, 500, 1000};
+    int seen_kinds [CHANNELS];
+    logic [15:0] value;
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_skew(n, skews[n % 3]);
+      seen_kinds[n] = 0;
+    end
+    power_on();
+    // A burst left over on one lane by a fault can meet the next round's first burst, so every
+    // channel stays disturbed from its first fault on.
+    for (int round = 0; round < 3; round++) begin
+      start_traffic(8'hff);
+      #120;
+      for (int n = 0; n < CHANNELS; n++) begin
+        arm_fault(n, (n + 2 * round) % FAULT_KINDS);
+        seen_kinds[n] |= 1 << ((n + 2 * round) % FAULT_KINDS);
+      end
+      #250;
+      drain(4000, $sformatf("fault round %0d", round));
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      ring_read(1 + n, REG_STATUS, value);
+      if (value[STATUS_LANE0_OVERFLOW] || (value[STATUS_LANE1_OVERFLOW] && !seen_kinds[n][3]) || value[STATUS_TRACKER_OVERFLOW])
+        error($sformatf("channel %0d STATUS %h shows an overflow after fault kinds %b", n, value, seen_kinds[n]));
+      if ((seen_kinds[n] & 6'b101010) != 0 && !value[STATUS_LANE_ERROR])
+        error($sformatf("channel %0d STATUS %h lacks the lane error after one-lane faults", n, value));
+      if ((seen_kinds[n] & 6'b010101) != 0 && !value[STATUS_TIMEOUT] && !value[STATUS_OUTSIDE_WINDOW])
+        error($sformatf("channel %0d STATUS %h shows no timeout or burst outside its window after faults on both lanes", n, value));
+    end
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the faults");
+    $display("alignment faults: %0d reads came back with a neighbor's data while paired by time",
+             model[0].shifted_releases + model[4].shifted_releases + model[2].shifted_releases);
+  endtask
+
+  // run 4: credits withheld and returned at every offset around buffered writes and filled holes
+  task automatic test_credits();
+    power_on();
+    for (int n = 0; n < CHANNELS; n++) begin
+      credit_pool[n] = 1 + n;
+      drain_cycles[n] = 1 + n % 3;
+      corrupt_percent[n] = 8;
+      corrupt_most[n] = 2;
+    end
+    start_traffic(8'hff);
+    for (int step = 0; step < 12; step++) begin
+      for (int n = 0; n < CHANNELS; n++) credit_percent[n] = (step + n) % 3 == 0 ? 0 : 20 + 40 * ((step + n) % 3);
+      #(50 + 20 * (step % 4));
+    end
+    for (int n = 0; n < CHANNELS; n++) credit_percent[n] = 100;
+    drain(4000, "credit sweep");
+    expect_all_reissues("credit sweep");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the credit sweep");
+  endtask
+
+  // run 5: reissues from many channels against a scheduler that holds ready low
+  // Every channel runs on the same rclk phase, so that reads that fail together are seen by the
+  // arbiter in the same cycle, and the order of their reissues shows the round-robin pointer.
+  task automatic test_reissue_contention();
+    int first;
+    for (int n = 0; n < CHANNELS; n++) begin
+      rclk_phase_ps[n][0] = 250;
+      set_skew(n, 0);
+    end
+    power_on();
+    for (int n = 0; n < CHANNELS; n++) begin
+      corrupt_percent[n] = 12;
+      corrupt_most[n] = 3;
+    end
+    ready_percent = 60;
+    ready_hold_percent = 15;
+    ready_low_most = 12;
+    forced_plan[6] = 4;
+    start_traffic(8'hff);
+    #700;
+    drain(4000, "reissue contention");
+    expect_all_reissues("reissue contention");
+    if (model[6].errors_released == 0) error("channel 6 released no read at its attempt limit");
+    if (longest_offer_wait < 5) error($sformatf("no request waited long enough (longest %0d cycles)", longest_offer_wait));
+    if (round_robin_checks < 30) error($sformatf("only %0d round-robin decisions were checked", round_robin_checks));
+
+    // one failing read on every channel at once, four times
+    for (int event_number = 0; event_number < 4; event_number++) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        corrupt_percent[n] = 0;
+        forced_plan[n] = 1;
+        issue_budget[n] = 1;
+      end
+      first = pointer;
+      accepted_order.delete();
+      start_traffic(8'hff);
+      #20;
+      drain(2000, "reads failing together");
+      if (accepted_order.size() != CHANNELS) begin
+        error($sformatf("%0d reissues for %0d reads that failed together", accepted_order.size(), CHANNELS));
+      end else begin
+        bit in_order;
+        in_order = 1'b1;
+        foreach (accepted_order[i])
+          if (accepted_order[i] != (first + i) % CHANNELS) in_order = 1'b0;
+        if (!in_order)
+          error($sformatf("reads that failed together were reissued in channel order %p, with the pointer at %0d", accepted_order, first));
+      end
+    end
+    if (!finished) $display("reissue contention: %0d offers checked, longest wait %0d cycles", round_robin_checks, longest_offer_wait);
+  endtask
+
+  // the first cycle after a core reset: a tag on every channel and a credit
+  task automatic first_cycle_accesses();
+    logic [7:0] tag;
+    logic [255:0] data;
+    for (int n = 0; n < CHANNELS; n++) begin
+      tag = next_tag[n];
+      next_tag[n] = next_tag[n] + 8'd1;
+      data = rng.word256();
+      model[n].first_issue(tag, data, now_ps());
+      model[n].reads[model[n].reads.size() - 1].after_reset = 1'b1;
+      model[n].reads[model[n].reads.size() - 1].disturbed = 1'b1;
+      corrupt_plan[n][tag] = 0;
+      tag_valid[n] <= 1'b1;
+      tag_value[n] <= tag;
+      push_burst(n, tag, 1, now_ps());
+      l2_credit[n] <= 1'b1;
+      credits_owed[n] = credit_pool[n] - 1;
+      bucket_ps[n] = 0;
+    end
+  endtask
+
+  // run 6: core reset alone in mid-traffic, with the configuration changed
+  task automatic test_core_reset();
+    power_on();
+    set_attempt_limit(3);
+    set_edc_latency(2, 6);
+    set_window(5, 12, 40);
+    for (int n = 0; n < CHANNELS; n++) begin
+      corrupt_percent[n] = 3;
+      corrupt_most[n] = 1;
+    end
+    start_traffic(8'hff);
+    #400;
+    @(posedge cclk);
+    #0.1;
+    cclk_rst_n = 1'b0;
+    forget_traffic();
+    #40;
+    first_cycle_armed = 1'b1;
+    @(posedge cclk);
+    #0.1;
+    cclk_rst_n = 1'b1;
+    for (int n = 0; n < CHANNELS; n++) enter_disturbed(n);
+    ring_expect(0, REG_ATTEMPT_LIMIT, 16'd3, 16'h000f, "ATTEMPT_LIMIT read in the first ring cycle after the core reset");
+    start_traffic(8'hff);
+    #600;
+    drain(3000, "after the core reset");
+    expect_all_reissues("after the core reset");
+    ring_expect(3, REG_EDC_LATENCY, 16'd6, 16'h0007, "channel 2 EDC_LATENCY after the core reset");
+    ring_expect(6, REG_WINDOW_END, 16'd40, 16'h00ff, "channel 5 WINDOW_END after the core reset");
+    for (int n = 0; n < CHANNELS; n += 2) expect_status(n, 16'h0000, 16'h0023, "overflow bits after the core reset");
+  endtask
+
+  // run 7: PHY reset of channel 3 alone, its rclk stopped, phase and release swept
+  localparam int RESET_CHANNEL = 3;
+
+  task automatic phy_reset_with_stop(int n, int skew, int release_offset_ps, int hold_ns);
+    longint now;
+    longint grid;
+    phy_rst_n[n] = 1'b0;
+    enter_disturbed(n);
+    #2;
+    rclk_stopped[n] = 1'b1;
+    set_skew(n, skew);
+    #(hold_ns);
+    now = now_ps();
+    grid = rclk_phase_ps[n][0] + ((now - rclk_phase_ps[n][0]) / RCLK_PS + 1) * RCLK_PS + release_offset_ps;
+    #((grid - now) / 1000.0);
+    phy_rst_n[n] = 1'b1;
+    model[n].disturb();
+    #2.5;
+    rclk_stopped[n] = 1'b0;
+  endtask
+
+  task automatic test_phy_reset();
+    power_on();
+    start_traffic(8'hff);
+    #200;
+    for (int step = 0; step < 10; step++) begin
+      phy_reset_with_stop(RESET_CHANNEL, step * 100, ((step * 7) % 10) * 100, 30);
+      #80;
+      if (first_launch_ps[RESET_CHANNEL][0] < 0) error($sformatf("no burst after PHY reset %0d", step));
+      else if (first_launch_ps[RESET_CHANNEL][0] > release_ps[RESET_CHANNEL] + 12 * RCLK_PS)
+        error($sformatf("the bench sent its first burst after PHY reset %0d late", step));
+    end
+    phy_reset_with_stop(RESET_CHANNEL, 300, 450, 300);
+    #300;
+    drain(5000, "after the PHY resets");
+    if (error_releases[RESET_CHANNEL] != 0)
+      error($sformatf("channel %0d released %0d reads with error across its PHY resets", RESET_CHANNEL, error_releases[RESET_CHANNEL]));
+    expect_all_reissues("PHY resets");
+    for (int n = 0; n < CHANNELS; n++)
+      if (n != RESET_CHANNEL) expect_status(n, 16'h0000, 16'h003f, "of a channel without a PHY reset");
+  endtask
+
+  // run 8: ring reset alone in mid-traffic, then a PHY reset, then a ring write during a PHY reset
+  task automatic test_ring_reset();
+    power_on();
+    set_edc_latency(1, 5);
+    set_window(1, 14, 44);
+    set_attempt_limit(5);
+    for (int n = 0; n < CHANNELS; n++) begin
+      corrupt_percent[n] = 3;
+      corrupt_most[n] = 2;
+    end
+    start_traffic(8'hff);
+    #200;
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b0;
+    #100;
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b1;
+    ring_expect(2, REG_EDC_LATENCY, 16'd5, 16'h0007, "channel 1 EDC_LATENCY read in the first ring cycle after the ring reset");
+    if (u_ring_host.active_in_reset != 0) error("ring_out_valid during the ring reset");
+    #150;
+    ring_expect(0, REG_ATTEMPT_LIMIT, 16'd5, 16'h000f, "ATTEMPT_LIMIT after the ring reset");
+    ring_expect(2, REG_WINDOW_END, 16'd44, 16'h00ff, "channel 1 WINDOW_END after the ring reset");
+    ring_expect(3, REG_EDC_LATENCY, 16'd4, 16'h0007, "channel 2 EDC_LATENCY after the ring reset");
+    phy_rst_n[1] = 1'b0;
+    enter_disturbed(1);
+    #30;
+    phy_rst_n[1] = 1'b1;
+    model[1].disturb();
+    #250;
+    drain(4000, "after the ring reset and a PHY reset");
+    expect_all_reissues("ring reset");
+    ring_expect(2, REG_EDC_LATENCY, 16'd5, 16'h0007, "channel 1 EDC_LATENCY after its PHY reset");
+    start_traffic(8'hff);
+    #150;
+    phy_rst_n[1] = 1'b0;
+    enter_disturbed(1);
+    #10;
+    set_edc_latency(1, 6);
+    #20;
+    phy_rst_n[1] = 1'b1;
+    model[1].disturb();
+    #300;
+    drain(4000, "after a ring write during a PHY reset");
+    ring_expect(2, REG_EDC_LATENCY, 16'd6, 16'h0007, "channel 1 EDC_LATENCY written during its PHY reset");
+    if (error_releases[1] != 0) error($sformatf("channel 1 released %0d reads with error around its PHY resets", error_releases[1]));
+    expect_all_reissues("ring write during a PHY reset");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the ring reset");
+  endtask
+
+  // run 9: every register, error frames, write-1-to-clear, a request while busy
+  task automatic test_ring_registers();
+    logic [15:0] value;
+    int earlier;
+    int nodes [2] = '{0, 7};
+    power_on();
+    ring_expect(0, REG_ATTEMPT_LIMIT, 16'd4, 16'hffff, "ATTEMPT_LIMIT at reset");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS at reset");
+    ring_expect(0, REG_ID, 16'h0000, 16'hffff, "top ID");
+    foreach (nodes[i]) begin
+      ring_expect(1 + nodes[i], REG_EDC_LATENCY, 16'd4, 16'hffff, "EDC_LATENCY at reset");
+      ring_expect(1 + nodes[i], REG_WINDOW_START, 16'd16, 16'hffff, "WINDOW_START at reset");
+      ring_expect(1 + nodes[i], REG_WINDOW_END, 16'd48, 16'hffff, "WINDOW_END at reset");
+      ring_expect(1 + nodes[i], REG_STATUS, 16'h0000, 16'hffff, "STATUS at reset");
+      ring_expect(1 + nodes[i], REG_ID, 16'h0001, 16'hffff, "ID");
+    end
+    foreach (nodes[i]) begin
+      set_edc_latency(nodes[i], 7 - i);
+      set_window(nodes[i], 10 + i, 60 + 3 * i);
+    end
+    set_attempt_limit(9);
+    foreach (nodes[i]) begin
+      ring_expect(1 + nodes[i], REG_EDC_LATENCY, 16'(7 - i), 16'h0007, "EDC_LATENCY written");
+      ring_expect(1 + nodes[i], REG_WINDOW_START, 16'(10 + i), 16'h00ff, "WINDOW_START written");
+      ring_expect(1 + nodes[i], REG_WINDOW_END, 16'(60 + 3 * i), 16'h00ff, "WINDOW_END written");
+    end
+    ring_expect(0, REG_ATTEMPT_LIMIT, 16'd9, 16'h000f, "ATTEMPT_LIMIT written");
+    start_traffic(8'h81);
+    #100;
+    drain(2000, "traffic with the registers changed");
+
+    // error frames
+    ring_op(RING_REFUSED, 1'b1, 4, REG_ID, 16'h1234, 16'h0000, 16'h0000, "write to a channel ID");
+    ring_expect(4, REG_ID, 16'h0001, 16'hffff, "channel ID after a write");
+    ring_op(RING_REFUSED, 1'b1, 0, REG_ID, 16'h00ff, 16'h0000, 16'h0000, "write to the top ID");
+    ring_op(RING_REFUSED, 1'b0, 8, 8'h05, 16'h0000, 16'h0000, 16'h0000, "read of an unlisted address");
+    ring_op(RING_REFUSED, 1'b1, 2, 8'hff, 16'h0003, 16'h0000, 16'h0000, "write of an unlisted address");
+    ring_op(RING_REFUSED, 1'b0, 0, 8'h01, 16'h0000, 16'h0000, 16'h0000, "read of top address 01");
+    ring_op(RING_REFUSED, 1'b1, 0, 8'h02, 16'h0001, 16'h0000, 16'h0000, "write of top address 02");
+    ring_expect(0, REG_ATTEMPT_LIMIT, 16'd9, 16'h000f, "ATTEMPT_LIMIT after error frames");
+    ring_op(RING_NOWHERE, 1'b0, 9, REG_ID, 16'h0000, 16'h0000, 16'h0000, "a frame for node 9, which does not exist");
+    ring_op(RING_NOWHERE, 1'b1, 15, REG_EDC_LATENCY, 16'h0001, 16'h0000, 16'h0000, "a frame for node 15, which does not exist");
+
+    // a request while one is in the ring is ignored
+    earlier = u_ring_host.responses;
+    u_ring_host.waiting = 1;
+    u_ring_host.send(u_ring_host.frame(1'b1, 8, REG_WINDOW_END, 16'd50));
+    u_ring_host.send(u_ring_host.frame(1'b1, 8, REG_WINDOW_END, 16'd61));
+    repeat (80) @(posedge ring_clk);
+    u_ring_host.waiting = 0;
+    if (u_ring_host.responses - earlier != 1)
+      error($sformatf("two requests back to back gave %0d responses", u_ring_host.responses - earlier));
+    else if (u_ring_host.last_response[15:0] != 16'd50)
+      error($sformatf("the response to the first of two requests was %h", u_ring_host.last_response));
+    ring_expect(8, REG_WINDOW_END, 16'd50, 16'h00ff, "WINDOW_END after a request while busy");
+    window_end[7] = 50;
+
+    // sticky bits and write-1-to-clear
+    set_window(0, 16, 48);
+    set_edc_latency(0, 4);
+    start_traffic(8'h01);
+    #60;
+    arm_fault(0, 1);
+    #120;
+    drain(3000, "a lane fault for the sticky bits");
+    ring_read(1, REG_STATUS, value);
+    if (!value[STATUS_LANE_ERROR]) error($sformatf("channel 0 STATUS %h lacks the lane error", value));
+    ring_op(RING_WRITE, 1'b1, 1, REG_STATUS, 16'h0004, value & 16'h003b, 16'h003f, "write-1-to-clear of the lane error bit");
+    ring_expect(1, REG_STATUS, value & 16'h003b, 16'h003f, "channel 0 STATUS after clearing one bit");
+    ring_write(1, REG_STATUS, 16'h003f, 16'h0000);
+    ring_expect(1, REG_STATUS, 16'h0000, 16'h003f, "channel 0 STATUS after clearing every bit");
+    credits_owed[5] += 40;
+    credits_owed[6] += 32;
+    #80;
+    ring_expect(0, REG_STATUS, 16'h2000, 16'hffff, "top STATUS after 72 credits on channel 5 and 64 on channel 6");
+    ring_write(0, REG_STATUS, 16'h2000, 16'h0000);
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after clearing the credit overflow");
+  endtask
+
+  // run 10: holding buffer and tag tracker overflow, with the scheduler breaking its limit
+  task automatic test_overflow();
+    logic [15:0] value;
+    credit_percent[4] = 0;
+    power_on();
+    set_window(6, 200, 255);
+    checking[4] = 1'b0;
+    read_limit[4] = 100;
+    issue_budget[4] = 72;
+    checking[6] = 1'b0;
+    phy_silent[6] = 1'b1;
+    read_limit[6] = 100;
+    issue_budget[6] = 72;
+    start_traffic(8'h51);
+    #150;
+    ring_expect(0, REG_STATUS, 16'h0010, 16'h00ff, "top STATUS after 72 reads into channel 4 without credits");
+    ring_expect(7, REG_STATUS, 16'h0020, 16'h0020, "channel 6 STATUS after 72 tags without bursts");
+    ring_expect(5, REG_STATUS, 16'h0000, 16'h003f, "channel 4 STATUS, which has only its holding buffer full");
+    #100;
+    ring_expect(0, REG_STATUS, 16'h0010, 16'h00ff, "top STATUS, still sticky");
+    ring_write(0, REG_STATUS, 16'h0010, 16'h0000);
+    ring_expect(0, REG_STATUS, 16'h0000, 16'h00ff, "top STATUS after clearing");
+    ring_read(7, REG_STATUS, value);
+    if (!value[STATUS_TRACKER_OVERFLOW]) error($sformatf("channel 6 tracker overflow is not sticky: %h", value));
+    ring_write(7, REG_STATUS, 16'h0020, 16'h0000);
+    ring_expect(7, REG_STATUS, 16'h0000, 16'h0020, "channel 6 tracker overflow after clearing");
+    stop_traffic();
+    model[4].forget();
+    model[6].forget();
+    drain(2000, "channel 0 beside the overflows");
+    core_reset(40);
+    checking[4] = 1'b1;
+    credit_percent[4] = 100;
+    read_limit[4] = 64;
+    issue_budget[4] = -1;
+    checking[6] = 1'b1;
+    phy_silent[6] = 1'b0;
+    read_limit[6] = 64;
+    issue_budget[6] = -1;
+    set_window(6, 16, 48);
+    for (int n = 0; n < CHANNELS; n++) enter_disturbed(n);
+    start_traffic(8'h50);
+    #200;
+    drain(2000, "clean traffic after the overflows");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'h00ff, "top STATUS after clean traffic");
+  endtask
+
+  // run 11: lane skews of 0, 0.5 and 1.0 ns with the cclk phase swept under sustained traffic
+  task automatic test_skew_sweep();
+    int skews [3] = '{0, 500, 1000};
+    for (int n = 0; n < CHANNELS; n++) set_skew(n, skews[n % 3]);
+    power_on();
+    start_traffic(8'hff);
+    for (int step = 0; step < 20; step++) begin
+      #60;
+      cclk_stretch_ps = 47 + 5 * step;
+    end
+    drain(2000, "skew sweep");
+    for (int n = 0; n < CHANNELS; n++) expect_status(n, 16'h0000, 16'h003f, "after the skew sweep");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the skew sweep");
+  endtask
+
+  // run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    cclk_high_ps = int'(period_ns * 500.0);
+    cclk_low_ps = int'(period_ns * 1000.0) - cclk_high_ps;
+    errors = 0;
+    rng = new(seed);
+    set_defaults();
+    watchdog_ns = 20000;
+    fork
+      begin
+        #(watchdog_ns);
+        finish_run($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+      end
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "edc_retry": test_edc_retry();
+      "alignment": test_alignment();
+      "credits": test_credits();
+      "reissue_contention": test_reissue_contention();
+      "core_reset": test_core_reset();
+      "phy_reset": test_phy_reset();
+      "ring_reset": test_ring_reset();
+      "ring_registers": test_ring_registers();
+      "overflow": test_overflow();
+      "skew_sweep": test_skew_sweep();
+      default: finish_run($sformatf("unknown test %s", test_name));
+    endcase
+    if (u_ring_host.unasked != 0) error($sformatf("%0d ring responses came without a request", u_ring_host.unasked));
+    if (u_ring_host.active_in_reset != 0) error("ring_out_valid during the ring reset");
+    finish_run("");
+  end
+
+endmodule
