@@ -6,7 +6,8 @@ EQUIV_TOOL := eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
 PNR_FLAGS     := -no_init -no_splash -exit -threads $(THREADS)
-EQUIV_WALL_S  ?= 3600
+export PNR_HOOKS := tools/pnr_hooks.tcl
+EQUIV_WALL_S  ?= 900
 
 comma := ,
 empty :=
@@ -40,7 +41,9 @@ endef
 # equivalence of a netlist with its RTL
 # $(call equivalence,TOP,WORK_DIR,NETLIST,STAGES,SOURCES,PARAMETERS,CLOCKS,MACRO_LIBS,CONSTANTS,REMOVED_OUTPUTS)
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real
-# folder with its inputs one level down.
+# folder with its inputs one level down. Where the reference holds x (a read past the end of an
+# array, say), the job lets that x take any value, as the reference writer's manual asks, and the
+# findings behind it are printed.
 define equivalence
 	@rm -rf $(2) && mkdir -p $(2)/in
 	cp $(3) $(2)/in/net.v
@@ -49,6 +52,7 @@ define equivalence
 	  $(foreach port,$(10),--remove-port $(port)) \
 	  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(5) > $(2)/ref.log 2>&1 \
 	  || (tail -20 $(2)/ref.log; exit 1)
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings | sed 's/^/reference holds x: /' || true
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -56,7 +60,7 @@ define equivalence
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(8),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.findings && echo dont_care || echo free)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(7),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
@@ -68,7 +72,17 @@ define equivalence
 	  status=$$?; tail -2 equiv.log; test $$status -eq 0
 endef
 
-# the partition's synthesized netlist against its RTL
-.PHONY: equiv-channel
+# the partition's netlists against its RTL: after synthesis, and after global and detailed placement
+# with scan held off and the scan outputs taken off both sides
+CHANNEL_SCAN_HELD := scan_en: 0
+CHANNEL_SCAN_OUTPUTS := scan_out
+
+.PHONY: equiv-channel equiv-channel-global equiv-channel-placed
 equiv-channel: $(BUILD)/channel/synth/synth.v
 	$(call equivalence,rra_channel,$(BUILD)/channel/equiv,$<,$(BUILD)/channel/synth/stages,$(CHANNEL_RTL),$(CHANNEL_PARAMETERS),$(CHANNEL_CLOCKS))
+
+equiv-channel-global: $(BUILD)/channel/equiv_netlists/global.v
+	$(call equivalence,rra_channel,$(BUILD)/channel/equiv_global,$<,$(BUILD)/channel/synth/stages,$(CHANNEL_RTL),$(CHANNEL_PARAMETERS),$(CHANNEL_CLOCKS),,$(CHANNEL_SCAN_HELD),$(CHANNEL_SCAN_OUTPUTS))
+
+equiv-channel-placed: $(BUILD)/channel/equiv_netlists/placed.v
+	$(call equivalence,rra_channel,$(BUILD)/channel/equiv_placed,$<,$(BUILD)/channel/synth/stages,$(CHANNEL_RTL),$(CHANNEL_PARAMETERS),$(CHANNEL_CLOCKS),,$(CHANNEL_SCAN_HELD),$(CHANNEL_SCAN_OUTPUTS))
