@@ -1,4 +1,4 @@
-# channel partition: synthesis, floorplan, placement and views
+# channel partition: synthesis, floorplan, placement, clock trees and views
 
 CHANNEL_DIR := $(BUILD)/channel
 CHANNEL_SDC := constraints/rra_channel/func.sdc
@@ -17,7 +17,7 @@ channel_sum = $(addprefix $(CHANNEL_SUMS)/,$(addsuffix .sum,$(1)))
 export SS_LIBS
 export CHANNEL_DIR
 
-.PHONY: synth-channel equiv-channel floorplan place views picture-channel early-channel channel-ci FORCE
+.PHONY: synth-channel floorplan place cts views picture-channel early-channel ci-channel FORCE
 
 # a stage reruns only when the content of an input changed
 $(CHANNEL_SUMS)/%.sum: FORCE
@@ -64,6 +64,26 @@ $(CHANNEL_DIR)/6_placed.odb $(CHANNEL_DIR)/placed.def &: $(CHANNEL_DIR)/5_stitch
     $(call channel_sum,flow/channel/detail_place.tcl flow/channel/checks.tcl)
 	$(call pnr_stage,flow/channel/detail_place.tcl,$(CHANNEL_DIR)/logs/6_placed.log)
 
+# clock trees and timing repair on the built trees
+cts: $(CHANNEL_DIR)/7_cts.odb
+
+$(CHANNEL_DIR)/7_cts.odb $(CHANNEL_DIR)/cts.def &: $(CHANNEL_DIR)/6_placed.odb \
+    $(call channel_sum,flow/channel/corners.tcl flow/channel/cts.tcl flow/channel/checks.tcl flow/channel/clock_report.tcl)
+	$(call pnr_stage,flow/channel/cts.tcl,$(CHANNEL_DIR)/logs/7_cts.log)
+	$(call pnr_stage,flow/channel/clock_report.tcl,$(CHANNEL_DIR)/logs/7_clock_report.log)
+	@grep '^clock ' $(CHANNEL_DIR)/logs/7_clock_report.log
+
+# netlists for the equivalence check, without taps and scan outputs
+$(CHANNEL_DIR)/equiv_netlists/global.v: export EQUIV_DATABASE = $(CHANNEL_DIR)/4_global.odb
+$(CHANNEL_DIR)/equiv_netlists/placed.v: export EQUIV_DATABASE = $(CHANNEL_DIR)/6_placed.odb
+$(CHANNEL_DIR)/equiv_netlists/%.v: export EQUIV_NETLIST = $@
+
+$(CHANNEL_DIR)/equiv_netlists/global.v: $(CHANNEL_DIR)/4_global.odb $(call channel_sum,flow/channel/equiv_netlist.tcl)
+	$(call pnr_stage,flow/channel/equiv_netlist.tcl,$(CHANNEL_DIR)/logs/equiv_global.log)
+
+$(CHANNEL_DIR)/equiv_netlists/placed.v: $(CHANNEL_DIR)/6_placed.odb $(call channel_sum,flow/channel/equiv_netlist.tcl)
+	$(call pnr_stage,flow/channel/equiv_netlist.tcl,$(CHANNEL_DIR)/logs/equiv_placed.log)
+
 # abstract and timing views for the top, one session a corner
 CHANNEL_CORNERS := SS TT FF
 views: $(CHANNEL_DIR)/views/rra_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_DIR)/views/rra_channel_$(corner).lib)
@@ -87,7 +107,12 @@ picture-channel: $(CHANNEL_DIR)/placed.def
 
 # early sign-off on the placed layout
 early-channel: $(CHANNEL_DIR)/placed.def
-	signoff run signoff/rra_channel.toml --early $< --out $(CHANNEL_DIR)/so_early
+	signoff run signoff/rra_channel.toml --early $< --out $(CHANNEL_DIR)/so_early -j $(THREADS)
 
-# the flow through global placement, as continuous integration runs it
-channel-ci: $(CHANNEL_DIR)/4_global.odb
+# what continuous integration runs for the partition: synthesis, the checked flow through global
+# placement and the proof of its netlist, then detailed placement for the early sign-off and the
+# floorplan check
+ci-channel: $(CHANNEL_DIR)/placed.def
+	$(MAKE) --no-print-directory equiv-channel-global
+	$(MAKE) --no-print-directory check-floorplan LEVEL=channel
+	$(MAKE) --no-print-directory early-channel

@@ -104,14 +104,7 @@ Equivalence
 
 ``make equiv-channel CHANNEL_PARAMETERS=EB_DEPTH=10`` compared the synthesized
 netlist with the RTL under free registers and ended with no answer after
-1,200 s on four threads, which counts as a failure:
-
-.. code-block:: text
-
-   diagnosis: not decided (no-proof): _4446_[1]:data (273 gates over 26 inputs and registers), ... and 5 more
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset,
-   which may be cclk_rst_n=0, phy_rst_n=0, ring_rst_n=0
-
-Nine points stayed open. The next attempt names the three resets in the job
+1,200 s on four threads, which counts as a failure (the checker's own lines
+are kept under tools/excerpts). Nine points stayed open. The next attempt names the three resets in the job
 and pairs registers by name, which synthesis keeps. The placed netlist (with
 scan) has not been compared yet.

@@ -60,3 +60,91 @@ Runs
      - n/a
      - n/a
      - n/a
+   * - top, first synthesis
+     - synthesis, 75,424 cells
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 49,071 (with macros)
+   * - top, scan ports timed against cclk (top-placement)
+     - stopped in setup repair
+     - -774
+     - -40,639
+     - n/a
+     - 0.10
+     - n/a
+     - n/a
+   * - top, 775.0 x 157.7 um L (top-placement)
+     - detailed placement, 67% utilization with macros
+     - +84
+     - 0
+     - +1.0
+     - 0.10
+     - not routed
+     - 12,660 (cells), 81,120 (with macros)
+   * - channel, synchronizer stage pairs kept on the chains (channel-scan-order)
+     - detailed placement, 53% utilization
+     - +139
+     - 0
+     - +11.8
+     - 0.10
+     - not routed
+     - 3,936
+   * - channel, equivalence, synthesized, resets named (channel-equivalence)
+     - no answer after 600 s (exit 2), counted as failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - channel, equivalence, synthesized and after global and detailed placement (channel-equivalence)
+     - proved (exit 0), 15 to 16 s each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - channel, equivalence of a placed netlist with one gate changed (channel-equivalence)
+     - not equivalent (exit 1), as intended
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - channel, ``make ci-channel`` from an empty folder (channel-signoff-setup)
+     - early sign-off PARTIAL, 5 passed, 2 min 50 s
+     - +139
+     - 0
+     - +11.8
+     - 0.10
+     - not routed
+     - 3,936
+   * - channel, clock trees, clock gates copied (channel-clock-tree)
+     - clock trees and repair, 56% utilization
+     - +118
+     - 0
+     - +9.6
+     - 0.10
+     - not routed
+     - 4,111
+   * - channel, clock trees, no copies, hold at SS (channel-clock-tree)
+     - clock trees and repair, 55% utilization
+     - +105
+     - 0
+     - +9.7 (SS), -3.6 (FF)
+     - 0.10
+     - not routed
+     - 4,080
+   * - channel, clock trees, hold at SS and FF (channel-clock-tree)
+     - clock trees and repair, 56% utilization
+     - +104
+     - 0
+     - +14.9 (SS), +2.0 (FF)
+     - 0.10
+     - not routed
+     - 4,110

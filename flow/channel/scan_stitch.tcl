@@ -49,24 +49,78 @@ foreach inst [$block getInsts] {
   lappend members($domain) [list $band $along [$inst getName]]
 }
 
+# second stages of the synchronizers, which ride behind their first stages
+# Stages are paired by instance and bit, since synthesis may give the two stages unlike suffixes.
+proc stage_key {name stage} {
+  set pattern [string map [list STAGE $stage] {^(.*_sync\.)STAGE(\\?\[\d+\\?\])?(\$|$)}]
+  if {[regexp $pattern $name -> owner bit]} {
+    return "$owner$bit"
+  }
+  return ""
+}
+set second_by_key {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set key [stage_key [$inst getName] stage2]
+  if {$key ne ""} {
+    dict set second_by_key $key [$inst getName]
+  }
+}
+set partners {}
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set key [stage_key [$inst getName] stage1]
+  if {$key eq ""} continue
+  if {![dict exists $second_by_key $key]} {
+    error "synchronizer stage [$inst getName] has no scanned second stage"
+  }
+  set second [dict get $second_by_key $key]
+  dict set partners [$inst getName] $second
+  dict set second_stages $second [$inst getName]
+}
+proc first_stage_partner {name} {
+  global partners
+  if {[dict exists $partners $name]} {
+    return [dict get $partners $name]
+  }
+  return ""
+}
+
 # one sequence through the domains, ordered so that every change of clock is a crossing the design
-# already has (ring to lane 0 configuration, lane 0 to core, core to lane 1), then cut into chains
+# already has (ring to lane 0 configuration, lane 0 to core, core to lane 1)
+# A synchronizer's first stage is followed at once by its own second stage, so that the first stage
+# drives nothing else in shift mode either.
 set sequence {}
 foreach domain {ring_clk rclk0 cclk rclk1} {
   puts "scan: $domain has [llength $members($domain)] flops"
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -index 2 $members($domain)]]] {
-    lappend sequence [list [$block findInst [lindex $entry 2]] $domain]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $members($domain)]]] {
+    set name [lindex $entry 2]
+    if {[dict exists $second_stages $name]} continue
+    lappend sequence [list [$block findInst $name] $domain]
+    set partner [first_stage_partner $name]
+    if {$partner ne ""} {
+      lappend sequence [list [$block findInst $partner] $domain]
+    }
   }
 }
 set total [llength $sequence]
-set per_chain [expr {($total + $chain_count - 1) / $chain_count}]
-if {$per_chain > $chain_limit} {
-  error "$total scan flops need more than $chain_count chains of $chain_limit"
-}
+puts "scan: [dict size $second_stages] synchronizer stage pairs kept together"
 
-# a chain never ends on the first stage of a synchronizer
-proc is_first_stage {inst} {
-  regexp {sync\.stage1(\[|\$)} [$inst getName]
+# chains of nearly equal length, with a cut that would split a stage pair moved one flop later
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chain_count}]
+  if {$end < $total && [first_stage_partner [[lindex $sequence [expr {$end - 1}] 0] getName]] ne ""} {
+    incr end
+  }
+  set links [lrange $sequence $start [expr {$end - 1}]]
+  if {[llength $links] > $chain_limit} {
+    error "$total scan flops need more than $chain_count chains of $chain_limit"
+  }
+  lappend chains $links
+  set start $end
 }
 
 proc output_net {inst} {
@@ -96,10 +150,7 @@ set chain_file [open $channel_dir/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance\tclock"
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set links [lrange $sequence [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  while {[is_first_stage [lindex $links end 0]]} {
-    set links [linsert [lrange $links 0 end-2] end [lindex $links end] [lindex $links end-1]]
-  }
+  set links [lindex $chains $chain]
 
   set previous [port_net "scan_in\[$chain\]"]
   set previous_domain ""
