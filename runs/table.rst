@@ -77,13 +77,13 @@ Runs
      - n/a
      - n/a
    * - top, 775.0 x 157.7 um L (top-placement)
-     - detailed placement, 67% utilization with macros
-     - +84
+     - detailed placement, 68% utilization with macros
+     - +76
      - 0
-     - +1.0
+     - +1.2
      - 0.10
      - not routed
-     - 12,660 (cells), 81,120 (with macros)
+     - 12,684 (cells), 81,144 (with macros)
    * - channel, synchronizer stage pairs kept on the chains (channel-scan-order)
      - detailed placement, 53% utilization
      - +139

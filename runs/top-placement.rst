@@ -31,6 +31,9 @@ little wider than the plan's 770 um.
      - 62.1 um, corridor under the notch 31.9 um
    * - SRAM row
      - y 123.12 um, groups 72.85 um wide, logic gaps 19.70 um
+   * - cclk pin
+     - north edge at x 365.3 um, in the gap between the L2 pins of channels 4
+       and 5
    * - taps and end caps
      - 11,847 (taps every 25 um and end caps at every row end)
 
@@ -38,7 +41,9 @@ Each group's SRAMs 0 and 2 are mirrored (MY), so each pair faces a logic gap
 with its pins, and neighbouring SRAMs stand back to back. The power grid has M1
 and M2 rails, M5 and M6 straps at 10.8 um in the strip and the band, and M7, M8
 and M9 straps at 10.8 um over the whole die, joined to the partitions' M6 pins
-and the SRAMs' M4 pins. Bump sources are not set yet.
+and the SRAMs' M4 pins. ``check_power_grid`` found every shape of VDD and
+VSS connected on the placed layout, run by hand without terminals because the
+bump sources are not set yet.
 
 Placement
 ---------
@@ -50,10 +55,7 @@ the path from an rclk0 flop was timed as a cclk path. The scan ports are now
 bounded as asynchronous ports in func mode (``set_max_delay`` with
 ``set_false_path -hold``), since no chain shifts in that mode.
 
-.. code-block:: text
-
-   Iter | Removed | Resized | ... |    WNS   |    TNS     | Viol | Worst
-      5r|     826 |   42093 | ... | -774.132 |   -40639.1 |   56 | scan_out[17]
+The router's repair log of that run is kept under tools/excerpts.
 
 After that change, with one strip buffer (BUFx4) added below each rclk pin,
 the placement is legal and setup is met with room.
@@ -69,30 +71,30 @@ the placement is legal and setup is met with room.
      - detailed placement
    * - worst setup slack, cclk
      - -774 ps (``scan_out[17]``)
-     - +84 ps (``u_aligner_ch5.head_hole``)
+     - +76 ps (``u_aligner_ch0.head_hole``)
    * - total negative slack
      - -40,639 ps
      - 0
    * - worst hold slack (ideal clocks)
      - not reached
-     - +1.0 ps
+     - +1.2 ps
    * - placed cells (without taps)
      - not reached
-     - 97,324 (7.8% SLVT)
+     - 97,456 (6.2% SLVT)
    * - port buffers
      - 5,000
      - 5,000, and 2 for ``scan_mode`` and ``scan_en``, 16 for the lane clocks
    * - cell area, utilization with macros
      - not reached
-     - 12,660 um2, 67%
+     - 12,684 um2, 68%
    * - global placement overflow
      - not reached
      - 0.099
 
-The worst paths are inside the aligners (the head slot's hole and fail state,
-the head tag, the queue counters), at +84 ps. Before setup repair the worst
-path was the core reset into channel 7's partition, at -14 ps against its
-941 ps bound. The long hops across the band all meet in one cycle, so
+The worst paths are inside the aligners (the head slot's hole state and the
+queue counters), from +76 ps. Before setup repair the worst path was the core
+reset into channel 7's partition, at -21 ps against its 941 ps bound, with two
+endpoints under the repair's 10 ps margin. The long hops across the band all meet in one cycle, so
 no channel needs a repeater stage at this stage:
 
 .. list-table::
@@ -102,38 +104,37 @@ no channel needs a repeater stage at this stage:
      - arrival
      - slack
    * - channel 7 burst to its aligner input register (about 175 um west)
-     - 293 ps
-     - +596 ps
+     - 297 ps
+     - +591 ps
    * - channel 6 burst to its aligner input register
-     - 281 ps
-     - +610 ps
+     - 275 ps
+     - +616 ps
+   * - channel 3 burst to its aligner input register
+     - 272 ps
+     - +621 ps
    * - channel 0 burst to its aligner input register
-     - 166 ps
-     - +725 ps
+     - 161 ps
+     - +729 ps
    * - tag pipe to channel 0's read tag pins
-     - 410 ps
-     - +383 ps
+     - 332 ps
+     - +458 ps
    * - reissue arbiter to the notch pins
-     - 383 ps
-     - +103 ps
+     - 399 ps
+     - +87 ps
 
 These figures rest on ideal clocks and estimated wires. The SRAM clock offset
 of the plan, which costs up to 150 ps on the paths into the SRAMs, is not
-applied yet. The worst SRAM input paths (``waddr_in`` of channel 4's SRAM 0 and
-``ren_in`` of channel 6's SRAM 0) have +95 ps, so the offset would have to stay
-under about 95 ps or these paths need repair first.
+applied yet. The worst SRAM input paths (``waddr_in`` of channel 5's SRAM 0 and
+``ren_in`` of channel 6's SRAM 0) have +89 ps, so these paths need repair
+before an offset of more than about 90 ps.
 
 A global route of the placed design, run by hand as a check and not part of
-the flow, ended with no overflow after four extra rounds (5,536 edges short
-after the first routes). The busiest layers were M4 (19.0%) and M6 (18.8%),
-and the tightest spot was at the south end of the pin edge of channel 6's
-SRAM 3, at 119% of what detailed routing can fill, with 0.4% of the die above
-100%.
+the flow, ended with no overflow after three extra rounds (5,399 edges short
+after the first routes). The busiest layers were M4 (19.0%) and M6 (18.6%),
+and the tightest spot was over channel 6's SRAM 2, at 121% of what detailed
+routing can fill, with 0.5% of the die above 100%.
 
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow of the first routes: 7167 tracks on 5536 gcell edges, 5536 edges short of tracks.
-   [INFO GRT-9011] Tightest area (502.7, 123.1) (505.0, 125.4) um: 119% of what detailed routing can fill; 0.4% of the die is above 100%.
+The router's own lines of this check are kept under tools/excerpts.
 
 Size
 ----
@@ -155,10 +156,10 @@ the functional clocks at 0 by case analysis. The run then gave:
 
 .. code-block:: text
 
-   PASS  placement    2 of 2 items passed, 35 s
-   PASS  exceptions   3 of 3 items passed, 515 s
-   PASS  constrained  19 of 19 items passed, 524 s
-   PASS  sdc          38 of 38 items passed, 528 s
+   PASS  placement    2 of 2 items passed, 32 s
+   PASS  exceptions   3 of 3 items passed, 476 s
+   PASS  constrained  19 of 19 items passed, 485 s
+   PASS  sdc          38 of 38 items passed, 489 s
    figures: timed_endpoints=44494 exceptions=16 excepted_endpoints=458 max_delays_ns=0.941
    SIGNOFF PARTIAL rra_top (not signed off): 5 passed; not run: design, bench, ...
 
@@ -169,18 +170,19 @@ yet, and that the resets and the scan ports in func mode are timed by
 Floorplan check
 ---------------
 
-``make top-check`` holds the placed DEF to the floorplan: the L outline and
-notch, the partitions' order, pitch and channels, the SRAM row with R0 and MY
-only and no pin edge against a neighbour, every port on its side, and the
-signal layers of the placement script. It passed on this layout. On a copy with
-one SRAM flipped to FS and ``sched_reissue_valid`` moved to the west edge (made
-from the previous placement of the same floorplan) it failed as it should:
+``make top-check`` runs the project's floorplan and scan check
+(``scripts/check_floorplan.py``) on the placed top. Every floorplan target
+passed: pin sides of all 5,086 pins, cclk in the middle third of the die, the
+partitions R0 in channel order 6.48 um above the south edge, channels of
+10.42 um, 16 SRAMs MY and 16 R0, and the keep-outs around the 40 macros. The
+scan targets fail, because the top's own chains (64 to 95) are not stitched
+yet:
 
 .. code-block:: text
 
-   FAIL SRAM at x 247.681 is oriented FS
-   FAIL port sched_reissue_valid is on the west side, not the notch's west-facing edge
-   floorplan check: 108961 components, 5086 pins, 2 faults
+   FAIL  top scan chains: 0 of 32 chains traced from scan_in to scan_out
+   FAIL  top scan coverage: 0 of 17105 flops scanned, on one chain each, shifted by scan_en
+   10 passed, 6 failed
 
 Not checked here
 ----------------

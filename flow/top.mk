@@ -1,0 +1,66 @@
+# top level: synthesis around the hardened partitions, floorplan and placement
+
+TOP_DIR := $(BUILD)/top
+TOP_SDC := constraints/rra_top/func.sdc
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# the partition enters as its abstract and slow-corner timing view
+TOP_CHANNEL_VIEWS ?= $(BUILD)/channel/views
+TOP_CHANNEL_LEF := $(TOP_CHANNEL_VIEWS)/rra_channel.lef
+TOP_CHANNEL_LIB := $(TOP_CHANNEL_VIEWS)/rra_channel_SS.lib
+TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(TOP_CHANNEL_LIB)
+
+# the partition's own RTL stays out, so that synthesis keeps it as the view's cell
+TOP_PARTITION_RTL := rtl/rra_channel.sv rtl/rra_lane_capture.sv rtl/rra_elastic_buffer.sv rtl/rra_lane_join.sv \
+  rtl/rra_tag_tracker.sv
+TOP_RTL := $(filter-out $(TOP_PARTITION_RTL),$(sort $(wildcard rtl/*.sv)))
+
+TOP_STAGE_SCRIPTS := flow/top/libraries.tcl
+TOP_FLOORPLAN_SCRIPTS := $(TOP_STAGE_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power.tcl
+TOP_PLACE_SCRIPTS := $(TOP_STAGE_SCRIPTS) flow/top/place.tcl
+
+TOP_STAGES := $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def
+$(TOP_STAGES): export PLATFORM_DIR := $(TOP_PLATFORM)
+$(TOP_STAGES): export SS_LIBS := $(SS_LIBS)
+$(TOP_STAGES): export CHANNEL_LEF := $(TOP_CHANNEL_LEF)
+$(TOP_STAGES): export CHANNEL_LIB := $(TOP_CHANNEL_LIB)
+$(TOP_STAGES): export TOP_DIR := $(TOP_DIR)
+$(TOP_STAGES): export TOP_SDC := $(TOP_SDC)
+$(TOP_STAGES): export TOP_NETLIST := $(TOP_DIR)/synth/synth.v
+
+.PHONY: top-synth top-floorplan top-place top-check top-early top-picture top-ci
+
+# synthesis
+top-synth: $(TOP_DIR)/synth/synth.v
+
+$(TOP_DIR)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS)
+	$(call synthesize,rra_top,$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_RTL),,$(TOP_MACRO_LIBS))
+
+# floorplan: outline, partitions, sram groups, taps, pins and power grid
+top-floorplan: $(TOP_DIR)/floorplan.odb
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/synth.v $(TOP_CHANNEL_LEF) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS)
+	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
+
+# placement: port buffers, global and detailed placement, timing at the slow corner
+top-place: $(TOP_DIR)/placed.def
+
+$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/floorplan.odb $(TOP_PLACE_SCRIPTS)
+	$(call pnr_stage,flow/top/place.tcl,$(TOP_DIR)/logs/place.log)
+
+# the placed layout against the planned floorplan
+top-check: $(TOP_DIR)/placed.def
+	$(MAKE) --no-print-directory check-floorplan LEVEL=top
+
+# early sign-off of the constraints and taps on the placed layout
+top-early: $(TOP_DIR)/placed.def
+	signoff run signoff/rra_top.toml --early $< --out $(TOP_DIR)/so_early
+
+# the top's part of continuous integration, on the partition's views
+top-ci: top-check top-early
+
+# layout picture for the documents, drawn at twice its size and shrunk
+top-picture: $(TOP_DIR)/placed.def flow/top/picture.tcl flow/top_picture.py
+	PLATFORM_DIR=$(TOP_PLATFORM) CHANNEL_LEF=$(TOP_CHANNEL_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP_DIR))/placed_large.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	python3 flow/top_picture.py $(TOP_DIR)/placed_large.png doc/images/rra_top_placed.png 2
