@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all lint test model synth place signoff clean
+.PHONY: all ci ci-bench ci-top clean
 
 all: place
 
@@ -12,6 +12,19 @@ all: place
 -include flow/channel.mk
 -include flow/top.mk
 -include scripts/checks.mk
+
+# continuous integration: the locked limits, design descriptions and benches of
+# both levels, the partition through placement with its equivalence proof,
+# early sign-off and floorplan check, and the top's early sign-off on its
+# synthesized netlist
+ci: ci-bench ci-channel check-floorplan-selftest ci-top
+
+ci-bench:
+	signoff run signoff/rra_channel.toml --only lock,design,bench --out $(BUILD)/ci/channel
+	signoff run signoff/rra_top.toml --only lock,design,bench --out $(BUILD)/ci/top
+
+ci-top: $(BUILD)/top/synth/synth.v
+	signoff run signoff/rra_top.toml --early $< --out $(BUILD)/ci/top_early
 
 clean:
 	rm -rf $(BUILD)/*
