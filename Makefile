@@ -23,8 +23,8 @@ ci-bench:
 	signoff run signoff/rra_channel.toml --only lock,design,bench --out $(BUILD)/ci/channel
 	signoff run signoff/rra_top.toml --only lock,design,bench --out $(BUILD)/ci/top
 
-ci-top: $(BUILD)/top/synth/synth.v
-	signoff run signoff/rra_top.toml --early $< --out $(BUILD)/ci/top_early
+ci-top: views $(BUILD)/top/synth/synth.v
+	signoff run signoff/rra_top.toml --early $(BUILD)/top/synth/synth.v --out $(BUILD)/ci/top_early
 
 clean:
 	rm -rf $(BUILD)/*
