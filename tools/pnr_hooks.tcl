@@ -5,3 +5,7 @@
 # the 80 ps budget to routing. It also copies clock muxes and gates, which would then stand outside
 # their wrappers in any threshold, and may pick inverters.
 set cts_tool_options {-max_skew 60 -no_gate_clones -no_inverters}
+
+# the top's trees take the same options, and no tree waits for a later one, which would undo the
+# SRAMs' early offset; the SRAM clock pins (25 fF each) get leaf buffers enough for sharp edges
+set top_cts_tool_options [concat $cts_tool_options -no_tree_balance -max_sink_slew 50]

@@ -86,3 +86,13 @@ equiv-channel-global: $(BUILD)/channel/equiv_netlists/global.v
 
 equiv-channel-placed: $(BUILD)/channel/equiv_netlists/placed.v
 	$(call equivalence,rra_channel,$(BUILD)/channel/equiv_placed,$<,$(BUILD)/channel/synth/stages,$(CHANNEL_RTL),$(CHANNEL_PARAMETERS),$(CHANNEL_CLOCKS),,$(CHANNEL_SCAN_HELD),$(CHANNEL_SCAN_OUTPUTS))
+
+# one bench run in the simulator, four-state; a run passes when its last verdict is BENCH PASS
+# $(call simulate,TOP,FILES,PLUSARGS,LOG)
+SIM_THREADS ?= 4
+define simulate
+	@mkdir -p $(dir $(4))
+	$(SIM_TOOL) sim --top $(1) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1 \
+	  $(2) $(3) > $(4) 2>&1 || (grep -E 'BENCH|rror' $(4) | head -20; exit 1)
+	@grep -E '^BENCH (PASS|FAIL)' $(4) | tail -1 | grep -q '^BENCH PASS' || (grep -E 'BENCH' $(4) | tail -5; exit 1)
+endef
