@@ -89,7 +89,8 @@
       "+test=ring_reset +seed=8",
       "+test=ring_registers +seed=9",
       "+test=overflow +seed=10",
-      "+test=skew_sweep +seed=11"
+      "+test=skew_sweep +seed=11",
+      "+test=lone_faults +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

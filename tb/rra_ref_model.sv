@@ -28,6 +28,7 @@ package rra_ref_model;
     int attempt_limit;
     read_record reads[$];
     longint shifted_releases;
+    longint relaxed_releases;
     longint released;
     longint errors_released;
     longint worst_latency_ps;
@@ -41,6 +42,7 @@ package rra_ref_model;
       worst_latency_ps = 0;
       latency_from_ps = 0;
       shifted_releases = 0;
+      relaxed_releases = 0;
     endfunction
 
     function int find(logic [7:0] tag);
@@ -166,6 +168,7 @@ package rra_ref_model;
         if (!head.retried && head.launch_ps >= 0 && head.launch_ps >= latency_from_ps && now_ps - head.launch_ps > worst_latency_ps)
           worst_latency_ps = now_ps - head.launch_ps;
       end
+      if (head.neighbors.size() > 0) relaxed_releases++;
       void'(reads.pop_front());
       released++;
       return "";

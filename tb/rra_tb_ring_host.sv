@@ -52,6 +52,15 @@ module rra_tb_ring_host (
     ring_in_data <= $bits(ring_in_data)'(32'h5a5a_0000 ^ request);
   endtask
 
+  // frames on the two edges after the reset input rises, left valid for the caller's next send
+  task automatic drive_ignored(logic [31:0] first, logic [31:0] second);
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= first;
+    @(negedge ring_clk);
+    ring_in_data <= second;
+  endtask
+
   // a request and its response; timed_out is set when none came within limit_cycles
   task automatic access(input logic [31:0] request, input int limit_cycles, output logic [31:0] response, output bit timed_out);
     int earlier;

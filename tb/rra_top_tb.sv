@@ -250,6 +250,7 @@ module rra_top_tb;
   int corrupt_most [CHANNELS];
   int forced_plan [CHANNELS];
   int issue_budget [CHANNELS];
+  int issue_request [CHANNELS];
   bit phy_silent [CHANNELS];
   int bucket_ps [CHANNELS];
   logic [7:0] next_tag [CHANNELS];
@@ -275,6 +276,7 @@ module rra_top_tb;
   bit pairing_by_time [CHANNELS];
   bit previous_sent [CHANNELS];
   bit first_cycle_armed = 1'b0;
+  int since_reset;
   logic [7:0] previous_tag [CHANNELS];
 
   // l2
@@ -282,6 +284,9 @@ module rra_top_tb;
   int credits_owed [CHANNELS];
   int credit_count [CHANNELS];
   int credit_percent [CHANNELS];
+  bit credit_sent [CHANNELS];
+  bit credit_late1 [CHANNELS];
+  bit credit_late2 [CHANNELS];
   int drain_cycles [CHANNELS];
   longint credit_due [CHANNELS][$];
   longint releases [CHANNELS];
@@ -308,6 +313,8 @@ module rra_top_tb;
   expected_reissue_t expected_reissues [CHANNELS][$];
   longint accepted_reissues [CHANNELS];
   longint phy_reset_from_ps [CHANNELS];
+  longint no_offer_from_ps [CHANNELS];
+  longint no_offer_to_ps [CHANNELS];
   longint round_robin_checks;
   int accepted_order [$];
 
@@ -331,6 +338,7 @@ module rra_top_tb;
   function automatic void finish_run(string reason);
     if (finished) return;
     finished = 1'b1;
+    $display("run %s ended at %0.3f ns", test_name, now_ps() / 1000.0);
     if (errors == 0 && reason == "") $display("BENCH PASS");
     else if (reason != "") $display("BENCH FAIL %s", reason);
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
@@ -558,7 +566,7 @@ module rra_top_tb;
     bit issue;
     tag_valid[n] <= 1'b0;
     tag_value[n] <= 8'(rng.next64());
-    if (cclk_rst_n !== 1'b1) return;
+    if (since_reset < 3) return;
     bucket_ps[n] += int'(cycle_ps);
     if (bucket_ps[n] > 2 * RCLK_PS) bucket_ps[n] = 2 * RCLK_PS;
     if (bucket_ps[n] < RCLK_PS) return;
@@ -573,7 +581,8 @@ module rra_top_tb;
         attempt = model[n].reads[index].attempts;
         issue = 1'b1;
       end
-    end else if (traffic_on[n] && issue_budget[n] != 0 && model[n].outstanding() < read_limit[n]) begin
+    end else if ((traffic_on[n] || issue_request[n] > 0) && issue_budget[n] != 0 && model[n].outstanding() < read_limit[n]) begin
+      if (issue_request[n] > 0) issue_request[n]--;
       for (int tries = 0; tries < 256; tries++) begin
         tag = next_tag[n];
         next_tag[n] = next_tag[n] + 8'd1;
@@ -612,12 +621,18 @@ module rra_top_tb;
       if (reset_cycles >= 2 && l2_valid[n] !== 1'b0) error($sformatf("channel %0d l2 valid during the core reset", n));
       l2_credit[n] <= 1'b0;
       credit_count[n] = 0;
+      credit_sent[n] = 1'b0;
+      credit_late1[n] = 1'b0;
+      credit_late2[n] = 1'b0;
       credits_owed[n] = credit_pool[n];
       credit_due[n].delete();
       return;
     end
-    // l2_credit still holds what the design sampled on the previous rising edge, which may pay for this release
-    credit_count[n] += (l2_credit[n] === 1'b1 ? 1 : 0);
+    // A credit sampled on one rising edge pays for a release from the second edge after it. The
+    // valid seen now was set on the previous edge, so only credits sampled three edges ago count.
+    credit_count[n] += credit_late2[n];
+    credit_late2[n] = credit_late1[n];
+    credit_late1[n] = credit_sent[n];
     if (l2_valid[n] === 1'b1) begin
       if (credit_count[n] < 1) error($sformatf("channel %0d l2 valid with no credit", n));
       if ($isunknown({l2_tag[n], l2_error[n]}) || (!l2_error[n] && $isunknown(l2_data[n])))
@@ -651,8 +666,13 @@ module rra_top_tb;
       credits_owed[n]++;
       void'(credit_due[n].pop_front());
     end
-    if (credits_owed[n] > 0 && rng.chance(credit_percent[n])) begin
+    // credits sampled before the reset ends are ignored, so the bench offers one and counts none
+    credit_sent[n] = 1'b0;
+    if (since_reset < 3) begin
       l2_credit[n] <= 1'b1;
+    end else if (credits_owed[n] > 0 && rng.chance(credit_percent[n])) begin
+      l2_credit[n] <= 1'b1;
+      credit_sent[n] = 1'b1;
       credits_owed[n]--;
     end else begin
       l2_credit[n] <= 1'b0;
@@ -732,6 +752,8 @@ module rra_top_tb;
       check_round_robin(channel, now);
       if (phy_rst_n[channel] !== 1'b1 && now - phy_reset_from_ps[channel] > 40000)
         error($sformatf("reissue of channel %0d offered during its PHY reset", channel));
+      if (now >= no_offer_from_ps[channel] && now < no_offer_to_ps[channel])
+        error($sformatf("reissue of channel %0d tag %0d offered while its burst_hold must be high", channel, tag));
       offer_waits = 0;
     end
     if (valid && ready) begin
@@ -762,9 +784,15 @@ module rra_top_tb;
     cclk_cycles++;
     if (cclk_rst_n !== 1'b1) reset_cycles++;
     else reset_cycles = 0;
+    // what is driven now is sampled on edge since_reset after the reset input rose; the logic leaves
+    // reset on edge 2 and takes its first transfer on edge 3
+    if (cclk_rst_n !== 1'b1) since_reset = 0;
+    else if (since_reset < 1000) since_reset++;
     reissue_port(now);
     for (int n = 0; n < CHANNELS; n++) l2_port(n, now);
-    if (first_cycle_armed && cclk_rst_n === 1'b1) begin
+    if (first_cycle_armed && since_reset < 3) begin
+      if (since_reset > 0) ignored_tags();
+    end else if (first_cycle_armed) begin
       first_cycle_armed = 1'b0;
       first_cycle_accesses();
     end else begin
@@ -788,12 +816,13 @@ module rra_top_tb;
   string ring_what;
   bit ring_pending;
   logic [31:0] ring_response;
+  logic [31:0] ring_flags = '0;
 
   task automatic ring_serve();
     bit timed_out;
     logic [31:0] request;
     logic [31:0] response;
-    request = u_ring_host.frame(ring_write_bit, ring_node, ring_address, ring_data);
+    request = u_ring_host.frame(ring_write_bit, ring_node, ring_address, ring_data) | ring_flags;
     u_ring_host.access(request, 200, response, timed_out);
     ring_response = response;
     if (timed_out) begin
@@ -996,6 +1025,7 @@ module rra_top_tb;
       corrupt_most[n] = 1;
       forced_plan[n] = -1;
       issue_budget[n] = -1;
+      issue_request[n] = 0;
       phy_silent[n] = 1'b0;
       bucket_ps[n] = 0;
       next_tag[n] = 8'(17 * n);
@@ -1003,6 +1033,8 @@ module rra_top_tb;
       fault_armed[n] = 1'b0;
       release_ps[n] = 0;
       phy_reset_from_ps[n] = 0;
+      no_offer_from_ps[n] = 0;
+      no_offer_to_ps[n] = 0;
       credit_pool[n] = 32;
       credits_owed[n] = 0;
       credit_count[n] = 0;
@@ -1162,8 +1194,23 @@ module rra_top_tb;
       4: begin fault_duplicate[n][0] = 1'b1; fault_duplicate[n][1] = 1'b1; end
       default: fault_duplicate[n][1] = 1'b1;
     endcase
+    // Kinds 0, 4 and 5 break the PHY rule of one burst per read. At full rate the tracker cannot
+    // see them by time, so the model accepts a neighbor's data for the reads around the fault,
+    // and those releases are counted apart (FIGURE full_rate_fault_*).
     if (kind == 0 || kind == 4 || kind == 5) pairing_by_time[n] = 1'b1;
     fault_armed[n] = 1'b1;
+  endfunction
+
+  // the rclk cycles to hold back a burst launched read_delay_ps after its tag, so that it leaves
+  // the join at age WINDOW_END + beyond or a little earlier
+  function automatic int late_for_age(int n, int beyond);
+    real cycle_ps;
+    real age_now;
+    cycle_ps = period_ns * 1000.0;
+    // l2_valid is set three edges after the join and seen one edge later, and the tag pipe only
+    // lowers the age, so this estimate is never below the real age
+    age_now = real'(issue_to_l2_min_ps[n]) / cycle_ps - 4.0;
+    return int'($floor((real'(window_end[n] + beyond) - age_now) * cycle_ps / RCLK_PS));
   endfunction
 
   // channel n keeps the lane skew skews[n % 3] and gets fault kind (n + 2 * round) % 6, so three
@@ -1200,8 +1247,20 @@ module rra_top_tb;
         error($sformatf("channel %0d STATUS %h shows no timeout or burst outside its window after faults on both lanes", n, value));
     end
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the faults");
-    $display("alignment faults: %0d reads came back with a neighbor's data while paired by time",
-             model[0].shifted_releases + model[4].shifted_releases + model[2].shifted_releases);
+    begin
+      longint relaxed;
+      longint shifted;
+      relaxed = 0;
+      shifted = 0;
+      for (int n = 0; n < CHANNELS; n++) begin
+        relaxed += model[n].relaxed_releases;
+        shifted += model[n].shifted_releases;
+      end
+      if (!finished) begin
+        $display("FIGURE full_rate_fault_relaxed_releases %0d", relaxed);
+        $display("FIGURE full_rate_fault_shifted_releases %0d", shifted);
+      end
+    end
   endtask
 
   // run 4: credits withheld and returned at every offset around buffered writes and filled holes
@@ -1276,6 +1335,15 @@ module rra_top_tb;
     if (!finished) $display("reissue contention: %0d offers checked, longest wait %0d cycles", round_robin_checks, longest_offer_wait);
   endtask
 
+  // Tags sampled on the two edges before the reset ends must be ignored. Their values belong to no
+  // read, so a tag taken by mistake comes back as a reissue or release that the model refuses.
+  task automatic ignored_tags();
+    for (int n = 0; n < CHANNELS; n++) begin
+      tag_valid[n] <= 1'b1;
+      tag_value[n] <= next_tag[n] + 8'(100 + since_reset);
+    end
+  endtask
+
   // the first cycle after a core reset: a tag on every channel and a credit
   task automatic first_cycle_accesses();
     logic [7:0] tag;
@@ -1292,6 +1360,7 @@ module rra_top_tb;
       tag_value[n] <= tag;
       push_burst(n, tag, 1, now_ps());
       l2_credit[n] <= 1'b1;
+      credit_sent[n] = 1'b1;
       credits_owed[n] = credit_pool[n] - 1;
       bucket_ps[n] = 0;
     end
@@ -1303,9 +1372,11 @@ module rra_top_tb;
     set_attempt_limit(3);
     set_edc_latency(2, 6);
     set_window(5, 12, 40);
+    // a full set of 64 credits, so that a credit taken before the reset ends shows as a credit overflow
     for (int n = 0; n < CHANNELS; n++) begin
       corrupt_percent[n] = 3;
       corrupt_most[n] = 1;
+      credit_pool[n] = 64;
     end
     start_traffic(8'hff);
     #400;
@@ -1327,6 +1398,7 @@ module rra_top_tb;
     ring_expect(3, REG_EDC_LATENCY, 16'd6, 16'h0007, "channel 2 EDC_LATENCY after the core reset");
     ring_expect(6, REG_WINDOW_END, 16'd40, 16'h00ff, "channel 5 WINDOW_END after the core reset");
     for (int n = 0; n < CHANNELS; n += 2) expect_status(n, 16'h0000, 16'h0023, "overflow bits after the core reset");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the core reset");
   endtask
 
   // run 7: PHY reset of channel 3 alone, its rclk stopped, phase and release swept
@@ -1390,6 +1462,8 @@ module rra_top_tb;
     @(posedge ring_clk);
     #0.1;
     ring_rst_n = 1'b1;
+    // two writes sampled before the ring reset ends, which must be ignored, then a read on the third edge
+    u_ring_host.drive_ignored(u_ring_host.frame(1'b1, 2, REG_EDC_LATENCY, 16'd2), u_ring_host.frame(1'b1, 2, REG_WINDOW_END, 16'd99));
     ring_expect(2, REG_EDC_LATENCY, 16'd5, 16'h0007, "channel 1 EDC_LATENCY read in the first ring cycle after the ring reset");
     if (u_ring_host.active_in_reset != 0) error("ring_out_valid during the ring reset");
     #150;
@@ -1464,6 +1538,16 @@ module rra_top_tb;
     ring_expect(0, REG_ATTEMPT_LIMIT, 16'd9, 16'h000f, "ATTEMPT_LIMIT after error frames");
     ring_op(RING_NOWHERE, 1'b0, 9, REG_ID, 16'h0000, 16'h0000, 16'h0000, "a frame for node 9, which does not exist");
     ring_op(RING_NOWHERE, 1'b1, 15, REG_EDC_LATENCY, 16'h0001, 16'h0000, 16'h0000, "a frame for node 15, which does not exist");
+
+    // the master clears done and error on every request, so these are served as usual
+    ring_flags = 32'h6000_0000;
+    ring_expect(5, REG_ID, 16'h0001, 16'hffff, "ID read with done and error set in the request");
+    ring_write(5, REG_WINDOW_END, 16'd52, 16'h00ff);
+    window_end[4] = 52;
+    ring_op(RING_REFUSED, 1'b1, 0, REG_ID, 16'h0003, 16'h0000, 16'h0000, "write to the top ID with done and error set");
+    ring_op(RING_NOWHERE, 1'b0, 9, REG_ID, 16'h0000, 16'h0000, 16'h0000, "a frame for node 9 with done and error set");
+    ring_flags = '0;
+    ring_expect(5, REG_WINDOW_END, 16'd52, 16'h00ff, "WINDOW_END written with done and error set in the request");
 
     // a request while one is in the ring is ignored
     earlier = u_ring_host.responses;
@@ -1561,6 +1645,117 @@ module rra_top_tb;
     drain(2000, "skew sweep");
     for (int n = 0; n < CHANNELS; n++) expect_status(n, 16'h0000, 16'h003f, "after the skew sweep");
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the skew sweep");
+
+    // a write to the lane copies of every node, each of which must complete
+    for (int n = 0; n < CHANNELS; n++) set_edc_latency(n, 3 + n % 4);
+  endtask
+
+  // run 12: loss, duplication and lateness on lone reads, where the tracker sees each fault by time,
+  // then the late burst of a read failed in a fail phase beside the first read after that phase
+  localparam int LONE_KINDS = 6;
+
+  function automatic void arm_lone_fault(int n, int kind, int late);
+    for (int l = 0; l < LANES; l++) begin
+      fault_lost[n][l] = 1'b0;
+      fault_duplicate[n][l] = 1'b0;
+      fault_late[n][l] = 0;
+    end
+    case (kind)
+      0: begin fault_lost[n][0] = 1'b1; fault_lost[n][1] = 1'b1; end
+      1: begin fault_duplicate[n][0] = 1'b1; fault_duplicate[n][1] = 1'b1; end
+      2: fault_duplicate[n][1] = 1'b1;
+      3: fault_lost[n][1] = 1'b1;
+      4: begin fault_late[n][0] = late; fault_late[n][1] = late; end
+      default: fault_late[n][0] = late;
+    endcase
+    fault_armed[n] = 1'b1;
+  endfunction
+
+  task automatic test_lone_faults();
+    int beyond [CHANNELS];
+    int seen_kinds [CHANNELS];
+    int offset [CHANNELS];
+    int kind;
+    logic [15:0] value;
+    power_on();
+
+    // two clean reads per channel measure its latency
+    for (int read = 0; read < 2; read++) begin
+      for (int n = 0; n < CHANNELS; n++) issue_request[n] = 1;
+      wait_cycles(70);
+    end
+    drain(1000, "latency reads");
+    for (int n = 0; n < CHANNELS; n++) begin
+      seen_kinds[n] = 0;
+      if (issue_to_l2_min_ps[n] <= 0) error($sformatf("channel %0d returned no clean read to measure", n));
+    end
+
+    // every kind on four channels, each fault on a read alone, a second read 40 cycles behind it.
+    // With an attempt limit of 1 the faulty read leaves with an error at once, and the second read,
+    // failed in the fail phase without a count, is then the only slot when its reissue, which fails
+    // its EDC, releases it with an error.
+    set_attempt_limit(1);
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        kind = (n + 2 * round) % LONE_KINDS;
+        seen_kinds[n] |= 1 << kind;
+        arm_lone_fault(n, kind, late_for_age(n, 4));
+        issue_request[n] = 1;
+      end
+      wait_cycles(40);
+      for (int n = 0; n < CHANNELS; n++) begin
+        forced_plan[n] = 2;
+        issue_request[n] = 1;
+      end
+      wait_cycles(20);
+      drain(3000, $sformatf("lone fault round %0d", round));
+      wait_cycles(30);
+    end
+    set_attempt_limit(4);
+
+    // late_burst_after_resync: read R is lost and times out, Q arrives before that timeout and
+    // keeps the fail phase going, A arrives in the fail phase and its burst comes WINDOW_END +
+    // beyond[n] cycles after A, and B arrives offset[n] cycles after A. The fail phase ends 41
+    // cycles after A. Rounds 0 and 2 put A's burst into B's window had the phase ended 33 cycles
+    // after A, as it would without the lateness margin, and round 1 is the case as specified.
+    // A burst is never held back by more than 7 cycles, because the age estimate can be one
+    // cycle short.
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        offset[n] = (round == 1) ? 41 + n % 2 : 33 + n;
+        beyond[n] = (round == 1) ? 1 + n % 7 : (round == 0 && offset[n] < 37 ? offset[n] - 30 : 7);
+        arm_lone_fault(n, 0, 0);
+        issue_request[n] = 1;
+      end
+      wait_cycles(45);
+      for (int n = 0; n < CHANNELS; n++) issue_request[n] = 1;
+      wait_cycles(25);
+      // R's reissue has been taken by now. Every later failure comes with burst_hold high, so no
+      // offer of the channel may appear until A's drain ends, WINDOW_END + 8 cycles after A.
+      for (int n = 0; n < CHANNELS; n++) begin
+        arm_lone_fault(n, 4, late_for_age(n, beyond[n]));
+        issue_request[n] = 1;
+        no_offer_from_ps[n] = now_ps();
+        no_offer_to_ps[n] = now_ps() + longint'((window_end[n] + 8) * period_ns * 1000.0);
+      end
+      for (int cycle = 1; cycle <= 43; cycle++) begin
+        wait_cycles(1);
+        for (int n = 0; n < CHANNELS; n++)
+          if (cycle == offset[n]) issue_request[n] = 1;
+      end
+      drain(3000, $sformatf("late burst after a fail phase, round %0d", round));
+    end
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      ring_read(1 + n, REG_STATUS, value);
+      if (value[STATUS_LANE0_OVERFLOW] || value[STATUS_LANE1_OVERFLOW] || value[STATUS_TRACKER_OVERFLOW] || !value[STATUS_TIMEOUT])
+        error($sformatf("channel %0d STATUS %h after lone faults %b: an overflow, or no timeout", n, value, seen_kinds[n]));
+      if ((seen_kinds[n] & 6'b101100) != 0 && !value[STATUS_LANE_ERROR])
+        error($sformatf("channel %0d STATUS %h lacks the lane error after lone faults %b", n, value, seen_kinds[n]));
+      if (seen_kinds[n][1] && !value[STATUS_OUTSIDE_WINDOW])
+        error($sformatf("channel %0d STATUS %h lacks the burst outside its window after a duplicate", n, value));
+    end
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the lone faults");
   endtask
 
   // run selection
@@ -1592,6 +1787,7 @@ module rra_top_tb;
       "ring_registers": test_ring_registers();
       "overflow": test_overflow();
       "skew_sweep": test_skew_sweep();
+      "lone_faults": test_lone_faults();
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring_host.unasked != 0) error($sformatf("%0d ring responses came without a request", u_ring_host.unasked));

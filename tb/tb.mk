@@ -3,7 +3,6 @@ TB_TOP := rra_top_tb
 TB_RTL := $(sort $(wildcard rtl/*.sv)) models/fakeregfile_64x64.sv
 TB_FILES := tb/rra_tb_pkg.sv tb/rra_ref_model.sv tb/rra_tb_ring_host.sv tb/rra_top_tb.sv
 TB_JOBS ?= 4
-TB_RUN ?= +test=workload
 TB_PERIOD := +period_ns=0.941
 
 # The RTL instantiates a few LVT cells. Verilator reads the kit's regular-threshold models, renamed
@@ -16,7 +15,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups $(TB_JOBS) \
   --output-split-cfuncs 1000 --build-jobs $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-build bench-sim
+.PHONY: bench bench-build bench-sim xcheck
 
 $(TB_CELLS):
 	@mkdir -p $(dir $@)
@@ -47,8 +46,23 @@ bench: $(TB_DIR)/obj/$(TB_TOP)
 	done < $(TB_DIR)/runs.txt; \
 	exit $$failed
 
-# one run in the project's simulator, which tools/tools.mk names
-bench-sim:
-	@mkdir -p $(TB_DIR)/sim
+# every run four-state in the project's simulator, whose rule tools/tools.mk gives
+TB_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("designs/rra_top.json"))["bench"]["plusargs"]))')
+TB_SIM_FILES = -Itb $(TB_RTL) $(TB_CELLS) $(TB_FILES)
+
+define newline
+
+
+endef
+
+bench-sim: $(TB_CELLS)
 	$(if $(value simulate),,$(error tools/tools.mk defines no simulate macro for the simulator))
-	$(call simulate,$(TB_TOP),$(TB_RTL) $(TB_FILES),$(TB_RUN) $(TB_PERIOD),$(TB_DIR)/sim/run.log)
+	$(foreach run,$(TB_RUNS),$(call simulate,$(TB_TOP),$(TB_SIM_FILES),$(addprefix +,$(subst $(comma),$(space),$(run))) $(TB_PERIOD),$(TB_DIR)/sim/$(run).log)$(newline))
+
+# no control output unknown after a reset, four-state; XCHECK_RTL takes a changed copy of the RTL
+XCHECK_RTL ?= $(TB_RTL)
+XCHECK_LOG := $(TB_DIR)/xcheck/run.log
+
+xcheck: $(TB_CELLS)
+	$(call simulate,rra_xcheck_tb,-Itb $(XCHECK_RTL) $(TB_CELLS) $(TB_FILES) tb/rra_xcheck_tb.sv,+test=core_reset +seed=6 $(TB_PERIOD),$(XCHECK_LOG))
+	@grep -E '^XCHECK [1-9][0-9]* cclk cycles checked, 0 unknown' $(XCHECK_LOG) || (grep XCHECK $(XCHECK_LOG) | head; exit 1)
