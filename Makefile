@@ -13,15 +13,17 @@ all: place
 -include flow/top.mk
 -include scripts/checks.mk
 
-# continuous integration: the locked limits, design descriptions and benches of
-# both levels, the partition through placement with its equivalence proof,
+# continuous integration: the locked limits, design descriptions, benches and
+# mutants of both levels, the partition through placement with its equivalence proof,
 # early sign-off and floorplan check, and the top's early sign-off on its
 # synthesized netlist
 ci: ci-bench ci-channel check-floorplan-selftest ci-top
 
+SIGNOFF_CORES ?= 12
+
 ci-bench:
-	signoff run signoff/rra_channel.toml --only lock,design,bench --out $(BUILD)/ci/channel
-	signoff run signoff/rra_top.toml --only lock,design,bench --out $(BUILD)/ci/top
+	signoff run signoff/rra_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/channel
+	signoff run signoff/rra_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/top
 
 ci-top: views $(BUILD)/top/synth/synth.v
 	signoff run signoff/rra_top.toml --early $(BUILD)/top/synth/synth.v --out $(BUILD)/ci/top_early

@@ -239,7 +239,7 @@ Lane stamps, elastic buffers and lane join
 ------------------------------------------
 
 Each lane counts its own rclk cycles from its reset and stamps each burst with
-that count, modulo 16. Each lane's elastic buffer (``EB_DEPTH`` entries, 8 in
+that count, modulo 16. Each lane's elastic buffer (``EB_DEPTH`` entries, 10 in
 this design) holds checked bursts until the core clock reads them. A burst that
 arrives when its buffer is full is dropped, and sets the lane's overflow bit in
 ``STATUS``.
@@ -508,6 +508,8 @@ reset: inputs are ignored and valid outputs are low. The first transfer that a
 port accepts is the one sampled on the next rising edge after the reset ends
 (the third edge after the input rises). For a port whose logic also waits for
 its configuration refresh, the Registers section says what happens meanwhile.
+On the PHY lanes the first burst after a PHY reset comes no earlier than the
+PHY rule allows (8 rclk cycles after the release).
 
 The ring master clears the done and error bits of every request that it takes
 from ``ring_in``, since only a node sets them.
