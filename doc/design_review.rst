@@ -5,20 +5,32 @@ The plan was reviewed before any design work, against the statement of work
 alone. The review worked concrete cases through the plan, recomputed its
 budgets for area, pins, timing, clocks and power, and reported only faults that
 it could show with a failing case. Each fault was fixed in the plan or in the
-interface document, and no requirement was eased.
+interface document, and no requirement was eased. Two more findings came later
+from the protocol models and the testbench.
 
 A blocker gives wrong data marked good, or a hang. A major finding misses a
 target or a function in a case that the block must handle. A minor finding is
 a risk to closure or a fault with a bounded effect. A run of the testbench is
-named by its ``+test`` name. A cover whose test or script is not written yet,
-or whose check has not run yet, says so in the last column.
+named by its ``+test`` name (``workload``, ``edc_retry``, ``alignment``,
+``credits``, ``reissue_contention``, ``core_reset``, ``phy_reset``,
+``ring_reset``, ``ring_registers``, ``overflow``, ``skew_sweep`` and
+``lone_faults``), and a variant of a protocol model by the model and its
+number, as the protocol models document lists them.
+
+The state column gives what has run. All twelve testbench runs pass, both in
+Verilator and in the simulator, and every variant of the two protocol
+models passes or trips its named check as required. Layout and sign-off
+checks stand as the run records show them, and no level has been through a
+full sign-off yet. The mutation check of sign-off catches 25 of 30 mutants on
+each level against a bar of 26, so the testbench is still owed a better test,
+and that miss is listed among the open items of sign-off.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 16 8
+   :widths: 6 28 8 24 22 12
 
    * - id
      - failing case
@@ -35,8 +47,10 @@ First review
      - Any loss of alignment starts a resynchronization that fails and reissues
        the tags concerned and drops bursts until their windows have closed. The
        PHY must return a burst for every read.
-     - message model, align
-     - not written yet
+     - Message model variants 0 and 4, ``alignment`` (late bursts on both
+       lanes at full rate), ``lone_faults`` (every fault on a read alone). A
+       loss inside a wide window is not detected (VF-1).
+     - fixed, model and runs pass
    * - DR-2
      - Lane 1 loses burst k, and its burst k+1 arrives inside the deskew window.
        From then on every word joins lane 0's burst k with lane 1's burst k+1,
@@ -46,8 +60,10 @@ First review
        pair sets the lane offset, and a pair that disagrees is a lane error,
        which starts a resynchronization. The lane skew limit of one rclk cycle
        is part of the interface.
-     - align, skew
-     - not written yet
+     - ``alignment`` (loss on one lane and lateness on one lane at skews of 0,
+       0.5 and 1.0 ns, with the lane error bit checked), ``lone_faults``,
+       ``skew_sweep``
+     - fixed, runs pass
    * - DR-3
      - At depth 6 with one rclk cycle of lane skew the earlier lane needs 7
        entries, drops about one burst in 14 and then raises a lane error. A
@@ -56,9 +72,12 @@ First review
      - The plan derives the minimum depth (8 at one rclk cycle of skew), and
        the depth is chosen nearest the size estimate only above it. A depth
        that is not a power of two uses a cyclic Gray code.
-     - skew. No run sets a depth below the minimum, because the testbench
-       takes no parameter override.
-     - not written yet
+     - ``skew_sweep`` at depth 10 (skews of 0, 0.5 and 1.0 ns, cclk phase
+       swept, no lane overflow). The test at a depth below the minimum is not
+       run, because the testbench takes no parameter override, so the drop
+       rate at depth 6 is not measured. The one-bit step of the cyclic code is
+       not checked on its own, only through the runs' data checks.
+     - fixed, depth 10, runs pass
    * - DR-4
      - With both pointers at 11, a core reset alone zeroes the read pointer and
        the reader pops 11 stale words as good. A PHY reset with rclk stopped
@@ -69,8 +88,9 @@ First review
        until a write-side flag, raised after a running rclk has reset the
        pointers, has crossed into cclk. After any reset the tracker drops
        bursts until the first new tag's window opens.
-     - reset_core, reset_phy
-     - not written yet
+     - ``core_reset``, ``phy_reset`` (11 PHY resets in traffic with rclk
+       stopped)
+     - fixed, runs pass
    * - DR-5
      - With no credit, burst B is written to slot 5 on edge m+1 while a credit
        arrives. The one-cycle release reads slot 5 on the same edge, gets the
@@ -79,8 +99,8 @@ First review
      - major
      - A slot can be released from the buffer from the second edge after its
        write.
-     - pipeline model, credit
-     - not written yet
+     - Pipeline model variants 0 and 1, ``credits``
+     - fixed, model and run pass
    * - DR-6
      - Software sets ``EDC_LATENCY`` to 6. A PHY reset puts the lane copies
        back to 4 and nothing sends 6 again, so every burst fails its EDC until
@@ -90,8 +110,11 @@ First review
      - The node keeps each value and sends it again when a destination leaves
        reset, and the destination takes no traffic until then. An access to a
        destination in reset completes with the stored value.
-     - reset_core, reset_phy, reset_ring
-     - not written yet
+     - ``core_reset`` (``EDC_LATENCY`` 6 and a changed window kept across the
+       reset), ``ring_reset`` (``EDC_LATENCY`` 5 across a PHY reset, and a
+       write of 6 during one). ``phy_reset`` keeps the reset values and does
+       not test the refresh.
+     - fixed, runs pass
    * - DR-7
      - rclk1 runs 0.6 ns behind rclk0 and the PHY reset is released at 0.1 ns.
        Lane 1's first active edge is at 2.6 ns and lane 0's at 3.0 ns, so a
@@ -99,8 +122,9 @@ First review
      - major
      - The PHY waits 8 rclk cycles after releasing a PHY reset before it
        asserts valid, and the lane offset is learned on the first pair.
-     - reset_phy
-     - not written yet
+     - ``phy_reset`` (lane skew from 0 to 0.9 ns and the release phase swept in
+       steps of 100 ps, first burst 8 to 12 rclk cycles after the release)
+     - fixed, run passes
    * - DR-8
      - The partition was sized at 58% of its synthesized area. Scan flops
        (350 um²), taps, the tree and repair (8% to 24%) bring a 6,600 um² core
@@ -109,9 +133,10 @@ First review
      - The partition is sized for a final 58%, 1.25 times the synthesized area
        over 0.58, about 85 um by 100 um, on a 95 um pitch in a die about 770 um
        wide.
-     - floorplan check on the placed and routed partition, in CI after global
-       placement
-     - not written yet
+     - Floorplan check on the placed partition, in CI. The outline came out
+       85.05 um by 89.10 um, because the scan swap alone added 583 um².
+     - 53% after placement and 55.6% after the clock tree, both checks pass.
+       Routed layout not checked.
    * - DR-9
      - A grid fed at one source point per bump on a 50 um pitch drops about
        2.7% at 1.6 W/mm², and the block draws 1.7 to 2.0 W/mm² (2.4 in the
@@ -121,9 +146,9 @@ First review
      - The split is 0.5% in a partition and 2.0% at the top. Each bump is
        several source points across its pad on the M9 straps, over an M7, M8
        and M9 mesh.
-     - signoff ir at both levels with the SRAMs at 2.0 mW and the bump sources,
-       IR sum script
-     - not run yet
+     - ``signoff ir`` at both levels with the SRAMs at 2.0 mW and the bump
+       sources, IR sum script
+     - not run. The top's grid is connected, with no bump sources set yet.
    * - DR-10
      - With the partitions on the die's south edge, the 2,728 PHY, reset and
        scan ports drive partition pins with no buffer, which the electrical
@@ -132,9 +157,10 @@ First review
      - major
      - A strip of standard-cell rows about 5 um tall between the die's south
        edge and the partitions holds one buffer for each such port.
-     - signoff timing (electrical) on the placed top, floorplan check of pin
+     - Signoff timing (electrical) on the placed top, floorplan check of pin
        sides
-     - not run yet
+     - Strip of 18 rows (4.86 um) with the port buffers, pin sides pass.
+       Electrical check not run.
    * - DR-11
      - A reissued burst that fails again matched two rules. Filling the hole
        would release failed data as good, and taking a slot as a new hole
@@ -142,25 +168,28 @@ First review
      - major
      - A burst that matches a hole and fails again only counts one more attempt
        and queues another reissue.
-     - pipeline model, edc
-     - not written yet
+     - Message model variants 0 and 1, pipeline model variant 0,
+       ``edc_retry`` (reads at attempt limits of 4 and 2)
+     - fixed, models and run pass
    * - DR-12
      - The SRAM clock offset shrinks at the fast corner to about 0.56 of its
        slow value and leaves almost no hold margin at the SRAM inputs.
      - minor
      - The offset is derived for the fast corner and covers the 50 ps hold
        there, 150 ps at the slow corner and about 84 ps at the fast one.
-     - signoff timing (hold at FF) at the top, SRAM offset line of the skew
+     - Signoff timing (hold at FF) at the top, SRAM offset line of the skew
        script
-     - not run yet
+     - not run. The top has no clock tree in the run records, and its SRAM
+       input paths have only +89 ps of setup slack before any offset.
    * - DR-13
      - The corridor at the notch's west end carries about 588 wires, about 84%
        of its M4 and M6 tracks after the router's adjustment.
      - minor
      - M2 and M3 are opened there, and each group's SRAMs stand in one row so
        that M4 stays free elsewhere.
-     - global route congestion map of the top
-     - not run yet
+     - Global route congestion map of the top
+     - A global route outside the flow ended with no overflow. The tightest
+       spot was over channel 6's SRAM 2 (121%). Detailed routing not run.
    * - DR-14
      - The top estimate is low. The 64-slot tag and state array, the input and
        output registers and the release select come to about 1,430 cells per
@@ -168,8 +197,9 @@ First review
      - minor
      - Cells are counted at the first synthesis, and the planned size is
        corrected in the plan.
-     - first synthesis cell count in the runs table
-     - not run yet
+     - First synthesis cell count in the runs table
+     - 75,424 cells, plan corrected. The locked size limit is missed and
+       listed among the open items.
    * - DR-15
      - The reissue grant could change while valid is high and ready is low. If
        reissues counted against the 64-read limit, a channel with 64 reads out
@@ -177,17 +207,18 @@ First review
      - minor
      - The port holds channel and tag until the scheduler accepts. The limit
        counts a read once, from its first issue until its release.
-     - reissue, message model
-     - not written yet
+     - ``reissue_contention`` (ready held low up to 12 cycles, offers checked
+       stable and round robin), message model variants 0 and 6
+     - fixed, model and run pass
    * - DR-16
      - During a long PHY reset the reissues fail again, and every read in
        flight ends with an L2 error.
      - minor
      - While a channel's PHY reset is held, its reissues and attempt counts are
        held.
-     - reset_phy, with the reset held longer than the attempt limit times the
-       timeout
-     - not written yet
+     - ``phy_reset``, whose last reset is held 300 ns, longer than the attempt
+       limit times the timeout, with no L2 error allowed on the channel
+     - fixed, run passes
    * - DR-17
      - In shift mode every crossing becomes a tclk path whose D-pin checks
        ASAP7's scan flops keep, so hold repair could put buffers on the Gray
@@ -196,16 +227,17 @@ First review
      - Such hold is met by balancing the trees below the tclk muxes, or cut by
        a named exception with its reason, and never by buffers on the Gray
        pointer paths.
-     - signoff timing in shift mode, Gray spread script after any hold repair
-     - not run yet
+     - Signoff timing in shift mode, Gray spread script after any hold repair
+     - not run
    * - DR-18
      - The kit's ``fakeregfile_64x64`` model is single-port and ORs each write
        into the old word, unlike its two-clock LEF and Liberty.
      - minor
      - The project models the macro as a two-clock 1R1W memory from its
        Liberty and names that model under the macro.
-     - signoff macros check, gate-level simulation of the top
-     - not run yet
+     - Signoff macros check, gate-level simulation of the top
+     - The own model is used by every testbench run. Macro check and
+       gate-level simulation not run.
 
 Second review
 -------------
@@ -215,7 +247,7 @@ configuration to the plan, and these changes were reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 16 8
+   :widths: 6 28 8 22 26 10
 
    * - id
      - failing case
@@ -233,8 +265,14 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The two-phase rule of the interface document. Every tag fails until
        tags pause for more than a window width, and bursts are then dropped
        until the last failed tag's window has closed.
-     - align
-     - not written yet
+     - ``alignment`` runs fail phases under unbroken traffic, which end only
+       when the read limit stops the tags, and ``lone_faults`` runs them on
+       lone reads. Both use the window of 16 to 48, so the narrow window of
+       the case is not set up. In ``alignment`` each channel's data check
+       accepts a lane half of the neighboring burst from its first loss or
+       duplicate on both lanes or duplicate on one lane, so the run is strict
+       only before that fault.
+     - fixed, runs pass
    * - SR-2
      - After a reset one lane could open while the other still waited for its
        configuration. The first pair then joined halves of two bursts and set
@@ -242,8 +280,13 @@ configuration to the plan, and these changes were reviewed in the same way.
      - blocker
      - The join opens only after both lanes are out of reset, configured and
        empty together for 8 cclk cycles.
-     - reset_phy, skew
-     - not written yet
+     - ``phy_reset`` sends bursts from 8 to 12 rclk cycles after each release,
+       as early as the PHY rules allow, at lane skews of 0 to 0.9 ns, and
+       ``core_reset`` resumes traffic on every channel at once. Every release after
+       the resets is checked for its own data. No run forces one lane's
+       refresh to end well before the other's, and the order in which the
+       lanes finish is not observed.
+     - fixed, runs pass
    * - SR-3
      - Asserting a PHY reset zeroed the write pointer while the read side was
        still open. The read side took the jump as new entries and popped stale
@@ -252,8 +295,11 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The read side closes at once from a reset synchronizer in the cclk
        domain that is asserted asynchronously, and the write pointer is reset
        only 4 rclk cycles later.
-     - reset_phy
-     - not written yet
+     - ``phy_reset`` asserts the reset in full traffic with the buffers
+       holding entries and stops rclk 2 ns later, and ``ring_reset`` asserts
+       two PHY resets with rclk running. ``core_reset`` covers the core reset.
+       The assertion phase against rclk is not swept on purpose.
+     - fixed, runs pass
    * - SR-4
      - A core reset left the L2 credits and the scheduler's count of reads
        undefined. The credit count could exceed L2's return buffer, and the
@@ -262,8 +308,11 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The credit counter starts at zero, L2 returns its credits after every
        core reset, and the scheduler forgets every outstanding read (interface
        document, sections Retry aligner and L2 port, and Resets).
-     - reset_core
-     - not written yet
+     - ``core_reset`` returns a full set of 64 credits after a core reset in
+       traffic, starting on the first accepted edge, and checks that the
+       credit overflow bit stays clear and that no word leaves without a
+       credit. ``overflow`` repeats a core reset after both overflows.
+     - fixed, runs pass
    * - SR-5
      - After a ring reset the node held reset values while the destinations
        used the configured ones. A later PHY or core reset refreshed a working
@@ -273,5 +322,52 @@ configuration to the plan, and these changes were reviewed in the same way.
      - After a ring reset the node reads every value back from each
        destination that is out of reset before it serves any access or
        refresh.
-     - reset_ring
-     - not written yet
+     - ``ring_reset`` reads the changed values back after a ring reset in
+       traffic, then applies a PHY reset to channel 1 at ``EDC_LATENCY`` 5
+       and allows no L2 error. The core reset after a ring reset is not run,
+       and a window refreshed with its defaults would go unseen, because only
+       a wrong ``EDC_LATENCY`` makes the traffic fail.
+     - fixed, PHY reset half covered
+
+Findings since the reviews
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 24 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - VF-1
+     - Bursts come back to back and the window is wider than the issue
+       interval. A burst lost or duplicated on both lanes, or duplicated on
+       one lane, shifts the pairing of tags and bursts, and the lane stamps
+       cannot see a one-lane duplicate in the next cycle. Reads around the
+       fault reach L2 with a neighbor's data, or one lane half of it, marked
+       good.
+     - major, outside the PHY rules
+     - None in the design. The PHY must return exactly one burst per read
+       (interface document, PHY lanes), and the integration notes list the
+       rule.
+     - Message model variant 4 trips on it. ``alignment`` measures it
+       (``full_rate_fault_shifted_releases`` 2,980 at seed 3), and
+       ``lone_faults`` shows each such fault detected on a read alone.
+     - accepted, not detected
+   * - VF-2
+     - A tag that arrives during a fail phase is failed, but the PHY still
+       returns its burst. A burst of that tag a few cycles after its window
+       closed is taken by the first read after the fail phase, with a good
+       EDC.
+     - blocker
+     - The lateness margin of 8 cclk cycles. The fail phase ends only after a
+       pause in the tags of ``WINDOW_END - WINDOW_START + 8`` cycles, the drain
+       lasts until ``WINDOW_END + 8`` cycles after the last failed tag, and the
+       PHY must never deliver a burst later than 8 cycles after its window.
+     - Message model variants 0 and 5, ``lone_faults`` (a failed tag's burst
+       up to 7 cycles late beside the first read after the phase, and no
+       reissue offer of the channel during the drain)
+     - fixed, model and run pass

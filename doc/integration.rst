@@ -20,7 +20,13 @@ and otherwise the outcome is not specified.
 PHY, for each channel:
 
 - Both lanes assert valid for every read that the scheduler issued on the
-  channel, in issue order, one burst per read.
+  channel, in issue order, exactly one burst per read. A burst lost or
+  duplicated on both lanes, or duplicated on one lane, while bursts come back
+  to back inside a window wider than the issue interval, shifts the pairing of
+  bursts and tags without being detected, and reads then reach L2 with a
+  neighbor's data marked good.
+- A burst arrives no later than 8 cclk cycles after its read's return window
+  closes (the lateness margin). A later burst can be taken by a later read.
 - The two lanes of a burst are launched within one rclk cycle of each other at
   the partition pins. The block adds one matched buffer between each port and
   its partition pin, so the limit holds at the block's ports too.
@@ -33,15 +39,19 @@ Scheduler, for each channel:
 
 - It sends a read's tag on ``sched_ch<n>_tag_valid`` and ``sched_ch<n>_tag``
   when it issues the read, at most one tag a cycle.
-- A tag is not used again while a read with that tag is outstanding on the
-  channel.
+- It never issues a tag on a channel while an earlier read with that tag is
+  between its first issue and its release at the L2 port, except as that
+  read's reissue.
 - It keeps at most 64 reads of the channel between a read's first issue and
   its release at the L2 port. A reissue does not count again.
 - When it accepts a reissue (``sched_reissue_valid`` and
   ``sched_reissue_ready`` high together), it issues the read again and sends
   the same tag again on the channel's tag port.
 - It may hold ``sched_reissue_ready`` low for any time. The block keeps the
-  request stable until it is accepted.
+  request stable until it is accepted, offers the next request in the cycle
+  after an acceptance at the earliest, and offers no new request of a channel
+  from the third cycle after the channel starts to resynchronize or closes a
+  lane. A request already offered stays until it is accepted.
 - At every core reset it forgets every outstanding read of the block.
 
 L2, for each channel:
@@ -49,7 +59,9 @@ L2, for each channel:
 - It takes every word that ``l2_ch<n>_valid`` marks, since the port has no
   ready.
 - It returns one credit, one cycle of ``l2_ch<n>_credit`` high, for each entry
-  of its return buffer that frees up.
+  of its return buffer that frees up. A credit sampled on one edge can pay
+  for a word whose valid is set on the second edge after it, so the earliest
+  word that it pays for is sampled by L2 on the third edge.
 - At every core reset it clears its return buffer and returns one credit for
   each entry again, at most 64 in all. The block's credit count starts at zero.
 - A word with ``l2_ch<n>_error`` set carries no valid data.
@@ -68,9 +80,10 @@ expected age is the read latency from issue to the PHY's launch, plus about 10
 cycles in the block (6 rclk cycles of capture and 3 to 4 cclk cycles of
 crossing and pop), minus the tag pipe's delay. The window must cover the
 spread around that age, which is the cclk phase (up to one cycle), the lane
-skew (up to 1.06 cycles) and the PHY's own variation. A wide window costs time
-at every resynchronization, which waits for a pause in the tags longer than
-the window's width and then drains until ``WINDOW_END`` after the last failed
+skew (up to 1.06 cycles) and the PHY's own variation. The reset values are 16
+and 48. A wide window costs time at every resynchronization, which waits for a
+pause in the tags longer than the window's width plus the lateness margin of 8
+cycles, and then drains until ``WINDOW_END + 8`` cycles after the last failed
 tag.
 
 Clocks and resets
@@ -112,8 +125,17 @@ domain it resets. A pulse lasts at least 16 cycles of the slowest running
 clock that the reset clears. A core reset clears the traffic state of all
 channels, a PHY reset that of one channel, and a ring reset the ring alone,
 with the configuration in use kept. While its logic is in reset a port ignores
-its inputs and holds its valid outputs low. The interface document's Resets
-section gives the full rules, and the design plan what each reset does inside.
+its inputs and holds its valid outputs low.
+
+The logic of a domain leaves reset on the second rising edge of its clock
+after the reset input rises. The first transfer that a port accepts is the one
+sampled on the third edge, so a tag, a credit or a ring request may be sent for
+that edge. A tag that arrives before the channel's configuration refresh is
+done is accepted and failed, and comes back as a reissue, and the bursts of
+that time are dropped. The credit counter and the reissue port work from the
+third edge on. After a PHY reset the PHY waits at least 8 rclk cycles before
+its first burst. The interface document's Resets section gives the full rules,
+and the design plan what each reset does inside.
 
 Port timing
 -----------
@@ -208,9 +230,11 @@ Pins
    * - notch, west-facing inner edge
      - ``sched_reissue_*``
 
-The outline is L-shaped, about 770 um by 165 um, with the scheduler's corner
-(about 190 um by 30 um) cut out at the north-east above channels 6 and 7. The
-block routes signals on M1 to M7 and leaves M8 and M9 to power.
+The outline is L-shaped, 775.0 um by 157.7 um, with the scheduler's corner
+(190.1 um by 30.2 um) cut out at the north-east above channels 6 and 7. The
+partitions stand at a pitch of 95.47 um, and ``cclk`` enters the north edge at
+x = 365.3 um. The block routes signals on M1 to M7 and leaves M8 and M9 to
+power. These figures are those of the first placement of the top.
 
 Power
 -----
@@ -221,56 +245,62 @@ straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
 in the package and bumps is the chip's share and comes on top. The block's
-power at the sustained workload is reported by sign-off, and the README gives
-the current figure.
+power at the sustained workload is to come from sign-off's power check, which
+has not run yet.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from their final routed
-databases. They are build products and are not kept in the repository. Those of
-the top are what the chip uses, and those of the partition serve flat timing
-and the top's own build.
+Views are build products under ``build/`` and are not kept in the
+repository. The top is not routed yet, so the block has no GDS, LEF, Liberty,
+routed netlist or SPEF for the chip. The make targets below build what exists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 24 40 36
 
-   * - view
-     - content
-     - one for each
-   * - GDS
-     - layout, with the partitions and SRAMs merged in the top's
-     - level
-   * - LEF
-     - abstract with pins and obstructions
-     - level
-   * - Liberty
-     - boundary timing at the slow and fast corners
-     - level and corner
-   * - netlist
-     - routed Verilog netlist
-     - level
-   * - SPEF
-     - extracted parasitics
-     - level and corner
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-     - level and mode
+   * - target
+     - builds
+     - output
+   * - ``synth-channel``, ``top-synth``
+     - synthesized netlist of the partition and of the top, the top with the
+       partition as a cell of its timing view
+     - ``build/channel/synth/``, ``build/top/synth/``
+   * - ``place``, ``cts``
+     - the partition's floorplan, scan chains, placement and clock trees
+     - ``build/channel/placed.def``, ``build/channel/cts.def``
+   * - ``views``
+     - the partition's abstract (LEF) and its timing views (Liberty at SS, TT
+       and FF), which the top's flow reads
+     - ``build/channel/views/``
+   * - ``top-floorplan``, ``top-place``
+     - the top's floorplan with partitions, SRAMs, pins and power grid, and its
+       placement
+     - ``build/top/placed.def``
+   * - ``early-channel``, ``top-early``, ``check-floorplan``, ``top-check``
+     - early sign-off and the floorplan check of each placed level
+     - reports under each level's build folder
+   * - ``ci``
+     - the benches and mutants of both levels, the partition through
+       placement with its equivalence proof, the floorplan check's self-test,
+       and the early sign-off of both levels
+     - reports under ``build/ci/`` and ``build/channel/``
 
-The partition's views land in ``build/channel/views/`` and the top's in
-``build/top/views/``. The Liberty views give each level's boundary alone, so
-paths inside the partitions count only in flat timing with the SPEF of both
-levels. Timing that involves the SRAMs rests on their typical-only view, with a
-10% derate, and is an estimate.
+The partition's Liberty views give its boundary alone, so paths inside the
+partitions count only in flat timing, which needs the netlists and SPEF of
+both levels. Timing that involves the SRAMs rests on their typical-only view,
+with a 10% derate, and is an estimate.
 
 Open points
 -----------
 
 The block is not signed off until one full run passes at every level. The
-README gives the current state, with every open item and its figure.
+open items of sign-off and the run records give the current state, with every
+open item and its figure. Among them, the top's synthesized size is above its
+locked limit, and the mutation check misses its bar by one mutant on each
+level.
 
-The interface document does not yet bound the time from the release of a reset
-to the end of the configuration refresh, during which the channel ignores read
-tags and lane data. Until it does, the scheduler has no stated time after which
-a tag that it sends following a core reset is certain to count.
+The interface document does not bound the time from the release of a reset to
+the end of the configuration refresh. The scheduler needs no wait after a reset, because tags sent during
+the refresh are failed and reissued rather than lost, but each such tag costs
+one reissue.

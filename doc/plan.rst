@@ -44,7 +44,8 @@ drains faster than the write side fills it.
    * - ``rra_elastic_buffer``
      - ``u_buffer_l0``, ``u_buffer_l1``
      - rclk, cclk
-     - ``EB_DEPTH`` entries of 128 data bits, two EDC flags and the 4-bit stamp.
+     - ``EB_DEPTH`` entries (10) of 128 data bits, two EDC flags and the 4-bit
+       stamp.
        Gray write pointer into cclk, Gray read pointer back into rclk.
    * - ``rra_lane_join``
      - ``u_join``
@@ -236,7 +237,9 @@ the stored values equal to those in use, so a later refresh cannot load
 defaults into a working channel.
 
 No port accepts a transfer while the logic behind it is in reset. Inputs are
-ignored and valid outputs are low.
+ignored and valid outputs are low. The logic of a domain leaves reset on the
+second edge of its clock after the reset input rises, so the first transfer is
+the one sampled on the third edge.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +251,8 @@ ignored and valid outputs are low.
      - core reset, PHY reset of channel n, the lane's refresh, and while the
        join is closed (bursts are dropped)
    * - ``sched_ch<n>_tag_valid``
-     - core reset and the refresh of the partition's cclk domain
+     - core reset (a tag that arrives during the refresh of the partition's
+       cclk domain is accepted and failed, and comes back as a reissue)
    * - ``l2_ch<n>_credit``, ``l2_ch<n>_valid``
      - core reset
    * - ``sched_reissue_valid``, ``sched_reissue_ready``
@@ -270,19 +274,31 @@ specifies.
 1. Fail. Every outstanding tag and every arriving tag leaves with status
    timeout, one record a cycle, and every burst is dropped. The phase ends when
    no tag is outstanding and no tag has arrived for more than
-   ``WINDOW_END - WINDOW_START`` cycles.
-2. Drain. Bursts are dropped until the last failed tag's window has closed.
-   Tags that arrive are kept.
+   ``WINDOW_END - WINDOW_START + M`` cycles.
+2. Drain. Bursts are dropped until ``WINDOW_END + M`` cycles after the last
+   failed tag's arrival. Tags that arrive are kept.
 
-``burst_hold`` is high in both phases. A core reset, a PHY reset of the channel
-and its refresh start the fail phase with no tag outstanding.
+M is the lateness margin, 8 cclk cycles. The PHY may deliver a burst up to M
+cycles after its window has closed, and never later. ``burst_hold`` is high in
+both phases. A core reset, a PHY reset of the channel and its refresh start the
+fail phase with no tag outstanding.
 
 The rule separates the two sets of bursts in time. Let t_f be the arrival of
-the last failed tag. Every failed read's burst returns by t_f + WINDOW_END,
+the last failed tag. Every failed read's burst returns by t_f + WINDOW_END + M,
 which is the end of the drain. The first kept tag arrives at some t_k greater
-than t_f + WINDOW_END - WINDOW_START, so its burst returns no earlier than
-t_k + WINDOW_START, which is after t_f + WINDOW_END. No burst of a failed read
-can therefore take a kept tag.
+than t_f + WINDOW_END - WINDOW_START + M, so its burst returns no earlier than
+t_k + WINDOW_START, which is after t_f + WINDOW_END + M. No burst of a failed
+read can therefore take a kept tag.
+
+The margin was added after the message model showed the case without it. A
+tag that arrives during the fail phase is failed at once, but the PHY still
+returns its burst, and a tag that arrives just after the phase opens its window
+right after the failed tag's window closes. A failed tag's burst a few cycles
+late then takes the new read with a good EDC. Both the quiet time and the drain
+grow by M. Lengthening the drain alone would let tags kept during the drain
+open their windows before it ends and lose their bursts. The margin does not
+grow with ``WINDOW_START``, and it makes each resynchronization 2 M cycles
+longer.
 
 The fail phase always ends. While ``burst_hold`` is high the channel's holes are
 not reissued and cannot be released, so the scheduler reaches its limit of 64
@@ -386,6 +402,12 @@ L2 samples the valid, every figure grows by one cycle and the worst margin is
 burst path can take two repeater stages and not a third. One rclk cycle of lane
 skew costs 1.06 cycles, because the join waits for the later lane.
 
+The workload run of the testbench measures at most 15.5 cclk periods from the
+launch edge to the edge at which L2 samples the valid, over lane skews of 0 to
+1.0 ns on the eight channels. That is 14.5 periods to the edge that loads the
+L2 output register, inside the 15.0 of the worst case and 3.5 periods inside
+the bound.
+
 Elastic buffer depth
 --------------------
 
@@ -460,6 +482,16 @@ showed at about one burst in 14. The drop then surfaces as a lane error.
 partition's size estimate. Depths 10 and 12 need a cyclic Gray code, because a
 plain Gray counter wrapped at those depths changes several bits at once.
 
+The depth is 10. Every depth stays far below the size estimate (see Size), so
+the nearest would be 12, but the scan chains set the limit. Each entry holds
+about 134 flops, so one step of depth adds about 270 scan flops to the
+partition. At depth 12 the partition has 8,526 scan flops, more than eight
+chains of 1,000 can hold, and depth 11 would need about 8,260. Depth 10 has
+7,990 and is the deepest that fits. It leaves room for about 10 more flops, so
+a later growth of the RTL moves the depth to 9 (about 7,720 flops), which is
+still above the minimum. The figures are those of the run record "Channel
+partition: first synthesis and elastic buffer depth".
+
 Floorplan
 ---------
 
@@ -467,32 +499,50 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition is sized for a final utilization of at most 58%, counting scan
-flops, taps, the clock tree and repair buffers. The synthesized cell area
-A_synth grows by about 9% when the flops become scan flops, and by another 8% to
-24% for taps, the clock tree and repair. The plan takes a factor of 1.25 for
-both, so the core area is
+flops, taps, the clock tree and repair buffers. The plan first took a growth
+factor of 1.25 over the synthesized cell area A_synth, about 9% for the scan
+swap and 8% to 24% for taps, the clock tree and repair, so that
 
-   A_core = 1.25 × A_synth / 0.58
+   A_core = k × A_synth / 0.58, with k = 1.25
 
-The width stays at 85 um so that the pitch and the die width hold, and the
-height is A_core / 85 um rounded up to whole 0.27 um rows. A_synth is taken from
-the first synthesis, whose figures stand in the runs table, and the outline is
-recomputed from it.
+The first synthesis showed the scan swap to be larger. A scan flop takes
+0.365 um² where the plain flop took 0.292 um², and with about 8,000 flops the
+swap alone adds 583 um², 18% of A_synth. A first placement in the core that
+k = 1.25 gives (6,937 um², 85.05 um by 83.70 um) read 57% before any clock tree.
+The core is therefore set with k = 1.33. The width stays at 85.05 um so that the
+pitch and the die width hold, and the height is A_core / 85 um rounded up to
+whole 0.27 um rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - quantity
      - plan estimate
-   * - cells
+     - first synthesis and placement, ``EB_DEPTH`` 10
+   * - cells after synthesis
      - 22,000
+     - 15,472 (14,604 at depth 8)
    * - synthesized cell area A_synth
      - about 3,900 um²
+     - 3,217 um²
+   * - placed cells (without 1,144 taps)
+     -
+     - 16,814
    * - core area A_core
      - about 8,400 um²
+     - 7,391 um² (83.97 um by 88.02 um, 330 rows)
    * - outline
      - 85 um wide, 100 um tall
+     - 85.05 um wide, 89.10 um tall
+   * - utilization
+     - 58% at most, final
+     - 53% placed, 55.6% after the clock tree
+
+Placement leaves the clock tree, hold repair and routing about five points
+before the 58% limit. The figures are those of the run records "Channel
+partition: first synthesis and elastic buffer depth", "Channel partition:
+placement at depth 10" and "Channel partition: clock trees".
 
 The PHY pins are on the south edge, lane 0 in the west half and lane 1 in the
 east half, with each rclk pin at the middle of its half. The PHY reset and the
@@ -511,26 +561,32 @@ Die
 ~~~
 
 The die is L-shaped. The eight partitions sit along the south edge in channel
-order at a 95 um pitch, with 10 um channels between them (the limit is 12 um)
-and 10 um at each end, which makes the die 8 × 85 + 7 × 10 + 2 × 10 = 770 um
-wide. A strip of standard-cell rows about 5 um tall lies between the die's
-south edge and the partitions and holds one buffer for each PHY, reset and scan
-port, because the top may route only M7 over a partition. The band above the
-partitions is about 60 um tall, which makes the die about 165 um tall.
+order with channels of about 10 um between them (the limit is 12 um) and about
+10 um at each end. With the partition 85.05 um wide and the macros kept on the
+0.432 um grid of the sites and M5 tracks in x, the pitch is 95.472 um and the
+channels 10.42 um, which makes the die 775.0 um wide. A strip of 18
+standard-cell rows (4.86 um) lies between the die's south edge and the
+partitions and holds one buffer for each PHY, reset and scan port, because the
+top may route only M7 over a partition. The partitions stand 6.48 um above the
+south edge, and the band above them is 62.1 um tall, which makes the die
+157.7 um tall.
 
 The scheduler neighbor takes the north-east corner above channels 6 and 7,
-about 190 um by 30 um. That leaves a 30 um corridor under the notch for the
-buses of channels 6 and 7 and the read-tag wires, about 588 wires in all.
+190.08 um by 30.24 um. That leaves a corridor of 31.9 um under the notch for
+the buses of channels 6 and 7 and the read-tag wires, about 588 wires in all.
 
 The eight aligner groups, each with its four SRAMs (8.36 um by 28 um each) in
-one 28 um row and its logic, are spread evenly in channel order over the
-580 um of band west of the notch, one every 72.5 um. The offset from a
-partition to its group therefore grows from about 16 um at channel 0 to about
-174 um at channel 7. The horizontal part of each 256-bit bus runs in the band on
+one 28 um row and its logic, are spread evenly in channel order over the band
+west of the notch, in groups 72.85 um wide. The offset from a partition to its
+group therefore grows from about 16 um at channel 0 to about 175 um at
+channel 7. The horizontal part of each 256-bit bus runs in the band on
 M4 and M6, and also on M2 and M3 at the notch's west end, where the corridor is
 fullest, because M7 is vertical. Keeping each group's SRAMs in one row leaves M4
 free over the rest of the band. If placed timing shows a hop longer than one
-cycle, that channel gets a repeater stage in the RTL.
+cycle, that channel gets a repeater stage in the RTL. In the first placement of
+the top every hop meets one cycle, channel 7's burst with +591 ps at the
+aligner's input register, so no channel has a repeater stage (run record "Top
+level: floorplan and placement").
 
 SRAMs are placed R0 or MY with their pin edge facing their group's logic, and
 are never rotated. L2 ports leave on the north edge above each group, and
@@ -592,6 +648,13 @@ tclk reaches every clock mux of both levels.
 
 The top's flops and the partitions' flops share the 100 ps skew budget, so the
 partitions are held to 50 ps inside and the trunk to 20 ps between them.
+
+The partition's first trees, at SS with the 5% derates and estimated clock
+wires, are well inside these plans (run record "Channel partition: clock
+trees"). cclk reaches its registers 190 to 203 ps after the pin with 12.9 ps
+of skew, rclk0 and rclk1 218 to 229 ps after theirs with at most 11.2 ps, and
+ring_clk 143 to 144 ps. The top's trunk and the SRAM clock offset are not built
+in the run records yet.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -686,7 +749,7 @@ must sum to the block's 2.5%. The top takes most of the budget because it
 carries the current of all eight partitions and the SRAMs across the die. The
 design review (DR-9) estimated about 2.7% for such a die fed at one source point
 per bump, which the several source points per bump and the M7 to M9 mesh must
-bring under 2%. A partition of 85 um by 100 um under its own M6 pins drops
+bring under 2%. A partition of 85 um by 89 um under its own M6 pins drops
 about 0.2%. A project script adds the two levels' worst drops.
 
 Scan
@@ -738,6 +801,10 @@ stitched by location after the first global placement. Clock gates take
 ``scan_en`` as their test enable. A full load takes the longest chain's length
 in tclk cycles, at most 5 us.
 
+At ``EB_DEPTH`` 10 the partition's first synthesis has 7,990 scan flops, which
+stitch into eight chains of 998 or 999 flops with three lockup latches. The
+top has 17,105 flops of its own, about 535 for each of its 32 chains.
+
 Threshold voltages and layers
 -----------------------------
 
@@ -774,31 +841,59 @@ save leakage.
 Size
 ----
 
+Cells were counted at the first synthesis, and ``EB_DEPTH`` was then set as the
+elastic buffer section says. The planned sizes below are corrected from the
+first synthesis and placement of each level. Placed counts leave out taps and
+come before the clock trees. The design is neither padded nor cut to reach an
+estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 14 34 13 13 13 13
 
    * - level
      - contents
-     - plan estimate (cells)
+     - first estimate
+     - synthesized
+     - placed
+     - locked limit
    * - ``rra_channel``
-     - two lane captures with their delay stores (about 4,200 each), two elastic
-       buffers (about 2,000 each at depth 8), join, tag tracker (about 3,000),
-       ring node, crossings, tree and repair buffers
-     - 22,000
-   * - ``rra_top``
-     - eight aligners with their 64-slot tag and state arrays (about 2,000
-       each), tag pipe, arbiter, ring master, port buffers, tree and repair
+     - two lane captures with their delay stores, two elastic buffers of 10
+       entries, join, tag tracker, ring node, crossings, port and repair
        buffers
-     - 16,000, likely 20,000 to 25,000
+     - 22,000
+     - 15,472
+     - 16,814
+     - 44,000
+   * - ``rra_top``
+     - eight aligners with their 64-slot arrays (about 8,000 cells each), tag
+       pipe, arbiter, ring master, 5,018 port buffers, repair buffers
+     - 16,000
+     - 75,424
+     - 97,456
+     - 32,000
    * - block
      - eight partitions and the top, with 32 SRAMs
      - 192,000
+     - 199,200
+     - 231,968
+     -
 
-Cells are counted at the first synthesis. ``EB_DEPTH`` is then set as the
-elastic buffer section says. A level that is still off its estimate has its
-planned size corrected here from the runs table, and the design is neither
-padded nor cut to reach it.
+The partition is well below its estimate. Its size is set by the registers of
+the RTL (8,004 at depth 10), and each step of depth costs about 440 cells.
+
+The top is far above its estimate, because of the aligners' arrays. Each
+aligner holds 2,068 registers: the slot tags (512), the reissue queue's tags
+(512), the attempt counts (256), and the input and L2 output registers (256
+each). The read multiplexers of these arrays, most of the top's 15,161 AO32
+cells, bring each aligner to about 8,000 cells. The first estimate (about 2,000
+cells an aligner) and the design review's count (about 1,430, DR-14) come near
+the registers alone.
+
+The top's synthesized count misses its locked size limit, which accepts at
+most 1.5 times the 32,000 cells (48,000), and the miss is listed among the open
+items of sign-off. The figures are those of the run record "Top level:
+floorplan and placement".
 
 Targets
 -------

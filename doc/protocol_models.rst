@@ -190,10 +190,11 @@ failed tag that is a few cycles late is then taken by the new read, with its
 own good EDC status (variant 5). With windows of 1 to 2 and of 2 to 3 cycles,
 the model drops every burst up to age ``WINDOW_END + 2`` and returns wrong
 data marked good for a burst at age ``WINDOW_END + 3``. The margin does not
-grow with ``WINDOW_START``. The interface specification states no lateness
-bound for the PHY, and the plan's late-burst test (1 to 3 cycles past the
-window) reaches the unsafe range when the delayed burst belongs to a tag that
-arrived during a fail phase. The interface specification settles this with a
+grow with ``WINDOW_START``. The interface specification then stated no
+lateness bound for the PHY, and the plan's late-burst test (1 to 3 cycles past
+the window) reaches the unsafe range when the delayed burst belongs to a tag
+that arrived during a fail phase. The interface specification now settles this
+with a
 lateness margin: a burst may arrive up to ``LATE_MARGIN`` cycles after its
 window closes (8 in the design), and both the quiet time that ends the fail
 phase and the drain are lengthened by that margin. Lengthening the drain alone

@@ -55,8 +55,8 @@ flops in chains of 999, 999, ... and 997, and it is the depth nearest the
 estimate. It leaves room for only 10 more flops, so any growth of the RTL
 makes depth 9 (about 7,720 flops) the choice. Depth 10 is not a power of two,
 and the elastic buffer's RTL already uses a cyclic Gray code for it. The
-default in ``rtl/rra_channel.sv`` is still 8, and the layout runs below pass
-``CHANNEL_PARAMETERS=EB_DEPTH=10`` to make.
+layout runs below passed ``CHANNEL_PARAMETERS=EB_DEPTH=10`` to make while the
+RTL default was still 8; the default has been 10 since.
 
 SLVT cells were 5.6% of the cells at depth 8 after synthesis and about 1% after
 placement, far inside the 35% limit.
