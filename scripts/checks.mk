@@ -25,3 +25,20 @@ check-floorplan-selftest:
 	  $(addprefix --lef ,$(CHECK_LEFS)) --top-lef $(KIT_LEF_DIR)/fakeregfile_64x64.lef \
 	  --top-lef tests/cases/rra_channel_abstract.lef \
 	  > $(CHECK_DIR)/selftest.log 2>&1; status=$$?; cat $(CHECK_DIR)/selftest.log; exit $$status
+
+# worst slack of every clock on the placed levels, in both modes, at the slow corner
+.PHONY: clock-slack
+clock-slack:
+	@mkdir -p $(CHECK_DIR)
+	@for mode in func shift; do \
+	  echo "== rra_channel $$mode"; \
+	  SLACK_DEF=$(BUILD)/channel/placed.def SLACK_SDC=constraints/rra_channel/$$mode.sdc SLACK_LEFS="" SLACK_LIBS="" \
+	    $(PNR_TOOL) $(PNR_FLAGS) scripts/clock_slack.tcl 2>&1 | grep -E '^(max|min)_delay|MET\)|VIOLATED\)'; \
+	done > $(CHECK_DIR)/clock_slack.log
+	@for mode in func shift; do \
+	  echo "== rra_top $$mode"; \
+	  SLACK_DEF=$(BUILD)/top/placed.def SLACK_SDC=constraints/rra_top/$$mode.sdc \
+	    SLACK_LEFS="$(CHECK_TOP_LEFS)" SLACK_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(BUILD)/channel/views/rra_channel_SS.lib" \
+	    $(PNR_TOOL) $(PNR_FLAGS) scripts/clock_slack.tcl 2>&1 | grep -E '^(max|min)_delay|MET\)|VIOLATED\)'; \
+	done >> $(CHECK_DIR)/clock_slack.log
+	@cat $(CHECK_DIR)/clock_slack.log
