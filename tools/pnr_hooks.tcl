@@ -7,5 +7,5 @@
 set cts_tool_options {-max_skew 60 -no_gate_clones -no_inverters}
 
 # the top's trees take the same options, and no tree waits for a later one, which would undo the
-# SRAMs' early offset; the SRAM clock pins (25 fF each) get leaf buffers enough for sharp edges
-set top_cts_tool_options [concat $cts_tool_options -no_tree_balance -max_sink_slew 50]
+# SRAMs' early offset
+set top_cts_tool_options [concat $cts_tool_options -no_tree_balance]
