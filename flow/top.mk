@@ -4,7 +4,7 @@ TOP_DIR := $(BUILD)/top
 TOP_SDC := constraints/rra_top/func.sdc
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# the partition enters as its abstract and slow-corner timing view
+# the partition enters as its abstract and timing views
 TOP_CHANNEL_VIEWS ?= $(BUILD)/channel/views
 TOP_CHANNEL_LEF := $(TOP_CHANNEL_VIEWS)/rra_channel.lef
 TOP_CHANNEL_LIB := $(TOP_CHANNEL_VIEWS)/rra_channel_SS.lib
@@ -17,18 +17,20 @@ TOP_RTL := $(filter-out $(TOP_PARTITION_RTL),$(sort $(wildcard rtl/*.sv)))
 
 TOP_STAGE_SCRIPTS := flow/top/libraries.tcl
 TOP_FLOORPLAN_SCRIPTS := $(TOP_STAGE_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power.tcl
-TOP_PLACE_SCRIPTS := $(TOP_STAGE_SCRIPTS) flow/top/place.tcl
+TOP_CORNER_SCRIPTS := flow/top/corners.tcl
 
-TOP_STAGES := $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def
+TOP_STAGES := $(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/global.odb $(TOP_DIR)/stitched.odb \
+  $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def
 $(TOP_STAGES): export PLATFORM_DIR := $(TOP_PLATFORM)
 $(TOP_STAGES): export SS_LIBS := $(SS_LIBS)
 $(TOP_STAGES): export CHANNEL_LEF := $(TOP_CHANNEL_LEF)
 $(TOP_STAGES): export CHANNEL_LIB := $(TOP_CHANNEL_LIB)
+$(TOP_STAGES): export CHANNEL_FAST_LIB := $(TOP_CHANNEL_VIEWS)/rra_channel_FF.lib
 $(TOP_STAGES): export TOP_DIR := $(TOP_DIR)
 $(TOP_STAGES): export TOP_SDC := $(TOP_SDC)
 $(TOP_STAGES): export TOP_NETLIST := $(TOP_DIR)/synth/synth.v
 
-.PHONY: top-synth top-floorplan top-place top-check top-early top-picture top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-check top-early top-picture top-ci
 
 # synthesis
 top-synth: $(TOP_DIR)/synth/synth.v
@@ -42,11 +44,33 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/synth.v $(TOP_CHANNEL_LEF) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS)
 	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
-# placement: port buffers, global and detailed placement, timing at the slow corner
+# scan flops in place of the plain flops
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb $(TOP_STAGE_SCRIPTS) flow/scan.tcl flow/top/scan_swap.tcl
+	$(call pnr_stage,flow/top/scan_swap.tcl,$(TOP_DIR)/logs/scan.log)
+
+# placement: port buffers and global placement, chains by location, then repair and detailed placement
 top-place: $(TOP_DIR)/placed.def
 
-$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/floorplan.odb $(TOP_PLACE_SCRIPTS)
-	$(call pnr_stage,flow/top/place.tcl,$(TOP_DIR)/logs/place.log)
+$(TOP_DIR)/global.odb: $(TOP_DIR)/scan.odb $(TOP_STAGE_SCRIPTS) flow/top/place.tcl
+	$(call pnr_stage,flow/top/place.tcl,$(TOP_DIR)/logs/global.log)
+
+$(TOP_DIR)/stitched.odb: $(TOP_DIR)/global.odb $(TOP_STAGE_SCRIPTS) flow/scan.tcl flow/top/scan_stitch.tcl
+	$(call pnr_stage,flow/top/scan_stitch.tcl,$(TOP_DIR)/logs/stitched.log)
+
+$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/stitched.odb $(TOP_STAGE_SCRIPTS) flow/top/detail_place.tcl
+	$(call pnr_stage,flow/top/detail_place.tcl,$(TOP_DIR)/logs/place.log)
+
+# clock trees, then setup repair at the slow corner and hold repair at both, on the built trees
+top-cts: $(TOP_DIR)/cts.def
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/placed.odb $(TOP_CORNER_SCRIPTS) flow/top/cts.tcl $(PNR_HOOKS) \
+    flow/top/clock_report.tcl $(TOP_CHANNEL_VIEWS)/rra_channel_TT.lib $(TOP_CHANNEL_VIEWS)/rra_channel_FF.lib
+	$(call pnr_stage,flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
+	for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_DIR)/logs/clock_report_$$corner.log flow/top/clock_report.tcl \
+	    > $(TOP_DIR)/logs/clock_report_$$corner.log.out 2>&1 || { tail -30 $(TOP_DIR)/logs/clock_report_$$corner.log.out; exit 1; }; \
+	done
+	@grep -hE '^(clock|sram|partition) ' $(foreach corner,SS TT FF,$(TOP_DIR)/logs/clock_report_$(corner).log)
 
 # the placed layout against the planned floorplan
 top-check: $(TOP_DIR)/placed.def

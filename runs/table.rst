@@ -148,3 +148,43 @@ Runs
      - 0.10
      - not routed
      - 4,110
+   * - top, scan flops, 32 chains stitched (top-scan-and-clock-tree)
+     - detailed placement, 69% utilization with macros
+     - +70
+     - 0
+     - +13 (ideal clocks)
+     - not routed
+     - not routed
+     - 82,973 (with macros)
+   * - top, clock trees, trunk and SRAM trunk of placed buffers (top-scan-and-clock-tree)
+     - clock trees and repair, hold repair stopped at its buffer limit
+     - -17
+     - -17
+     - -163 (SS)
+     - not routed
+     - not routed
+     - n/a
+   * - top, clock trees, five delay buffers, SRAM tree from the mux (top-scan-and-clock-tree)
+     - clock trees and repair, 69% utilization with macros
+     - +42
+     - 0
+     - +3 (SS), +5 (FF), PHY pins -170
+     - not routed
+     - not routed
+     - 83,103 (with macros)
+   * - channel, routed, first full sign-off (channel-signoff-routed)
+     - routed and filled, sign-off FAIL (scan inputs and tclk unbuffered, shift hold)
+     - +117
+     - 0
+     - +0.04 (func FF), -53 (shift SS)
+     - 0 (global route)
+     - 0 (router), 0 beyond stock (deck)
+     - 4,152
+   * - channel, routed, shift hold repaired, port buffers kept (channel-routing, channel-signoff-routed)
+     - routed and filled, sign-off PENDING
+     - +140
+     - 0
+     - +1.1 (func FF), +1.1 (shift FF)
+     - 0 (global route)
+     - 0 (router)
+     - 4,214

@@ -21,6 +21,18 @@ lib = { slow = "build/channel/views/rra_channel_SS.lib", typical = "build/channe
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops and their 32 chains (scan_in[95:64] to scan_out[95:64], tied off in the RTL) are added after synthesis, so the netlists are compared with shifting off"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the scan outputs carry nothing in the functional mode, where a chain ends in a cclk or ring_clk flop of the top or of a partition. In shift mode every chain runs on tclk"
+
 # in shift mode every register runs on tclk, and every data port is timed against it
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*", "phy_ch*", "sched_*", "l2_*", "ring_in*", "ring_out*"]

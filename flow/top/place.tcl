@@ -1,11 +1,9 @@
 source [file dirname [info script]]/libraries.tcl
-read_db $::env(TOP_DIR)/floorplan.odb
+read_db $::env(TOP_DIR)/scan.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set_routing_layers -signal M2-M7 -clock M2-M7
-set reports $::env(TOP_DIR)/reports
-file mkdir $reports
 
 # port buffers
 # buffer_ports leaves out clock inputs and ports under case analysis, so those get a buffer by hand
@@ -29,29 +27,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # global placement
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
-repair_design
-detailed_placement
+report_worst_slack -max
+report_tns
 
-# setup repair with ideal clocks
-repair_timing -setup -setup_margin 10
-detailed_placement
-improve_placement
-check_placement -verbose
-
-# reports
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
-report_tns > $reports/place_summary.rpt
-report_wns >> $reports/place_summary.rpt
-foreach clock [all_clocks] {
-  report_checks -path_delay max -path_group [get_name $clock] -format end -digits 1 >> $reports/place_summary.rpt
-}
-report_design_area
-report_design_area >> $reports/place_summary.rpt
-
-# supplies of the new cells
-global_connect
-
-write_db $::env(TOP_DIR)/placed.odb
-write_def $::env(TOP_DIR)/placed.def
+write_db $::env(TOP_DIR)/global.odb
