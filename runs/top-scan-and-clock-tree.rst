@@ -196,12 +196,11 @@ Timing after the trees
 
 The constraints are read again with ``::clock_tree_built`` set, setup is
 repaired at SS and hold at SS and FF, twice, the second time on legal rows.
+The two hold rounds inserted 892 and 28 buffers (the router's lines are kept
+under tools/excerpts).
 
 .. code-block:: text
 
-   [INFO RSZ-0032] Inserted 3 hold buffers.
-   [INFO RSZ-0032] Inserted 889 hold buffers.
-   [INFO RSZ-0032] Inserted 28 hold buffers.
    max_delay/setup group cclk
    u_aligner_ch2.queue_count[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1376.72 1334.96   41.75 (MET)
 
