@@ -265,14 +265,14 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The two-phase rule of the interface document. Every tag fails until
        tags pause for more than a window width, and bursts are then dropped
        until the last failed tag's window has closed.
-     - ``alignment`` runs fail phases under unbroken traffic, which end only
-       when the read limit stops the tags, and ``lone_faults`` runs them on
-       lone reads. Both use the window of 16 to 48, so the narrow window of
-       the case is not set up. In ``alignment`` each channel's data check
-       accepts a lane half of the neighboring burst from its first loss or
-       duplicate on both lanes or duplicate on one lane, so the run is strict
-       only before that fault.
-     - fixed, runs pass
+     - ``lone_faults`` ends with the narrow case on channels 0 to 3: the PHY
+       delay brings the burst age near 46, the window is 44 to 48, and in
+       traffic at one burst per ns a read is lost on both lanes and seen by
+       its timeout. Pauses of 6 to 9 cycles in the tags follow, shorter than
+       the fail phase's pause, and every L2 word after is checked strictly.
+       ``alignment`` still accepts a neighbor's lane half after its faults.
+     - fixed, run passes. A copy whose fail phase ends when no tag is
+       outstanding fails it with a neighbor's data marked good.
    * - SR-2
      - After a reset one lane could open while the other still waited for its
        configuration. The first pair then joined halves of two bursts and set
@@ -281,12 +281,13 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The join opens only after both lanes are out of reset, configured and
        empty together for 8 cclk cycles.
      - ``phy_reset`` sends bursts from 8 to 12 rclk cycles after each release,
-       as early as the PHY rules allow, at lane skews of 0 to 0.9 ns, and
-       ``core_reset`` resumes traffic on every channel at once. Every release after
-       the resets is checked for its own data. No run forces one lane's
-       refresh to end well before the other's, and the order in which the
-       lanes finish is not observed.
-     - fixed, runs pass
+       and ends with a PHY reset on every channel in traffic whose one lane
+       clock restarts 20 to 65 ns after the other's, so that lane is
+       configured that much later. Bursts start on both lanes at the later
+       lane's first edge, and every word after is checked strictly. The order
+       in which the lanes are configured is not observed at the ports.
+     - fixed, run passes. A copy whose join opens on lane 0 alone fails it
+       with mixed lane halves.
    * - SR-3
      - Asserting a PHY reset zeroed the write pointer while the read side was
        still open. The read side took the jump as new entries and popped stale
@@ -295,11 +296,14 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The read side closes at once from a reset synchronizer in the cclk
        domain that is asserted asynchronously, and the write pointer is reset
        only 4 rclk cycles later.
-     - ``phy_reset`` asserts the reset in full traffic with the buffers
-       holding entries and stops rclk 2 ns later, and ``ring_reset`` asserts
-       two PHY resets with rclk running. ``core_reset`` covers the core reset.
-       The assertion phase against rclk is not swept on purpose.
-     - fixed, runs pass
+     - ``phy_reset`` asserts 16 PHY resets with rclk running while both
+       lanes launched a burst in the last 1.5 rclk cycles, stepped in
+       sixteenths of an rclk cycle and, as near as the two clocks allow, of a
+       cclk cycle. ``core_reset`` covers the core reset.
+     - fixed, run passes. Copies with the read side closed two cclk cycles
+       late and the write pointer cleared at once were not seen to fail,
+       because the join closes on its own reset at once and drops what the
+       read side delivers.
    * - SR-4
      - A core reset left the L2 credits and the scheduler's count of reads
        undefined. The credit count could exceed L2's return buffer, and the
@@ -312,7 +316,8 @@ configuration to the plan, and these changes were reviewed in the same way.
        traffic, starting on the first accepted edge, and checks that the
        credit overflow bit stays clear and that no word leaves without a
        credit. ``overflow`` repeats a core reset after both overflows.
-     - fixed, runs pass
+     - fixed, runs pass. A copy that counts a credit sampled during the
+       reset fails ``core_reset``.
    * - SR-5
      - After a ring reset the node held reset values while the destinations
        used the configured ones. A later PHY or core reset refreshed a working
@@ -323,11 +328,13 @@ configuration to the plan, and these changes were reviewed in the same way.
        destination that is out of reset before it serves any access or
        refresh.
      - ``ring_reset`` reads the changed values back after a ring reset in
-       traffic, then applies a PHY reset to channel 1 at ``EDC_LATENCY`` 5
-       and allows no L2 error. The core reset after a ring reset is not run,
-       and a window refreshed with its defaults would go unseen, because only
-       a wrong ``EDC_LATENCY`` makes the traffic fail.
-     - fixed, PHY reset half covered
+       traffic, applies PHY resets to channel 1 at ``EDC_LATENCY`` 5 and 6,
+       then a core reset in traffic. Channel 4 runs at ``EDC_LATENCY`` 3 with
+       its bursts near age 56 and a window of 50 to 62, so the default window
+       would time out every read. No L2 error is allowed on channels 1 and 4,
+       and the registers of the top and of both channels are read back.
+     - fixed, run passes. A copy without the readback fails it early, on
+       reissue order, so the core reset check was not seen to fail alone.
 
 Findings since the reviews
 --------------------------
