@@ -32,7 +32,8 @@ module rra_tb_ring_host (
     else cycles_in_reset <= 0;
     if (ring_out_valid === 1'b1) begin
       if (!ring_rst_n && cycles_in_reset >= 2) active_in_reset <= active_in_reset + 1;
-      if (waiting == 0) unasked <= unasked + 1;
+      // before the ring reset has acted an output may hold its power-up value
+      if (waiting == 0 && ring_rst_n) unasked <= unasked + 1;
       responses <= responses + 1;
       last_response <= ring_out_data;
     end
