@@ -17,7 +17,7 @@ channel_sum = $(addprefix $(CHANNEL_SUMS)/,$(addsuffix .sum,$(1)))
 export SS_LIBS
 export CHANNEL_DIR
 
-.PHONY: synth-channel floorplan place cts views picture-channel early-channel ci-channel FORCE
+.PHONY: synth-channel floorplan place cts route gds-channel views picture-channel picture-channel-routed signoff-channel early-channel ci-channel FORCE
 
 # a stage reruns only when the content of an input changed
 $(CHANNEL_SUMS)/%.sum: FORCE
@@ -73,6 +73,40 @@ $(CHANNEL_DIR)/7_cts.odb $(CHANNEL_DIR)/cts.def &: $(CHANNEL_DIR)/6_placed.odb \
 	$(call pnr_stage,flow/channel/clock_report.tcl,$(CHANNEL_DIR)/logs/7_clock_report.log)
 	@grep '^clock ' $(CHANNEL_DIR)/logs/7_clock_report.log
 
+# routing: global routes, repair on them in both modes, antenna check, detailed routes and fill
+route: $(CHANNEL_DIR)/final.def
+
+$(CHANNEL_DIR)/8_groute.odb: $(CHANNEL_DIR)/7_cts.odb $(call channel_sum,flow/channel/global_route.tcl)
+	$(call pnr_stage,flow/channel/global_route.tcl,$(CHANNEL_DIR)/logs/8_groute.log)
+
+$(CHANNEL_DIR)/9_groute_repaired.odb: $(CHANNEL_DIR)/8_groute.odb $(call channel_sum,flow/channel/route_repair.tcl)
+	$(call pnr_stage,flow/channel/route_repair.tcl,$(CHANNEL_DIR)/logs/9_groute_repaired.log)
+
+$(CHANNEL_DIR)/10_shift_repaired.odb: $(CHANNEL_DIR)/9_groute_repaired.odb \
+    $(call channel_sum,flow/channel/shift_repair.tcl $(CHANNEL_SHIFT_SDC))
+	$(call pnr_stage,flow/channel/shift_repair.tcl,$(CHANNEL_DIR)/logs/10_shift_repaired.log)
+
+$(CHANNEL_DIR)/11_antenna.odb: $(CHANNEL_DIR)/10_shift_repaired.odb $(call channel_sum,flow/channel/antenna.tcl)
+	$(call pnr_stage,flow/channel/antenna.tcl,$(CHANNEL_DIR)/logs/11_antenna.log)
+
+$(CHANNEL_DIR)/12_routed.odb: $(CHANNEL_DIR)/11_antenna.odb $(call channel_sum,flow/channel/detail_route.tcl)
+	$(call pnr_stage,flow/channel/detail_route.tcl,$(CHANNEL_DIR)/logs/12_routed.log)
+
+$(CHANNEL_DIR)/13_filled.odb: $(CHANNEL_DIR)/12_routed.odb $(call channel_sum,flow/channel/fill.tcl)
+	$(call pnr_stage,flow/channel/fill.tcl,$(CHANNEL_DIR)/logs/13_filled.log)
+
+# final database, DEF, netlist and parasitics
+$(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.v $(CHANNEL_DIR)/final.spef &: \
+    $(CHANNEL_DIR)/13_filled.odb $(call channel_sum,flow/channel/final.tcl $(CHANNEL_SDC))
+	$(call pnr_stage,flow/channel/final.tcl,$(CHANNEL_DIR)/logs/14_final.log)
+
+# layout of the cells merged in with the platform's layer map
+gds-channel: $(CHANNEL_DIR)/final.gds
+
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def $(call channel_sum,flow/channel/gds.py)
+	klayout -b -r flow/channel/gds.py > $(CHANNEL_DIR)/logs/15_gds.log 2>&1 || (tail -20 $(CHANNEL_DIR)/logs/15_gds.log; exit 1)
+	@tail -1 $(CHANNEL_DIR)/logs/15_gds.log
+
 # netlists for the equivalence check, without taps and scan outputs
 $(CHANNEL_DIR)/equiv_netlists/global.v: export EQUIV_DATABASE = $(CHANNEL_DIR)/4_global.odb
 $(CHANNEL_DIR)/equiv_netlists/placed.v: export EQUIV_DATABASE = $(CHANNEL_DIR)/6_placed.odb
@@ -84,7 +118,7 @@ $(CHANNEL_DIR)/equiv_netlists/global.v: $(CHANNEL_DIR)/4_global.odb $(call chann
 $(CHANNEL_DIR)/equiv_netlists/placed.v: $(CHANNEL_DIR)/6_placed.odb $(call channel_sum,flow/channel/equiv_netlist.tcl)
 	$(call pnr_stage,flow/channel/equiv_netlist.tcl,$(CHANNEL_DIR)/logs/equiv_placed.log)
 
-# abstract and timing views for the top, one session a corner
+# abstract and timing views for the top from the routed partition, one session a corner
 CHANNEL_CORNERS := SS TT FF
 views: $(CHANNEL_DIR)/views/rra_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_DIR)/views/rra_channel_$(corner).lib)
 
@@ -92,10 +126,10 @@ $(CHANNEL_DIR)/views/views.sdc: $(CHANNEL_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(CHANNEL_DIR)/views/rra_channel.lef: $(CHANNEL_DIR)/6_placed.odb $(call channel_sum,flow/channel/abstract.tcl)
+$(CHANNEL_DIR)/views/rra_channel.lef: $(CHANNEL_DIR)/final.odb $(call channel_sum,flow/channel/abstract.tcl)
 	$(call pnr_stage,flow/channel/abstract.tcl,$(CHANNEL_DIR)/logs/abstract.log)
 
-$(CHANNEL_DIR)/views/rra_channel_%.lib: $(CHANNEL_DIR)/6_placed.odb $(CHANNEL_DIR)/views/views.sdc \
+$(CHANNEL_DIR)/views/rra_channel_%.lib: $(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.spef $(CHANNEL_DIR)/views/views.sdc \
     $(call channel_sum,flow/channel/timing_view.tcl)
 	VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(CHANNEL_DIR)/logs/view_$*.log flow/channel/timing_view.tcl \
 	  > $(CHANNEL_DIR)/logs/view_$*.log.out 2>&1 || (tail -30 $(CHANNEL_DIR)/logs/view_$*.log.out; exit 1)
@@ -105,9 +139,19 @@ picture-channel: $(CHANNEL_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/images/rra_channel_placed.png \
 	  openroad -no_init -no_splash -exit flow/channel/picture.tcl > $(CHANNEL_DIR)/logs/picture.log 2>&1
 
+# picture of the routed partition
+picture-channel-routed: $(CHANNEL_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/images/rra_channel_routed.png \
+	  openroad -no_init -no_splash -exit flow/channel/picture_routed.tcl > $(CHANNEL_DIR)/logs/picture_routed.log 2>&1
+
 # early sign-off on the placed layout
 early-channel: $(CHANNEL_DIR)/placed.def
 	signoff run signoff/rra_channel.toml --early $< --out $(CHANNEL_DIR)/so_early -j $(THREADS)
+
+# full sign-off of the routed partition in both modes, alone on the machine
+# Four cores keep its memory within reach of the machine.
+signoff-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds
+	signoff run signoff/rra_channel.toml --out $(CHANNEL_DIR)/so_full -j 4
 
 # what continuous integration runs for the partition: synthesis, the checked flow through global
 # placement and the proof of its netlist, then detailed placement for the early sign-off and the

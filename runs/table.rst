@@ -181,10 +181,10 @@ Runs
      - 0 (router), 0 beyond stock (deck)
      - 4,152
    * - channel, routed, shift hold repaired, port buffers kept (channel-routing, channel-signoff-routed)
-     - routed and filled, sign-off PENDING
+     - routed and filled, sign-off FAIL (gatesim only, mutants open), figures recorded
      - +140
      - 0
      - +1.1 (func FF), +1.1 (shift FF)
      - 0 (global route)
-     - 0 (router)
+     - 0 (router), 0 beyond stock (deck)
      - 4,214

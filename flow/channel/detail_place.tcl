@@ -7,14 +7,21 @@ set block [ord::get_db_block]
 
 # a buffer next to every pin
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-# clock ports and the test controls under case analysis are left out above, so they get theirs here
-foreach port {cclk rclk0 rclk1 ring_clk tclk scan_mode scan_en} {
+# clock ports and the test inputs under case analysis are left out above, so they get theirs here
+set held_ports {cclk rclk0 rclk1 ring_clk tclk scan_mode scan_en}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend held_ports "scan_in\[$chain\]"
+}
+foreach port $held_ports {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name port_buffer_$port -net_name ${port}_buffered
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name port_buffer_$name -net_name ${name}_buffered
 }
+# kept through repair, which took out the one of tclk as a buffer that it did not need
+set_dont_touch [get_cells port_buffer_*]
 
 # electrical repair, which also gives scan_en its buffer tree
 estimate_parasitics -placement

@@ -13,11 +13,12 @@ foreach vt {LVT SLVT} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
-read_db $channel_dir/6_placed.odb
+read_db $channel_dir/final.odb
 
-# the constraints without port drivers, whose delay the view would otherwise count into every arc
+# the constraints without port drivers, whose delay the view would otherwise count into every arc,
+# read on the built trees so that the arcs include the clock insertion
+set ::clock_tree_built 1
 read_sdc $channel_dir/views/views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $channel_dir/final.spef
 
 write_timing_model -library_name rra_channel_$corner $channel_dir/views/rra_channel_$corner.lib
