@@ -6,7 +6,8 @@ with the SDC of the mode, the 5% derates, wires estimated from placement and
 ideal clocks (``scripts/clock_slack.tcl``, run by the place-and-route tool).
 The partition's DEF came from its placement stage (EB_DEPTH 10, chains paired by
 synchronizer stage) and the top's from its placement with the top's own scan
-chains, both built from the flow scripts as of commit 601d391. The top reads the
+chains, both up to date with the flow scripts of commit 2c5b6eb
+(make rebuilt neither). The top reads the
 partition through its slow-corner timing view.
 
 .. list-table::
