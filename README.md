@@ -27,8 +27,11 @@ passed every layout, timing and deck check (runs/channel-signoff-routed.rst);
 it stays open on the mutant bar, missed by one mutant. Hold at the top is not
 closed: the PHY inputs and the shift-mode crossing from the ring to the core
 domain miss it after the tree. The top has not been routed, so the targets
-below that need a routed layout are open at that level. Figures are from
-the commit that added them to `runs/`, and each names its run record.
+below that need a routed layout are open at that level. Its gate-level runs
+failed in that sign-off on a fault of the testbench's ring monitor, and pass
+24 of 24 since the fix (a separate gate-level run). Every figure below comes
+from the run record in its last column, all on the RTL of commit 3bbb4fe,
+which has not changed since.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,14 +51,14 @@ the commit that added them to `runs/`, and each names its run record.
 | static IR drop | 0.5% partition, 2.0% top | partition 0.25% VDD, 0.38% VSS; top not run | runs/channel-signoff-routed.rst |
 | DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing, antennas); top not routed | runs/channel-signoff-routed.rst |
 | setup and hold after routing, both modes, SS to FF | no negative slack | partition: setup +140 ps, hold +1.1 ps at FF (sign-off, extracted) | runs/channel-signoff-routed.rst |
-| top cell count | 48,000 (1.5 times the planned 32,000) | 74,431 synthesized cells | runs/top-placement.rst, listed in signoff/pending |
+| top cell count | 48,000 (1.5 times the planned 32,000) | 75,424 synthesized cells | runs/top-placement.rst, listed in signoff/pending |
 
 `EB_DEPTH` is 10. The first synthesis of the partition gave 14,604 cells at
 depth 8 and 15,472 at depth 10, and 16,814 placed cells at depth 10, well short
 of the 22,000 of the plan. Depth 12 would come nearest but needs 8,526 scan
 flops, more than eight chains of 1,000 can hold, so 10 is the largest depth that
 keeps the scan plan (runs/channel-first-synthesis.rst). The top synthesized to
-74,431 cells against the plan's 16,000, because each aligner's 64-slot tag,
+75,424 cells against the plan's 16,000, because each aligner's 64-slot tag,
 attempt and reissue-queue arrays with their read multiplexers take about 8,000
 cells; the plan's size is corrected in doc/plan.rst.
 
