@@ -1162,6 +1162,7 @@ module rra_top_tb;
 
   // run 2: EDC errors, retries that fail again, and reads that reach the attempt limit
   task automatic test_edc_retry();
+    int errors_before [CHANNELS];
     power_on();
     for (int n = 0; n < CHANNELS; n++) begin
       corrupt_percent[n] = 5;
@@ -1185,6 +1186,27 @@ module rra_top_tb;
     drain(3000, "retries at a limit of 2");
     if (model[5].errors_released == 0) error("no read reached the attempt limit of 2");
     expect_all_reissues("limit 2");
+
+    // fail, fail again, then pass on every channel
+    // The forced reads come at uneven intervals among random failures, so that the holes
+    // move through the slot table and reissues fill slots at and behind the head.
+    set_attempt_limit(4);
+    for (int n = 0; n < CHANNELS; n++) begin
+      errors_before[n] = model[n].errors_released;
+      corrupt_percent[n] = 15;
+      corrupt_most[n] = 3;
+    end
+    start_traffic(8'hff);
+    for (int round = 0; round < 12; round++) begin
+      for (int n = 0; n < CHANNELS; n++) forced_plan[n] = 2 + (n + round) % 2;
+      #(31 + 7 * (round % 5));
+    end
+    drain(3000, "reads that fail twice");
+    expect_all_reissues("fail twice");
+    for (int n = 0; n < CHANNELS; n++)
+      if (model[n].errors_released != errors_before[n])
+        error($sformatf("channel %0d released a read as failed below the attempt limit", n));
+
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after EDC errors");
     expect_status(5, 16'h0000, 16'h003f, "after EDC errors");
   endtask
