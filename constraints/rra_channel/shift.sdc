@@ -27,15 +27,3 @@ set_input_delay {*}$test -max 2000 $data_inputs
 set_input_delay {*}$test -min 0 $data_inputs
 set_output_delay {*}$test -max 2000 [all_outputs]
 set_output_delay {*}$test -min 0 [all_outputs]
-
-# gray pointers
-# scan_en selects SI while the chains shift, and a capture on tclk leaves a synchronizer's first
-# stage unknown in any case, so an early pointer bit at its D pin does no harm. The pointer paths
-# must not take hold buffers, which would widen their spread.
-set_false_path -hold -from [get_cells {u_buffer_l0.read_gray[*}] -to [get_cells {u_buffer_l0.u_read_pointer_sync.stage1[*}]
-# the same for lane 1
-set_false_path -hold -from [get_cells {u_buffer_l1.read_gray[*}] -to [get_cells {u_buffer_l1.u_read_pointer_sync.stage1[*}]
-# write pointers into the core domain, which meet hold today but take no buffers either
-set_false_path -hold -from [get_cells {u_buffer_l0.write_gray[*}] -to [get_cells {u_buffer_l0.u_write_pointer_sync.stage1[*}]
-# the same for lane 1
-set_false_path -hold -from [get_cells {u_buffer_l1.write_gray[*}] -to [get_cells {u_buffer_l1.u_write_pointer_sync.stage1[*}]

@@ -14,7 +14,30 @@ source $::env(PNR_HOOKS)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_buffer BUFx4_ASAP7_75t_L {*}$cts_tool_options
+
+# later launch of the read pointers
+# In shift mode tclk reaches each read pointer's Gray register through the core tree about 20 ps
+# before it reaches the first synchronizer stage through the lane tree, which missed hold by 11 ps
+# at the fast corner. Two buffers ahead of the register's clock pins, which the tree had spread over
+# several leaves, delay its launch instead of its data, and put every bit on one leaf. The pointer's
+# other paths are crossings in the functional mode.
+foreach lane {0 1} {
+  set pins [get_pins [format {u_buffer_l%d.read_gray[*/CLK} $lane]]
+  foreach stage {0 1} {
+    insert_buffer -load_pins $pins -load_pins_on_diff_nets -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name read_gray_clock_l${lane}_$stage -net_name read_gray_clock_l${lane}_$stage
+  }
+}
 detailed_placement
+
+# the Gray pointer paths take no buffers in any repair, which would widen their spread
+foreach lane {0 1} {
+  foreach pointer {read write} {
+    foreach pin [get_pins [format {u_buffer_l%d.%s_gray[*/QN u_buffer_l%d.u_%s_pointer_sync.stage1[*/D} $lane $pointer $lane $pointer]] {
+      set_dont_touch [get_nets -of_objects $pin]
+    }
+  }
+}
 
 # port budgets now count from the mean clock arrival, so the constraints are read again
 set ::clock_tree_built 1
