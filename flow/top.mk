@@ -19,8 +19,12 @@ TOP_STAGE_SCRIPTS := flow/top/libraries.tcl
 TOP_FLOORPLAN_SCRIPTS := $(TOP_STAGE_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power.tcl
 TOP_CORNER_SCRIPTS := flow/top/corners.tcl
 
+TOP_SHIFT_SDC := constraints/rra_top/shift.sdc
+
 TOP_STAGES := $(TOP_DIR)/floorplan.odb $(TOP_DIR)/scan.odb $(TOP_DIR)/global.odb $(TOP_DIR)/stitched.odb \
-  $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def
+  $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def $(TOP_DIR)/groute.odb \
+  $(TOP_DIR)/groute_repaired.odb $(TOP_DIR)/shift_repaired.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/filled.odb \
+  $(TOP_DIR)/eco_func.odb $(TOP_DIR)/eco_shift.odb $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 $(TOP_STAGES): export PLATFORM_DIR := $(TOP_PLATFORM)
 $(TOP_STAGES): export SS_LIBS := $(SS_LIBS)
 $(TOP_STAGES): export CHANNEL_LEF := $(TOP_CHANNEL_LEF)
@@ -28,9 +32,11 @@ $(TOP_STAGES): export CHANNEL_LIB := $(TOP_CHANNEL_LIB)
 $(TOP_STAGES): export CHANNEL_FAST_LIB := $(TOP_CHANNEL_VIEWS)/rra_channel_FF.lib
 $(TOP_STAGES): export TOP_DIR := $(TOP_DIR)
 $(TOP_STAGES): export TOP_SDC := $(TOP_SDC)
+$(TOP_STAGES): export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
+$(TOP_STAGES): export CHANNEL_GDS := $(BUILD)/channel/final.gds
 $(TOP_STAGES): export TOP_NETLIST := $(TOP_DIR)/synth/synth.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-check top-early top-picture top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-bumps top-signoff top-check top-early top-picture top-ci
 
 # synthesis
 top-synth: $(TOP_DIR)/synth/synth.v
@@ -71,6 +77,57 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/placed.odb $(TOP_CORNER_SCRI
 	    > $(TOP_DIR)/logs/clock_report_$$corner.log.out 2>&1 || { tail -30 $(TOP_DIR)/logs/clock_report_$$corner.log.out; exit 1; }; \
 	done
 	@grep -hE '^(clock|sram|partition) ' $(foreach corner,SS TT FF,$(TOP_DIR)/logs/clock_report_$(corner).log)
+
+# routing: global routes, repair on them in both modes, detailed routes, fill
+top-route: $(TOP_DIR)/final.def
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb $(TOP_CORNER_SCRIPTS) flow/top/global_route.tcl
+	$(call pnr_stage,flow/top/global_route.tcl,$(TOP_DIR)/logs/groute.log)
+
+$(TOP_DIR)/groute_repaired.odb: $(TOP_DIR)/groute.odb $(TOP_CORNER_SCRIPTS) flow/top/route_repair.tcl
+	$(call pnr_stage,flow/top/route_repair.tcl,$(TOP_DIR)/logs/groute_repaired.log)
+
+$(TOP_DIR)/shift_repaired.odb: $(TOP_DIR)/groute_repaired.odb $(TOP_CORNER_SCRIPTS) $(TOP_SHIFT_SDC) flow/top/shift_repair.tcl
+	$(call pnr_stage,flow/top/shift_repair.tcl,$(TOP_DIR)/logs/shift_repaired.log)
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/shift_repaired.odb $(TOP_STAGE_SCRIPTS) flow/top/detail_route.tcl
+	$(call pnr_stage,flow/top/detail_route.tcl,$(TOP_DIR)/logs/routed.log)
+
+$(TOP_DIR)/filled.odb: $(TOP_DIR)/routed.odb $(TOP_STAGE_SCRIPTS) flow/top/fill.tcl
+	$(call pnr_stage,flow/top/fill.tcl,$(TOP_DIR)/logs/filled.log)
+
+# last misses on the extracted routes, in each mode, by repair and incremental routing
+$(TOP_DIR)/eco_func.odb: export ECO_INPUT := filled
+$(TOP_DIR)/eco_func.odb: export ECO_OUTPUT := eco_func
+$(TOP_DIR)/eco_func.odb: export ECO_SDC := $(TOP_SDC)
+$(TOP_DIR)/eco_func.odb: $(TOP_DIR)/filled.odb $(TOP_CORNER_SCRIPTS) $(TOP_SDC) flow/top/eco.tcl
+	$(call pnr_stage,flow/top/eco.tcl,$(TOP_DIR)/logs/eco_func.log)
+
+$(TOP_DIR)/eco_shift.odb: export ECO_INPUT := eco_func
+$(TOP_DIR)/eco_shift.odb: export ECO_OUTPUT := eco_shift
+$(TOP_DIR)/eco_shift.odb: export ECO_SDC := $(TOP_SHIFT_SDC)
+$(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_func.odb $(TOP_CORNER_SCRIPTS) $(TOP_SHIFT_SDC) flow/top/eco.tcl
+	$(call pnr_stage,flow/top/eco.tcl,$(TOP_DIR)/logs/eco_shift.log)
+
+# final database, DEF, netlist and parasitics
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco_shift.odb \
+    $(TOP_CORNER_SCRIPTS) $(TOP_SDC) flow/top/final.tcl
+	$(call pnr_stage,flow/top/final.tcl,$(TOP_DIR)/logs/final.log)
+
+# layout of the cells and the routed partitions merged in with the platform's layer map
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BUILD)/channel/final.gds flow/top/gds.py
+	klayout -b -r flow/top/gds.py > $(TOP_DIR)/logs/gds.log 2>&1 || (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
+	@tail -1 $(TOP_DIR)/logs/gds.log
+
+# full sign-off of the routed top in both modes, after the partition's own run
+top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	signoff run signoff/rra_top.toml --out $(TOP_DIR)/so_full -j 4
+
+# the bumps' feed points for sign-off's IR check, from the straps of the routed top
+top-bumps: $(TOP_DIR)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< > signoff/rra_top.power.toml
 
 # the placed layout against the planned floorplan
 top-check: $(TOP_DIR)/placed.def

@@ -177,10 +177,92 @@ set trunk_y [expr {[lindex $leaves 0 1] + 2.0}]
 lassign [trunk cclk_trunk $leaves $trunk_y 100.0] head head_x head_y
 wire_to $root_net $root_x $root_y $head 100.0 cclk_trunk_feed
 
+# test clock
+# In shift mode tclk must reach every register at about the time that cclk does in the functional
+# mode, or the port registers of the ring and the core part by a nanosecond and every crossing
+# misses hold by as much. So tclk runs from its port buffer on the west edge to a root beside the
+# cclk root, which feeds the top's clock mux, and from there along a trunk of its own, a row above
+# the cclk trunk, to each partition's tclk pin. The ring mux takes tclk from partition 0's leaf,
+# which puts the top's ring registers near the partitions' flops. Three buffers ahead of the ring mux
+# take up the rest, about 70 ps at the slow corner and 90 ps at the fast one, by which the ring's
+# registers still came before the core's and the crossings between them took hold buffers that the
+# functional paths through the same pins then carried.
+set ring_tclk_delay_stages 3
+set tclk_loads {}
+set tclk_buffers {}
+set pending [list [[$block findBTerm tclk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend tclk_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend tclk_loads $iterm
+    }
+  }
+}
+set port_buffer [lindex $tclk_buffers 0]
+set tclk_port_net [[$port_buffer findITerm Y] getNet]
+foreach iterm $tclk_loads {
+  $iterm disconnect
+}
+set old_nets [lmap inst [lrange $tclk_buffers 1 end] { [$inst findITerm Y] getNet }]
+foreach inst [lrange $tclk_buffers 1 end] {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+puts "cts: tclk reached [llength $tclk_loads] loads through [expr {[llength $tclk_buffers] - 1}] buffers, now removed"
+
+set tclk_root [place_cell BUFx12f_ASAP7_75t_L tclk_root [expr {$root_x - 4.0}] $root_y]
+[$tclk_root findITerm Y] connect [odb::dbNet_create $block tclk_root_out]
+set tclk_root_net [$block findNet tclk_root_out]
+lassign [$port_buffer getLocation] port_x port_y
+wire_to $tclk_port_net [microns $port_x] [microns $port_y] $tclk_root 100.0 tclk_feed
+[$mux findITerm B1] connect $tclk_root_net
+
+set leaves {}
+set ring_mux_pin ""
+foreach iterm $tclk_loads {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "rra_channel"} {
+    lassign [pin_centre $iterm] x y
+    lappend leaves [list $x [expr {$y + 1.0}] [list $iterm]]
+  } elseif {[$inst getName] eq "u_ring_clk_mux.u_mux"} {
+    set ring_mux_pin $iterm
+  } elseif {[$inst getName] ne "u_cclk_mux.u_mux"} {
+    error "tclk reaches [$inst getName], which the test clock plan does not know"
+  }
+}
+if {[llength $leaves] != 8 || $ring_mux_pin eq ""} {
+  error "tclk reaches [llength $leaves] partition pins and the ring mux [expr {$ring_mux_pin eq {} ? {not} : {}}], 8 and 1 planned"
+}
+lassign [trunk tclk_trunk $leaves [expr {$trunk_y + 1.08}] 100.0] tclk_head
+wire_to $tclk_root_net [expr {$root_x - 4.0}] $root_y $tclk_head 100.0 tclk_trunk_feed
+set first_leaf [lindex [lsort -real -index 0 $leaves] 0 2 0]
+set ring_tclk [$first_leaf getNet]
+lassign [[$ring_mux_pin getInst] getLocation] ring_mux_x ring_mux_y
+for {set stage 0} {$stage < $ring_tclk_delay_stages} {incr stage} {
+  set ring_tclk [drive BUFx4_ASAP7_75t_L tclk_ring_delay$stage [expr {[microns $ring_mux_x] + 1.0 + $stage}] \
+    [expr {[microns $ring_mux_y] + 1.0}] $ring_tclk]
+}
+$ring_mux_pin connect $ring_tclk
+
 # the trunks are legalized with the rest and kept through repair
+# Their nets are marked as clock nets and kept too, since repair on the global routes had put slew
+# buffers into the cclk trunk and moved the partitions' pins about 200 ps later.
 detailed_placement
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
+  set output [[$inst findITerm Y] getNet]
+  $output setSigType CLOCK
+  set_dont_touch [get_nets [$output getName]]
 }
 set_dont_touch [get_cells {u_cclk_mux.u_mux u_ring_clk_mux.u_mux}]
 puts "cts: [llength $trunk_cells] trunk cells placed"
@@ -191,34 +273,19 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the PHY inputs are left out of hold repair
-# The partition's timing view asks for about 140 ps of hold at its PHY pins, because its registers
-# see rclk after the partition's own tree, while the top counts the PHY input delay from the rclk
-# port. Padding those 2,560 inputs would take thousands of buffers for a question of the constraints.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rra_channel"} continue
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^phy_l[01]_} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set_dont_touch [get_nets [$net getName]]
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set_dont_touch [get_cells [[$driver getInst] getName]]
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set_dont_touch [get_nets [[$input getNet] getName]]
-        }
-      }
-    }
-  }
-}
+# the PHY inputs need hold delay
+# The partition's timing view asks for about 100 ps of hold at its PHY pins at the slow corner, because
+# its registers see rclk after the partition's own tree, while the top counts the PHY input delay
+# from the rclk port. Hold repair pads those inputs, and may use the kit's hold buffers for it.
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# electrical repair, which also buffers tclk again on its way to the moved mux
+# electrical repair
 repair_design
 detailed_placement
 
 # timing repair on the built trees, setup at the slow corner and hold at both
 repair_timing -setup -setup_margin 10
+unset_dont_use $hold_buffers
 repair_timing -hold
 detailed_placement
 
