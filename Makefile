@@ -9,9 +9,11 @@ all: place
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/scan.mk
 -include flow/channel.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/layout_checks.mk
 
 # continuous integration: the locked limits, design descriptions, benches and
 # mutants of both levels, the partition through placement with its equivalence proof,

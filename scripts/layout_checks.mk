@@ -1,0 +1,56 @@
+# layout targets that sign-off does not measure: clock trees, threshold mix, utilization, channels and
+# the summed IR drop
+
+LAYOUT_DIR := $(BUILD)/own/layout
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+LAYOUT_CHANNEL_LEF := $(BUILD)/channel/views/rra_channel.lef
+LAYOUT_TOP_LEFS := $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(LAYOUT_CHANNEL_LEF)
+
+# the top's latest layout: routed, else after its clock tree, else placed
+LAYOUT_TOP_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.def cts.def placed.def)) $(BUILD)/top/final.def)
+
+.PHONY: clock-tree slvt-share layout-figures ir-sum layout-checks layout-checks-selftest
+
+# routed wires where the level is routed; the top's clock tree database is timed on estimated wires
+# until then, and its lines say so
+clock-tree:
+	@mkdir -p $(LAYOUT_DIR)
+	@status=0; for level in $(LEVEL); do \
+	  python3 scripts/clock_tree.py --level $$level --router "$(PNR_TOOL) $(PNR_FLAGS)" --platform $(LAYOUT_PLATFORM) \
+	    --channel-dir $(BUILD)/channel --top-dir $(BUILD)/top $(addprefix --lef ,$(LAYOUT_LEFS) $(LAYOUT_TOP_LEFS)) \
+	    --work $(LAYOUT_DIR)/clock_$$level > $(LAYOUT_DIR)/clock_$$level.log 2>&1 || status=1; \
+	  cat $(LAYOUT_DIR)/clock_$$level.log; \
+	done; exit $$status
+
+slvt-share:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 scripts/slvt_share.py --channel $(BUILD)/channel/final.def \
+	  $(if $(filter top,$(LEVEL)),--top $(LAYOUT_TOP_DEF)) > $(LAYOUT_DIR)/slvt_share.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/slvt_share.log; exit $$status
+
+layout-figures:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 scripts/layout_figures.py $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(if $(filter channel,$(LEVEL)),--channel-def $(BUILD)/channel/final.def) \
+	  $(if $(filter top,$(LEVEL)),--top-def $(LAYOUT_TOP_DEF) --channel-lef $(LAYOUT_CHANNEL_LEF)) \
+	  > $(LAYOUT_DIR)/layout_figures.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/layout_figures.log; exit $$status
+
+ir-sum:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 scripts/ir_sum.py --channel $(BUILD)/channel/so_full/report.json --top $(BUILD)/top/so_full/report.json \
+	  > $(LAYOUT_DIR)/ir_sum.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/ir_sum.log; exit $$status
+
+# every target runs, and any failure fails the whole
+layout-checks:
+	@status=0; for target in clock-tree slvt-share layout-figures ir-sum; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; exit $$status
+
+# the clock cases edit the routed partition, so they fail while it is missing
+layout-checks-selftest:
+	@mkdir -p $(LAYOUT_DIR)/selftest
+	@python3 tests/own/layout_selftest.py --router "$(PNR_TOOL) $(PNR_FLAGS)" --platform $(LAYOUT_PLATFORM) \
+	  --channel-dir $(BUILD)/channel --channel-lef $(LAYOUT_CHANNEL_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --work $(LAYOUT_DIR)/selftest > $(LAYOUT_DIR)/selftest.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/selftest.log; exit $$status
