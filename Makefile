@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-top clean
+.PHONY: all ci ci-bench ci-top clean signoff
 
 all: place
 
@@ -15,7 +15,7 @@ all: place
 -include scripts/checks.mk
 -include scripts/layout_checks.mk
 
-# continuous integration: the locked limits, design descriptions, benches and
+# continuous integration: the locked limits, design descriptions, benches, coverage and
 # mutants of both levels, the partition through placement with its equivalence proof,
 # early sign-off and floorplan check, and the top's early sign-off on its
 # synthesized netlist
@@ -24,11 +24,44 @@ ci: ci-bench ci-channel check-floorplan-selftest ci-top
 SIGNOFF_CORES ?= 12
 
 ci-bench:
-	signoff run signoff/rra_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/channel
-	signoff run signoff/rra_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/top
+	signoff run signoff/rra_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/channel
+	signoff run signoff/rra_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top
 
 ci-top: views $(BUILD)/top/synth/synth.v
 	signoff run signoff/rra_top.toml --early $(BUILD)/top/synth/synth.v --out $(BUILD)/ci/top_early
 
 clean:
 	rm -rf $(BUILD)/*
+
+# every level from the sources to GDS, sign-off of the partition and then of the top, and the
+# project's own checks; a level is signed off only when its run ends in SIGNOFF PASS
+SIGNOFF_LOG := $(BUILD)/signoff.log
+
+signoff:
+	@mkdir -p $(BUILD)
+	@: > $(SIGNOFF_LOG)
+	@status=0; \
+	run() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(BUILD)/signoff_$$name.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf '%-16s %s\n' "$$name" "$$result" | tee -a $(SIGNOFF_LOG); \
+	}; \
+	verdict() { \
+	  name=$$1; log=$$2; \
+	  line=$$(grep -E '^SIGNOFF ' $$log | tail -1); \
+	  if [ "$$line" = "SIGNOFF PASS" ]; then result=PASS; else result="FAIL ($${line:-no verdict})"; status=1; fi; \
+	  printf '%-16s %s\n' "$$name" "$$result" | tee -a $(SIGNOFF_LOG); \
+	}; \
+	run channel-build $(MAKE) --no-print-directory views gds-channel; \
+	run channel-run $(MAKE) --no-print-directory signoff-channel; \
+	verdict channel $(BUILD)/signoff_channel-run.log; \
+	run top-build $(MAKE) --no-print-directory top-gds; \
+	run top-run $(MAKE) --no-print-directory top-signoff; \
+	verdict top $(BUILD)/signoff_top-run.log; \
+	run flat-timing $(MAKE) --no-print-directory flat-timing; \
+	run gray-spread $(MAKE) --no-print-directory gray-spread LEVEL=top; \
+	run layout-checks $(MAKE) --no-print-directory layout-checks; \
+	run floorplan $(MAKE) --no-print-directory check-floorplan; \
+	run scan-sim $(MAKE) --no-print-directory scan-sim; \
+	run xcheck $(MAKE) --no-print-directory xcheck; \
+	exit $$status

@@ -36,7 +36,7 @@ $(TOP_STAGES): export TOP_SHIFT_SDC := $(TOP_SHIFT_SDC)
 $(TOP_STAGES): export CHANNEL_GDS := $(BUILD)/channel/final.gds
 $(TOP_STAGES): export TOP_NETLIST := $(TOP_DIR)/synth/synth.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-bumps top-signoff top-check top-early top-picture top-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-bumps top-signoff top-check top-early top-picture top-picture-routed top-ci
 
 # synthesis
 top-synth: $(TOP_DIR)/synth/synth.v
@@ -145,3 +145,9 @@ top-picture: $(TOP_DIR)/placed.def flow/top/picture.tcl flow/top_picture.py
 	PLATFORM_DIR=$(TOP_PLATFORM) CHANNEL_LEF=$(TOP_CHANNEL_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP_DIR))/placed_large.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 	python3 flow/top_picture.py $(TOP_DIR)/placed_large.png doc/images/rra_top_placed.png 2
+
+# picture of the routed top, drawn large and shrunk like the placed one
+top-picture-routed: $(TOP_DIR)/final.def flow/top/picture_routed.tcl flow/top_picture.py
+	PLATFORM_DIR=$(TOP_PLATFORM) CHANNEL_LEF=$(TOP_CHANNEL_LEF) PICTURE_DEF=$< PICTURE_PNG=$(abspath $(TOP_DIR))/routed_large.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture_routed.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
+	python3 flow/top_picture.py $(TOP_DIR)/routed_large.png doc/images/rra_top_routed.png 2
