@@ -14,6 +14,7 @@ all: place
 -include flow/top.mk
 -include scripts/checks.mk
 -include scripts/layout_checks.mk
+-include scripts/timing_checks.mk
 
 # continuous integration: the locked limits, design descriptions, benches, coverage and
 # mutants of both levels, the partition through placement with its equivalence proof,

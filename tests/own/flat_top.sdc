@@ -1,0 +1,10 @@
+create_clock -name cclk -period 941 [get_ports cclk]
+create_clock -name rclk_ch0_l0 -period 1000 [get_ports rclk_ch0_l0]
+create_clock -name rclk_ch1_l0 -period 1000 [get_ports rclk_ch1_l0]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set_input_delay -clock rclk_ch0_l0 400 [get_ports phy_ch0]
+set_input_delay -clock rclk_ch1_l0 400 [get_ports phy_ch1]
+set_input_delay -clock cclk 400 [get_ports core_in]
+set_output_delay -clock cclk 400 [get_ports data_out]
