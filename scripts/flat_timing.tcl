@@ -382,6 +382,19 @@ if {[info exists ::flat_load_only]} {
 }
 
 # results
+# The top's port budgets count from the mean clock arrival at its own registers, which sign-off
+# measures with the partitions as views. Timed flat, the same constraints take the partitions'
+# registers into that mean, so a path from a clocked input port or to an output port is printed
+# here but judged by sign-off alone. Every other path is judged, the reset ports' bounds among them.
+proc port_budget {path_end} {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[llength [get_ports -quiet [get_full_name $end]]]} {
+    return 1
+  }
+  expr {[llength [get_ports -quiet [get_full_name $start]]] && [get_property $path_end startpoint_clock] ne ""}
+}
+
 set failed {}
 foreach {side check} {max setup min hold} {
   set worst [sta::worst_slack_cmd $side]
@@ -391,7 +404,22 @@ foreach {side check} {max setup min hold} {
   set count [sta::endpoint_violation_count $side]
   set total [sta::total_negative_slack_cmd $side]
   note [format "%-5s worst %10s ps, %6d violating endpoints, total %12s ps" $check [time_ps $worst] $count [time_ps $total]]
-  if {$worst < 0} {
+  if {$worst >= 0} {
+    continue
+  }
+  set judged {}
+  set ports 0
+  foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[port_budget $path_end]} {
+      incr ports
+    } else {
+      lappend judged [get_property $path_end slack]
+    }
+  }
+  note [format "%-5s %d of them on port budgets, left to sign-off" $check $ports]
+  if {[llength $judged]} {
+    note [format "%-5s judged here: %d violating endpoints, worst %s ps" $check [llength $judged] \
+      [format %.2f [tcl::mathfunc::min {*}$judged]]]
     lappend failed $check
   }
 }

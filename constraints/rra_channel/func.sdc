@@ -54,7 +54,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # resets
 # each reset is asserted asynchronously and released through its synchronizers, so only a bound applies
-set_max_delay 900 -ignore_clock_latency -from [get_ports {cclk_rst_n phy_rst_n ring_rst_n}]
+# The partition takes 300 ps of the top's 941 ps from its reset ports to every synchronizer.
+set_max_delay 300 -ignore_clock_latency -from [get_ports {cclk_rst_n phy_rst_n ring_rst_n}]
 # no hold check on an asynchronous reset input
 set_false_path -hold -from [get_ports {cclk_rst_n phy_rst_n ring_rst_n}]
 

@@ -22,8 +22,14 @@ source /opt/signoff/sdc.tcl
 
 # every data port against tclk, with the ring's budget on the 5 ns shift clock
 set test [at_mean_arrival tclk]
-set data_inputs [get_ports -filter "direction == input" {phy_l* sched_tag* ring_in* scan_in[*] scan_en cclk_rst_n phy_rst_n ring_rst_n}]
+set data_inputs [get_ports -filter "direction == input" {phy_l* sched_tag* ring_in* scan_in[*] scan_en}]
 set_input_delay {*}$test -max 2000 $data_inputs
 set_input_delay {*}$test -min 0 $data_inputs
 set_output_delay {*}$test -max 2000 [all_outputs]
 set_output_delay {*}$test -min 0 [all_outputs]
+
+# resets
+# each reset is held released while the chains shift and is asserted asynchronously otherwise, so as in the functional mode only a bound applies
+set_max_delay 300 -ignore_clock_latency -from [get_ports {cclk_rst_n phy_rst_n ring_rst_n}]
+# no hold check on an asynchronous reset input
+set_false_path -hold -from [get_ports {cclk_rst_n phy_rst_n ring_rst_n}]

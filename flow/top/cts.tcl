@@ -76,6 +76,40 @@ proc trunk {name leaves y span} {
   return [list $inst $x $y]
 }
 
+# the loads that a port reaches through repair buffers, which are removed; returns the port's own
+# buffer and those loads, disconnected
+proc unbuffer {port} {
+  set loads {}
+  set buffers {}
+  set pending [list [[$::block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set old_nets [lmap inst [lrange $buffers 1 end] { [$inst findITerm Y] getNet }]
+  foreach inst [lrange $buffers 1 end] {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  puts "cts: $port reached [llength $loads] loads through [expr {[llength $buffers] - 1}] buffers, now removed"
+  list [lindex $buffers 0] $loads
+}
+
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -188,37 +222,8 @@ wire_to $root_net $root_x $root_y $head 100.0 cclk_trunk_feed
 # registers still came before the core's and the crossings between them took hold buffers that the
 # functional paths through the same pins then carried.
 set ring_tclk_delay_stages 3
-set tclk_loads {}
-set tclk_buffers {}
-set pending [list [[$block findBTerm tclk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      lappend tclk_buffers $inst
-      lappend pending [[$inst findITerm Y] getNet]
-    } else {
-      lappend tclk_loads $iterm
-    }
-  }
-}
-set port_buffer [lindex $tclk_buffers 0]
+lassign [unbuffer tclk] port_buffer tclk_loads
 set tclk_port_net [[$port_buffer findITerm Y] getNet]
-foreach iterm $tclk_loads {
-  $iterm disconnect
-}
-set old_nets [lmap inst [lrange $tclk_buffers 1 end] { [$inst findITerm Y] getNet }]
-foreach inst [lrange $tclk_buffers 1 end] {
-  odb::dbInst_destroy $inst
-}
-foreach net $old_nets {
-  odb::dbNet_destroy $net
-}
-puts "cts: tclk reached [llength $tclk_loads] loads through [expr {[llength $tclk_buffers] - 1}] buffers, now removed"
 
 set tclk_root [place_cell BUFx12f_ASAP7_75t_L tclk_root [expr {$root_x - 4.0}] $root_y]
 [$tclk_root findITerm Y] connect [odb::dbNet_create $block tclk_root_out]
@@ -254,14 +259,39 @@ for {set stage 0} {$stage < $ring_tclk_delay_stages} {incr stage} {
 }
 $ring_mux_pin connect $ring_tclk
 
+# core reset trunk
+# cclk_rst_n enters on the west edge and must reach every partition's synchronizers within 941 ps.
+# Repair had strung about 40 small buffers across the die, 820 ps to the far partition's pin, so the
+# reset gets a repeated feed and a trunk of its own, a row above tclk's, to the partitions' pins.
+# The top's own synchronizers stay on the port buffer.
+lassign [unbuffer cclk_rst_n] reset_buffer reset_loads
+set reset_port_net [[$reset_buffer findITerm Y] getNet]
+set leaves {}
+foreach iterm $reset_loads {
+  if {[[[$iterm getInst] getMaster] getName] eq "rra_channel"} {
+    lassign [pin_centre $iterm] x y
+    lappend leaves [list $x [expr {$y + 1.0}] [list $iterm]]
+  } else {
+    $iterm connect $reset_port_net
+  }
+}
+if {[llength $leaves] != 8} {
+  error "cclk_rst_n reaches [llength $leaves] partition pins, 8 planned"
+}
+lassign [trunk cclk_rst_n_trunk $leaves [expr {$trunk_y + 2.16}] 100.0] reset_head reset_head_x reset_head_y
+lassign [$reset_buffer getLocation] reset_x reset_y
+wire_to $reset_port_net [microns $reset_x] [microns $reset_y] $reset_head 100.0 cclk_rst_n_feed
+
 # the trunks are legalized with the rest and kept through repair
-# Their nets are marked as clock nets and kept too, since repair on the global routes had put slew
-# buffers into the cclk trunk and moved the partitions' pins about 200 ps later.
+# Their nets are kept too, and the clocks' marked as clock nets, since repair on the global routes
+# had put slew buffers into the cclk trunk and moved the partitions' pins about 200 ps later.
 detailed_placement
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
   set output [[$inst findITerm Y] getNet]
-  $output setSigType CLOCK
+  if {![string match cclk_rst_n* [$output getName]]} {
+    $output setSigType CLOCK
+  }
   set_dont_touch [get_nets [$output getName]]
 }
 set_dont_touch [get_cells {u_cclk_mux.u_mux u_ring_clk_mux.u_mux}]
