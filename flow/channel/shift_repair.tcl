@@ -8,10 +8,12 @@ estimate_parasitics -global_routing
 
 # hold in shift mode, where every tree carries tclk
 # Ports and crossings become tclk paths between trees of different insertion. The Gray pointer
-# paths are excepted in the constraints and get no buffers.
+# nets were kept out of repair at the clock tree stage. The flow times the slow and fast corners
+# only, and sign-off found scan_en 2.5 ps short of hold at the typical corner, so shift-mode hold
+# gets a wider margin.
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
