@@ -21,9 +21,8 @@ The state column gives what has run. All twelve testbench runs pass, both in
 Verilator and in the simulator, and every variant of the two protocol
 models passes or trips its named check as required. Layout and sign-off
 checks stand as the run records show them, and no level has been through a
-full sign-off yet. The mutation check of sign-off catches 25 of 30 mutants on
-each level against a bar of 26, so the testbench is still owed a better test,
-and that miss is listed among the open items of sign-off.
+full sign-off yet. The mutation check of sign-off catches 28 of 30 mutants on
+each level against a bar of 26, and the survivors change nothing at the ports.
 
 First review
 ------------
@@ -266,7 +265,7 @@ configuration to the plan, and these changes were reviewed in the same way.
        tags pause for more than a window width, and bursts are then dropped
        until the last failed tag's window has closed.
      - ``lone_faults`` ends with the narrow case on channels 0 to 3: the PHY
-       delay brings the burst age near 46, the window is 44 to 48, and in
+       delay brings the burst ages to 44 to 46, the window is 44 to 48, and in
        traffic at one burst per ns a read is lost on both lanes and seen by
        its timeout. Pauses of 6 to 9 cycles in the tags follow, shorter than
        the fail phase's pause, and every L2 word after is checked strictly.
@@ -282,10 +281,12 @@ configuration to the plan, and these changes were reviewed in the same way.
        empty together for 8 cclk cycles.
      - ``phy_reset`` sends bursts from 8 to 12 rclk cycles after each release,
        and ends with a PHY reset on every channel in traffic whose one lane
-       clock restarts 20 to 65 ns after the other's, so that lane is
+       clock restarts 20 to 95 ns after the other's, so that lane is
        configured that much later. Bursts start on both lanes at the later
-       lane's first edge, and every word after is checked strictly. The order
-       in which the lanes are configured is not observed at the ports.
+       lane's first edge, and every word after is checked strictly. The run
+       ends with no lane error or overflow allowed in any channel's STATUS.
+       The order in which the lanes are configured is not observed at the
+       ports.
      - fixed, run passes. A copy whose join opens on lane 0 alone fails it
        with mixed lane halves.
    * - SR-3

@@ -297,8 +297,7 @@ Open points
 The block is not signed off until one full run passes at every level. The
 open items of sign-off and the run records give the current state, with every
 open item and its figure. Among them, the top's synthesized size is above its
-locked limit, and the mutation check misses its bar by one mutant on each
-level.
+locked limit.
 
 The interface document does not bound the time from the release of a reset to
 the end of the configuration refresh. The scheduler needs no wait after a reset, because tags sent during

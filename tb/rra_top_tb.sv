@@ -253,6 +253,7 @@ module rra_top_tb;
   int issue_budget [CHANNELS];
   int issue_request [CHANNELS];
   bit phy_silent [CHANNELS];
+  bit early_phy [CHANNELS];
   int bucket_ps [CHANNELS];
   logic [7:0] next_tag [CHANNELS];
   logic [7:0] reissue_queue [CHANNELS][$];
@@ -264,6 +265,9 @@ module rra_top_tb;
   bit fault_lost [CHANNELS][LANES];
   bit fault_duplicate [CHANNELS][LANES];
   int fault_late [CHANNELS][LANES];
+
+  // first issues whose burst is lost on one lane only, counted down per lane
+  int lane_losses [CHANNELS][LANES];
 
   // phy lanes
   lane_burst_t lane_queue [CHANNELS][LANES][$];
@@ -532,6 +536,7 @@ module rra_top_tb;
     int kind;
     int lane;
     int index;
+    bit lost;
     burst.tag = tag;
     burst.data = model[n].data_of(tag);
     burst.attempt = attempt;
@@ -548,20 +553,29 @@ module rra_top_tb;
       if (!disturbed_mode[n] && index >= 0 && model[n].reads[index].counted < attempt_limit)
         expected_reissues[n].push_back('{tag: tag, since_ps: now + read_delay_ps[n]});
     end
+    lost = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       lane_burst_t copy;
       copy = burst;
       copy.earliest_ps = now + read_delay_ps[n] + (l == 1 ? skew_ps[n] : 0);
-      if (corrupting && l == lane) copy.corrupt = kind;
+      // a burst sent ahead of its window fails by time, so it carries no EDC error
+      if (corrupting && l == lane && !early_phy[n]) copy.corrupt = kind;
       if (attempt == 1 && fault_armed[n]) begin
         copy.lost = fault_lost[n][l];
         copy.duplicate = fault_duplicate[n][l];
         copy.late_cycles = fault_late[n][l];
       end
+      if (attempt == 1 && lane_losses[n][l] > 0) begin
+        copy.lost = 1'b1;
+        lane_losses[n][l]--;
+        lost = 1'b1;
+      end
       lane_queue[n][l].push_back(copy);
     end
     if (attempt == 1 && fault_armed[n]) begin
       fault_armed[n] = 1'b0;
+      enter_disturbed(n);
+    end else if (lost) begin
       enter_disturbed(n);
     end
   endtask
@@ -1002,6 +1016,15 @@ module rra_top_tb;
     rclk_phase_ps[n][1] = (rclk_phase_ps[n][0] + skew) % RCLK_PS;
   endfunction
 
+  // Runs that do not test the lane crossings put every lane clock on one phase, because the
+  // simulator evaluates edges that coincide once and runs about three times faster.
+  function automatic void common_lane_phase(int phase_ps);
+    for (int n = 0; n < CHANNELS; n++) begin
+      rclk_phase_ps[n][0] = phase_ps;
+      set_skew(n, 0);
+    end
+  endfunction
+
   // run set-up
   task automatic set_defaults();
     attempt_limit = 4;
@@ -1041,6 +1064,7 @@ module rra_top_tb;
       issue_budget[n] = -1;
       issue_request[n] = 0;
       phy_silent[n] = 1'b0;
+      early_phy[n] = 1'b0;
       bucket_ps[n] = 0;
       next_tag[n] = 8'(17 * n);
       issued_reads[n] = 0;
@@ -1068,6 +1092,7 @@ module rra_top_tb;
         fault_lost[n][l] = 1'b0;
         fault_duplicate[n][l] = 1'b0;
         fault_late[n][l] = 0;
+        lane_losses[n][l] = 0;
         lane_edges[n][l] = 0;
         edges_since_release[n][l] = 0;
         launches[n][l] = 0;
@@ -1322,15 +1347,13 @@ module rra_top_tb;
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the credit sweep");
   endtask
 
-  // run 5: reissues from many channels against a scheduler that holds ready low
+  // run 5: reissues from many channels against a scheduler that holds ready low, then a sweep of
+  // every slot of the aligners
   // Every channel runs on the same rclk phase, so that reads that fail together are seen by the
   // arbiter in the same cycle, and the order of their reissues shows the round-robin pointer.
   task automatic test_reissue_contention();
     int first;
-    for (int n = 0; n < CHANNELS; n++) begin
-      rclk_phase_ps[n][0] = 250;
-      set_skew(n, 0);
-    end
+    common_lane_phase(250);
     power_on();
     for (int n = 0; n < CHANNELS; n++) begin
       corrupt_percent[n] = 12;
@@ -1372,6 +1395,41 @@ module rra_top_tb;
       end
     end
     if (!finished) $display("reissue contention: %0d offers checked, longest wait %0d cycles", round_robin_checks, longest_offer_wait);
+    slot_sweep();
+  endtask
+
+  // Every read of the sweep fails at least once, so each takes the next slot of its channel. A read
+  // that fails twice has its hole hit by a failure and then reaches the head before its last attempt,
+  // and a read that fails once fills its hole behind an older one. The second pass of 64 reads
+  // swaps the two cases on every slot.
+  function automatic bit requests_open();
+    for (int n = 0; n < CHANNELS; n++)
+      if (issue_request[n] > 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic slot_sweep();
+    longint errors_before [CHANNELS];
+    ready_percent = 100;
+    ready_hold_percent = 0;
+    ready_low_most = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      corrupt_percent[n] = 0;
+      issue_budget[n] = -1;
+      errors_before[n] = error_releases[n];
+    end
+    for (int read = 0; read < 128; read++) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        forced_plan[n] = (read + read / 64) % 2 == 0 ? 2 : 1;
+        issue_request[n] = 1;
+      end
+      wait_cycles(2);
+      while (requests_open()) wait_cycles(1);
+    end
+    drain(4000, "slot sweep");
+    expect_all_reissues("slot sweep");
+    for (int n = 0; n < CHANNELS; n++)
+      if (error_releases[n] != errors_before[n]) error($sformatf("channel %0d released a read of the slot sweep with error", n));
   endtask
 
   // Tags sampled on the two edges before the reset ends must be ignored. Their values belong to no
@@ -1482,6 +1540,9 @@ module rra_top_tb;
       if (n != RESET_CHANNEL) expect_status(n, 16'h0000, 16'h003f, "of a channel without a PHY reset");
     phased_phy_resets();
     late_lane_resets();
+
+    // Every burst of this run reached both lanes, so no reset may leave a lane error or overflow.
+    for (int n = 0; n < CHANNELS; n++) expect_status(n, 16'h0000, 16'h0027, "after its PHY resets");
   endtask
 
   // both lanes of a channel launched a burst in the last 1.5 rclk cycles, so each elastic
@@ -1596,7 +1657,7 @@ module rra_top_tb;
       automatic int channel = n;
       fork
         begin
-          late_lane_reset(channel, channel < 4 ? 1 : 0, 20 + 15 * (channel % 4));
+          late_lane_reset(channel, channel < 4 ? 1 : 0, 20 + 25 * (channel % 4));
           channels_done++;
         end
       join_none
@@ -1610,6 +1671,7 @@ module rra_top_tb;
 
   // run 8: ring reset alone in mid-traffic, then a PHY reset, then a ring write during a PHY reset
   task automatic test_ring_reset();
+    common_lane_phase(250);
     power_on();
     set_edc_latency(1, 5);
     set_window(1, 14, 44);
@@ -1695,6 +1757,7 @@ module rra_top_tb;
     logic [15:0] value;
     int earlier;
     int nodes [1] = '{7};
+    common_lane_phase(250);
     power_on();
     ring_expect(0, REG_ATTEMPT_LIMIT, 16'd4, 16'hffff, "ATTEMPT_LIMIT at reset");
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS at reset");
@@ -1758,13 +1821,35 @@ module rra_top_tb;
     window_end[7] = 50;
 
     // sticky bits and write-1-to-clear
-    start_traffic(8'h01);
-    #60;
-    arm_fault(0, 1);
-    #120;
-    drain(3000, "a lane fault for the sticky bits");
-    ring_read(1, REG_STATUS, value);
-    if (!value[STATUS_LANE_ERROR]) error($sformatf("channel 0 STATUS %h lacks the lane error", value));
+    // Every channel's STATUS is cleared first, and a sticky bit raised after the clear must stay.
+    // Eleven reads lost on lane 1 leave exactly eleven words for lane 0's buffer of 10, so the last
+    // one overflows it, and a twelfth read lost on lane 0 ends in a lane error. Channels 1 to 6
+    // have had no traffic, and channel n returns 4 + n % 4 clean reads first, so that the join has
+    // learned the lane offset and the overflow meets the buffer pointers at a different phase on
+    // each channel.
+    for (int n = 0; n < CHANNELS; n++) begin
+      ring_write(1 + n, REG_STATUS, 16'h003f, 16'h0000);
+      issue_request[n] = 4 + n % 4;
+    end
+    wait_cycles(8);
+    drain(1000, "clean reads before the lane faults");
+    for (int n = 0; n < CHANNELS; n++) begin
+      lane_losses[n][1] = 11;
+      issue_request[n] = 11;
+    end
+    while (requests_open()) wait_cycles(1);
+    for (int n = 0; n < CHANNELS; n++) begin
+      lane_losses[n][0] = 1;
+      issue_request[n] = 1;
+    end
+    wait_cycles(8);
+    drain(3000, "lane faults for the sticky bits");
+    // channel 0 is read last, because the steps below start from its value
+    for (int n = CHANNELS - 1; n >= 0; n--) begin
+      ring_read(1 + n, REG_STATUS, value);
+      if (!value[STATUS_LANE_ERROR] || !value[STATUS_LANE0_OVERFLOW])
+        error($sformatf("channel %0d STATUS %h lacks the lane error or lane 0 overflow", n, value));
+    end
     ring_op(RING_WRITE, 1'b1, 1, REG_STATUS, 16'h0004, value & 16'h003b, 16'h003f, "write-1-to-clear of the lane error bit");
     ring_expect(1, REG_STATUS, value & 16'h003b, 16'h003f, "channel 0 STATUS after clearing one bit");
     ring_write(1, REG_STATUS, 16'h003f, 16'h0000);
@@ -1781,6 +1866,7 @@ module rra_top_tb;
   task automatic test_overflow();
     logic [15:0] value;
     credit_percent[4] = 0;
+    common_lane_phase(250);
     power_on();
     set_window(6, 200, 255);
     checking[4] = 1'b0;
@@ -1843,7 +1929,8 @@ module rra_top_tb;
   endtask
 
   // run 12: loss, duplication and lateness on lone reads, where the tracker sees each fault by time,
-  // then the late burst of a read failed in a fail phase beside the first read after that phase
+  // then the late burst of a read failed in a fail phase beside the first read after that phase, a
+  // loss with a narrow window, and bursts that come ahead of their window
   localparam int LONE_KINDS = 6;
 
   function automatic void arm_lone_fault(int n, int kind, int late);
@@ -1978,11 +2065,11 @@ module rra_top_tb;
     int age;
     int delay_cycles;
     longint errors_before [CHANNELS];
-    // The age estimate from the L2 latency is never below the real age and at most one above it.
-    // The phy delay is raised to bring the age to 46, so that only WINDOW_START needs a write.
+    // The age estimate from the L2 latency is two to four cycles above the real age, so an
+    // estimate of 48 brings the bursts to ages 44 to 46, and only WINDOW_START needs a write.
     for (int n = 0; n < NARROW_CHANNELS; n++) begin
       age = int'($floor(real'(issue_to_l2_min_ps[n]) / (period_ns * 1000.0) - 4.0));
-      delay_cycles = 47 - age;
+      delay_cycles = 48 - age;
       read_delay_ps[n] += int'(delay_cycles * period_ns * 1000.0);
       ring_write(1 + n, REG_WINDOW_START, 16'd44, 16'h00ff);
       window_start[n] = 44;
@@ -2003,6 +2090,36 @@ module rra_top_tb;
     for (int n = 0; n < NARROW_CHANNELS; n++)
       if (error_releases[n] != errors_before[n])
         error($sformatf("channel %0d released %0d reads with error after one loss with a narrow window", n,
+                        error_releases[n] - errors_before[n]));
+    early_bursts();
+  endtask
+
+  // early bursts: WINDOW_START goes to 46 and the phy delay down by two cycles, which brings the
+  // bursts to ages 42 to 45, ahead of the window. Three lone reads per channel meet the lane clock
+  // at different phases. At an attempt limit of 1 each burst must be dropped and its read released
+  // with an error.
+  task automatic early_bursts();
+    longint errors_before [CHANNELS];
+    set_attempt_limit(1);
+    for (int n = 0; n < NARROW_CHANNELS; n++) begin
+      ring_write(1 + n, REG_WINDOW_START, 16'd46, 16'h00ff);
+      window_start[n] = 46;
+      read_delay_ps[n] -= int'(2 * period_ns * 1000.0);
+      early_phy[n] = 1'b1;
+      disturbed_mode[n] = 1'b0;
+      errors_before[n] = error_releases[n];
+    end
+    for (int read = 0; read < 3; read++) begin
+      for (int n = 0; n < NARROW_CHANNELS; n++) begin
+        forced_plan[n] = 1;
+        issue_request[n] = 1;
+      end
+      wait_cycles(5);
+      drain(2000, "bursts ahead of their window");
+    end
+    for (int n = 0; n < NARROW_CHANNELS; n++)
+      if (error_releases[n] != errors_before[n] + 3)
+        error($sformatf("channel %0d released %0d of 3 reads with error whose bursts came ahead of their window", n,
                         error_releases[n] - errors_before[n]));
   endtask
 

@@ -15,7 +15,7 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups $(TB_JOBS) \
   --output-split-cfuncs 1000 --build-jobs $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: bench bench-build bench-sim xcheck
+.PHONY: bench bench-build bench-sim bench-selftest xcheck
 
 $(TB_CELLS):
 	@mkdir -p $(dir $@)
@@ -66,3 +66,26 @@ XCHECK_LOG := $(TB_DIR)/xcheck/run.log
 xcheck: $(TB_CELLS)
 	$(call simulate,rra_xcheck_tb,-Itb $(XCHECK_RTL) $(TB_CELLS) $(TB_FILES) tb/rra_xcheck_tb.sv,+test=core_reset +seed=6 $(TB_PERIOD),$(XCHECK_LOG))
 	@grep -E '^XCHECK [1-9][0-9]* cclk cycles checked, 0 unknown' $(XCHECK_LOG) || (grep XCHECK $(XCHECK_LOG) | head; exit 1)
+
+# each bad copy of the RTL in tests/cases must fail the run that its first line names
+TB_CASES := $(sort $(wildcard tests/cases/bench_*.patch))
+
+bench-selftest: $(TB_CELLS)
+	@failed=0; \
+	for case in $(TB_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  work=$(TB_DIR)/selftest/$$name; \
+	  run=$$(sed -n 's/^run: //p' $$case | head -1); \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
+	  if [ -z "$$run" ] || ! (cd $$work && patch -s -p1 < $(CURDIR)/$$case); then \
+	    echo "FAIL $$name: no run named or the patch does not apply"; failed=1; continue; \
+	  fi; \
+	  if ! verilator $(TB_VERILATOR_FLAGS) --top-module $(TB_TOP) -Itb --Mdir $$work/obj -o $(TB_TOP) \
+	      $$(ls $$work/rtl/*.sv) models/fakeregfile_64x64.sv $(TB_CELLS) $(TB_FILES) > $$work/build.log 2>&1; then \
+	    echo "FAIL $$name: the bad copy does not build"; failed=1; continue; \
+	  fi; \
+	  $$work/obj/$(TB_TOP) +verilator+seed+1 $$run $(TB_PERIOD) > $$work/run.log 2>&1; \
+	  if grep -q -E '^BENCH FAIL' $$work/run.log; then echo "PASS $$name: $$run fails"; \
+	  else echo "FAIL $$name: $$run did not fail"; failed=1; fi; \
+	done; \
+	exit $$failed
