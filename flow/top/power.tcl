@@ -5,11 +5,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # the rails and the M5 and M6 straps stop at the partitions, over which the top owns M7 and up only
+# M5 and M6 straps come every 5.4 um and M5's are 0.312 um wide, since at 10.8 um and 0.12 um the
+# static drop at the cells of the SRAM row reached 7 to 9% at sign-off.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
@@ -26,7 +28,11 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rra_channel
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # srams
+# Each SRAM draws its 2 mW through M4 pins that only M5 reaches, so it gets M5 straps of its own
+# every 2.16 um, joined to the core grid's M6 above.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
