@@ -5,16 +5,16 @@ rra_channel,bench_l2_gbytes_per_s,256.064
 rra_channel,bench_retry_free_latency_cclk,15.502
 rra_channel,bench_steady_end_ns,2550.32
 rra_channel,bench_steady_start_ns,550.317
-rra_channel,cell_area_um2,4180.6
+rra_channel,cell_area_um2,4144.26
 rra_channel,core_area_um2,7391.04
 rra_channel,die_area_um2,7577.95
-rra_channel,excepted_endpoints,878
-rra_channel,exceptions,34
-rra_channel,hold_slack_ns,0.001056
-rra_channel,max_delays_ns,1.4
+rra_channel,excepted_endpoints,886
+rra_channel,exceptions,32
+rra_channel,hold_slack_ns,0.000585
+rra_channel,max_delays_ns,1.7
 rra_channel,period_ns,0.941
-rra_channel,power_mw,11.7134
-rra_channel,setup_slack_ns,0.127725
-rra_channel,synth_cells,15528
+rra_channel,power_mw,11.4832
+rra_channel,setup_slack_ns,0.106492
+rra_channel,synth_cells,15523
 rra_channel,timed_endpoints,40907
-rra_channel,wire_length_um,119866
+rra_channel,wire_length_um,119781

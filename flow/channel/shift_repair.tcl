@@ -8,12 +8,19 @@ estimate_parasitics -global_routing
 
 # hold in shift mode, where every tree carries tclk
 # Ports and crossings become tclk paths between trees of different insertion. The Gray pointer
-# nets were kept out of repair at the clock tree stage. The flow times the slow and fast corners
-# only, and sign-off found scan_en 2.5 ps short of hold at the typical corner, so shift-mode hold
-# gets a wider margin.
+# nets were kept out of repair at the clock tree stage.
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+
+# scan_en enters through a hold buffer behind its port buffer
+# The flow times the slow and fast corners only, and sign-off found a scan enable pin 2.5 ps short
+# of hold at the typical corner. A wider margin for all of shift mode took 4,150 buffers and 3 points
+# of utilization, so the enable alone is delayed, which its 2 ns budget allows.
+set scan_enable_driver [get_pins -of_objects [get_cells port_buffer_scan_en*] -filter "direction == output"]
+set scan_enable_loads [get_pins -of_objects [get_nets -of_objects $scan_enable_driver] -filter "direction == input"]
+insert_buffer -load_pins $scan_enable_loads -buffer_cell HB4xp67_ASAP7_75t_L \
+  -buffer_name scan_enable_delay -net_name scan_enable_delayed
+repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
