@@ -134,8 +134,8 @@ First review
        wide.
      - Floorplan check on the placed partition, in CI. The outline came out
        85.05 um by 89.10 um, because the scan swap alone added 583 um².
-     - 53% after placement and 55.6% after the clock tree, both checks pass.
-       Routed layout not checked.
+     - 53% after placement, 55.6% after the clock tree and 56.5% routed, by
+       the utilization script (runs/own-checks.rst).
    * - DR-9
      - A grid fed at one source point per bump on a 50 um pitch drops about
        2.7% at 1.6 W/mm², and the block draws 1.7 to 2.0 W/mm² (2.4 in the
@@ -147,7 +147,11 @@ First review
        and M9 mesh.
      - ``signoff ir`` at both levels with the SRAMs at 2.0 mW and the bump
        sources, IR sum script
-     - not run. The top's grid is connected, with no bump sources set yet.
+     - open. The partition drops 0.26% (sign-off, ideal supplies at its M6
+       pins). The top, fed at four points on the M9 straps under each bump,
+       dropped 10.2% at first and 4.4% on VDD and 4.7% on VSS after denser M5
+       and M6 straps and the SRAMs' own M5 straps, worst at the SRAM row
+       (runs/top-routing.rst); the summed drop is listed among the open items.
    * - DR-10
      - With the partitions on the die's south edge, the 2,728 PHY, reset and
        scan ports drive partition pins with no buffer, which the electrical
@@ -178,8 +182,9 @@ First review
        there, 150 ps at the slow corner and about 84 ps at the fast one.
      - Signoff timing (hold at FF) at the top, SRAM offset line of the skew
        script
-     - not run. The top has no clock tree in the run records, and its SRAM
-       input paths have only +89 ps of setup slack before any offset.
+     - met. The routed top's SRAM pins come 147.5 ps before its registers'
+       mean at SS and the sign-off run meets hold at FF in both modes, with
+       the partitions as timing views (runs/partition-and-top-signoff.rst).
    * - DR-13
      - The corridor at the notch's west end carries about 588 wires, about 84%
        of its M4 and M6 tracks after the router's adjustment.
@@ -187,8 +192,10 @@ First review
      - M2 and M3 are opened there, and each group's SRAMs stand in one row so
        that M4 stays free elsewhere.
      - Global route congestion map of the top
-     - A global route outside the flow ended with no overflow. The tightest
-       spot was over channel 6's SRAM 2 (121%). Detailed routing not run.
+     - Global routing of the top ends with overflow on the adjusted capacity
+       only (no edge short of free tracks), and detailed routing converges to
+       170 markers, all at the pins on the notch's inner edges
+       (runs/top-routing.rst).
    * - DR-14
      - The top estimate is low. The 64-slot tag and state array, the input and
        output registers and the release select come to about 1,430 cells per
@@ -227,7 +234,11 @@ First review
        a named exception with its reason, and never by buffers on the Gray
        pointer paths.
      - Signoff timing in shift mode, Gray spread script after any hold repair
-     - not run
+     - met without exceptions. The partition's read pointer registers launch
+       two buffers later and the pointer nets are kept out of repair; the top's
+       tclk runs on its own trunk beside cclk's. Both levels' sign-off runs meet
+       shift-mode hold, and the Gray spread is at most 9.9 ps at SS
+       (runs/channel-shift-timing.rst, runs/own-checks.rst).
    * - DR-18
      - The kit's ``fakeregfile_64x64`` model is single-port and ORs each write
        into the old word, unlike its two-clock LEF and Liberty.
@@ -235,8 +246,8 @@ First review
      - The project models the macro as a two-clock 1R1W memory from its
        Liberty and names that model under the macro.
      - Signoff macros check, gate-level simulation of the top
-     - The own model is used by every testbench run. Macro check and
-       gate-level simulation not run.
+     - The own model is used by every testbench run. The top's macro check
+       and its gate-level runs (24 of 24) pass in its sign-off run.
 
 Second review
 -------------

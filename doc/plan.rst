@@ -972,3 +972,13 @@ also at FF.
    * - retry-free latency
      - at most 18 cclk cycles
      - bench workload run
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3bbb4fe. The first full pass of both levels to GDS
+and sign-off called for no RTL change: its misses were met in the constraints,
+the flow and the testbench, and the top's synthesized size, which only a
+different design of the aligner's slot arrays would change, stays an open item.
+A later RTL change needs a reason from a sign-off report, a review finding or
+a failing test, named in its commit.

@@ -188,3 +188,43 @@ Runs
      - 0 (global route)
      - 0 (router), 0 beyond stock (deck)
      - 4,214
+   * - channel, read pointers launched later, no shift exceptions (channel-shift-timing)
+     - routed, flow report
+     - +109
+     - 0
+     - +1.0
+     - n/a
+     - not run
+     - 4,165
+   * - channel, resets asynchronous in shift mode, scan_en hold buffer (channel-shift-timing, partition-and-top-signoff)
+     - sign-off PASS, figures recorded
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - 0 (global route)
+     - 0 (router), 0 beyond stock (deck)
+     - 4,144
+   * - top, first route (top-routing)
+     - routed, flow report
+     - -1,656
+     - -34,996
+     - -4.6
+     - 8 tracks, none short
+     - 170 at the notch pins
+     - 85,099
+   * - top, tclk trunk, ECO stages (top-routing)
+     - routed, flow report
+     - +15
+     - 0
+     - +10.2
+     - 117 tracks, none short
+     - 170 at the notch pins
+     - 85,027
+   * - top, reset trunk, M5 and M6 every 5.4 um (top-routing, partition-and-top-signoff)
+     - sign-off open (size), failed (ir 4.41% and 4.69%), routing, DRC and mutants not finished
+     - +15 (sign-off, views)
+     - 0
+     - +9.9 (FF)
+     - 297 tracks, none short
+     - 170 at the notch pins
+     - 85,006

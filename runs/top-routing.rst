@@ -1,0 +1,97 @@
+Top level: routing to GDS
+=========================
+
+``make top-gds`` takes the top from its clock tree through global routing,
+repair on the global routes in the functional and then the shift mode,
+detailed routing on M2 to M7, fill, an ECO on the extracted routes in each
+mode, the final database and parasitics, and the KLayout merge with the
+partition's GDS. Each stage reads the last one's database. The runs below
+used eight threads. Slack is the flow's own final report, both corners,
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - hold buffers
+     - what it showed
+   * - first route
+     - -1,656
+     - -4.6
+     - 19,000
+     - shift-mode hold repair put 4,617 buffers on ring-to-core paths
+   * - tclk trunk
+     - -89
+     - -19
+     - 13,600
+     - a reset path carried nine shift-mode hold buffers
+   * - ECO stages, ring delay
+     - +15
+     - +10
+     - 14,900
+     - routed clean but for 170 markers at the notch
+   * - partition resets, reset trunk
+     - +5
+     - +10
+     - 24,700
+     - flat timing meets setup, IR 10.2% at sign-off
+   * - denser M5 and M6 grid
+     - +14
+     - +10
+     -
+     - the run signed off in ``runs/partition-and-top-signoff.rst``
+
+Test clock
+----------
+
+In the first route tclk reached the cclk mux across the die through repair
+buffers, so in shift mode the top's core registers saw it about 1,122 ps after
+the port and the ring's registers after 123 ps. The shift-mode hold repair then
+padded every ring-to-core path by up to 900 ps, and the same buffers broke
+the functional bound of those crossings (-1,656 ps). tclk now runs from its
+port buffer on the west edge to a root beside the cclk root, which feeds the
+top's clock mux, and along a trunk of its own beside the cclk trunk to the
+partitions' tclk pins. The ring mux takes tclk from partition 0's leaf through
+three BUFx4, because the ring's registers still came 70 ps (SS) to 90 ps (FF)
+before the core's. Shift-mode hold repair now adds 700 to 1,500 buffers.
+
+Trunks
+------
+
+Repair on the global routes had put slew buffers into the hand-built cclk
+trunk, which moved the partitions' cclk pins from 287 ps to between 458 and
+519 ps and left the hierarchy's skew at 270 ps (clock tree script). Every
+trunk net is now ``dont_touch`` and the clock trunks' nets are marked as clock
+nets. The partitions' pins come at 254 ps (SS, estimated) and the skew over the
+hierarchy is 72 ps.
+
+The partition's PHY inputs need about 100 ps of hold at SS at their pins,
+because its registers see rclk after its own tree while the top counts the
+PHY input delay from the rclk port. Hold repair pads them at the top with
+the kit's hold buffers, most of the buffers above.
+
+``cclk_rst_n`` crossed the die through about 40 repair buffers, 821 ps to the
+far partition's pin. It now has a repeated feed and a trunk of its own, so
+flat timing meets the 941 ps bound at every partition.
+
+Routing
+-------
+
+Global routing ends with some overflow on the adjusted capacity (117 to 297
+tracks, none short of free tracks) and detailed routing converges to 170
+markers, all end-of-line spacing between the pins on the notch's two inner
+edges and the notch, which the router counts as an obstruction. The sign-off
+run's own routing check decides whether they count.
+
+Power grid
+----------
+
+The first sign-off run of the routed top measured a static drop of 10.2% on
+VDD and 10.0% on VSS against 2.0%, worst at the SRAMs (y = 137 um) and 7 to 9%
+at the cells of the SRAM row, with less than 2% next to the partitions. The
+SRAMs' M4 pins met one 0.12 um M5 strap each, at 0.463 ohm a square. M5 and M6
+now come every 5.4 um, M5 at 0.312 um, and each SRAM has its own M5 straps
+every 2.16 um. M5 and M6 carry 6% and 9% of their tracks in signal wire, so
+the denser grid costs little routing.

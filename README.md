@@ -12,46 +12,40 @@ once and placed eight times along the south edge, and the top `rra_top` with
 eight retry aligners, 32 `fakeregfile_64x64` SRAMs, the reissue arbiter, the tag
 pipe and the configuration ring master.
 
-![rra_top after placement](doc/images/rra_top_placed.png)
+![rra_top after routing](doc/images/rra_top_routed.png)
 
-*The top after detailed placement (run top-placement): eight partitions along
-the south edge, the SRAM row and aligner logic in the band above, and the
-scheduler's notch at the north-east corner.*
+*The routed top (run top-routing): eight partitions along the south edge, the
+SRAM row and aligner logic in the band above, and the scheduler's notch at the
+north-east corner.*
 
 ## Status
 
-The design is not signed off. The RTL, testbench, protocol models and both
-levels through detailed placement are in, each level with its scan chains and a
-first clock tree. The partition is routed to GDS, and its full sign-off run
-passed every layout, timing and deck check (runs/channel-signoff-routed.rst);
-it stays open on the mutant bar, missed by one mutant. Hold at the top is not
-closed: the PHY inputs and the shift-mode crossing from the ring to the core
-domain miss it after the tree. The top has not been routed, so the targets
-below that need a routed layout are open at that level. Its gate-level runs
-failed in that sign-off on a fault of the testbench's ring monitor, and pass
-24 of 24 since the fix (a separate gate-level run). Every figure below comes
-from the run record in its last column, all on the RTL of commit 3bbb4fe,
-which has not changed since.
+Both levels are routed to GDS and have been through full sign-off runs in both
+modes. The partition is signed off: its run ended in SIGNOFF PASS. The top is
+not signed off: its run is open on the synthesized size and fails the static partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open drop (4.41% on VDD and 4.69% on VSS against 2.0%), with every other finished check passing; its routing, DRC, clock, constraint, mutant and level checks were still running when these figures were written. The RTL is frozen at commit 3bbb4fe (doc/plan.rst,
+section RTL freeze). Every figure below comes from the run record in its last
+column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | L2 throughput, sustained workload | at least 255 GB/s (256 GB/s) | 256.06 GB/s | bench `test=workload` |
 | retry-free latency | at most 18 cclk | 15.5 cclk | bench `test=workload` |
-| partition setup slack at placement (SS, 5% OCV, ideal clocks) | cclk no worse than -47 ps, rclk -50 ps | cclk +138.6, rclk0 +266.1, rclk1 +283.7, ring_clk +2,291, tclk (shift) +2,167 ps | runs/placed-clock-slack.rst |
-| top setup slack at placement (SS, 5% OCV, ideal clocks) | cclk no worse than -47 ps | cclk +70.1, each rclk +346.5 or more, ring_clk +2,569, tclk (shift) +1,332 ps | runs/placed-clock-slack.rst |
-| partition utilization | at most 58% | 53% placed, 55.6% after the clock tree | runs/channel-clock-tree.rst |
-| channels between partitions | at most 12 um | 10.42 um | runs/top-placement.rst |
-| rclk insertion from the partition pin | at most 350 ps | 218 to 229 ps (partition alone, estimated wires) | runs/channel-clock-tree.rst |
-| skew within each rclk domain and partition | at most 80 ps | rclk 8.3 and 11.2 ps, cclk 12.9 ps (estimated wires) | runs/channel-clock-tree.rst |
-| cclk insertion from the block pin, skew across the hierarchy | 595 ps, 100 ps | 496 ps and 53 ps at SS (top tree on the partition's view, estimated wires, not routed) | runs/top-scan-and-clock-tree.rst |
-| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 139 ps at SS, 76 ps at FF (estimated wires) | runs/top-scan-and-clock-tree.rst |
-| Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | source to first stage at most 154 ps at placement; spread not measured yet | runs/channel-placement.rst |
-| SLVT share | at most 35% of cells | about 1% partition, 6.7% top at placement | runs/channel-placement.rst, runs/top-placement.rst |
-| hold at SS and FF | no negative slack | partition after clock tree: +14.9 ps SS, +2.0 ps FF (estimated wires); top after clock tree: PHY input pins -170 ps SS and -112 ps FF, shift-mode ring-to-core handshake -776 ps SS | runs/channel-clock-tree.rst, runs/top-scan-and-clock-tree.rst |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.25% VDD, 0.38% VSS; top not run | runs/channel-signoff-routed.rst |
-| DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing, antennas); top not routed | runs/channel-signoff-routed.rst |
-| setup and hold after routing, both modes, SS to FF | no negative slack | partition: setup +140 ps, hold +1.1 ps at FF (sign-off, extracted) | runs/channel-signoff-routed.rst |
-| top cell count | 48,000 (1.5 times the planned 32,000) | 75,424 synthesized cells | runs/top-placement.rst, listed in signoff/pending |
+| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +106 ps, hold +0.6 ps; top (partitions as timing views): setup +15 ps at SS, hold +9.9 ps at FF | runs/partition-and-top-signoff.rst |
+| flat timing over the hierarchy, both modes, SS and FF | no negative slack | every judged path met, setup +24.9 ps at SS and hold +0.6 ps at FF; the top's port budgets are left to sign-off | runs/own-checks.rst |
+| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 459.2 ps and 69.8 ps at SS, flat on the routed levels | runs/own-checks.rst |
+| rclk insertion from the partition pin, skew in each domain | 350 ps, 80 ps | at most 223.5 ps and 14.2 ps at SS | runs/own-checks.rst |
+| cclk skew in each partition | 80 ps | 57.6 ps at SS, the read pointers' two delay buffers included | runs/own-checks.rst |
+| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 147.5 ps at SS, 81.2 ps at FF | runs/own-checks.rst |
+| Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | at most 9.9 ps and 104.7 ps over all 32 buses, flat on the routed top at SS, TT and FF | runs/own-checks.rst |
+| SLVT share | at most 35% of cells | partition 2.8%, top 10.6%, block 6.8% | runs/own-checks.rst |
+| partition utilization | at most 58% | 56.5% routed | runs/own-checks.rst |
+| channels between partitions | at most 12 um | 10.42 um | runs/own-checks.rst |
+| static partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open | runs/partition-and-top-signoff.rst |
+| DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing); top LVS clean, its routing and DRC checks still running; the router leaves 170 end-of-line markers at the pins on the notch edges | runs/partition-and-top-signoff.rst |
+| scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | runs/own-checks.rst |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | runs/bench-mutants.rst |
+| coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | runs/bench-mutants.rst |
+| top cell count | 48,000 (1.5 times the planned 32,000) | 74,286 synthesized cells, buffers and ties aside | runs/partition-and-top-signoff.rst, listed in signoff/pending |
 
 `EB_DEPTH` is 10. The first synthesis of the partition gave 14,604 cells at
 depth 8 and 15,472 at depth 10, and 16,814 placed cells at depth 10, well short
@@ -67,20 +61,28 @@ Open items are listed in `signoff/pending`.
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off of every
-level), OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Verilator,
+level; only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, Verilator,
 Yosys, OpenROAD and Python 3. Synthesis, place and route, simulation and
 equivalence run through the tools named in `tools/README.rst`. `build/` holds
 every result and starts empty.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: limits, design description, bench and mutants of both levels, the partition through placement with its equivalence proof, early sign-off and floorplan check, and the top's early sign-off |
-| `make bench` | every bench run in Verilator |
+| `make ci` | the test command, which CI runs: limits, design description, bench, coverage and mutants of both levels, the partition through placement with its equivalence proof, early sign-off and floorplan check, and the top's early sign-off |
+| `make signoff` | every level from the sources to GDS, the partition's and then the top's full sign-off run, and the project's own checks below; it fails unless every run ends in SIGNOFF PASS and every check passes (outside CI, about two hours) |
+| `make bench`, `make bench-selftest` | every bench run in Verilator; every bad RTL copy in `tests/cases` must fail its named run |
 | `make model` | the two Murphi models of the reissue and release protocol (outside CI) |
 | `make place`, `make cts`, `make route`, `make gds-channel`, `make views` | the partition through placement, clock tree, routing, GDS and its views for the top |
-| `make signoff-channel` | the full sign-off run of the partition |
-| `make top-place`, `make top-cts` | the top through placement and its clock tree on the partition's views |
-| `make clock-slack` | slack of every clock of both placed levels in both modes |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top on the partition's views, through its ECO stages to GDS |
+| `make signoff-channel`, `make top-signoff` | the full sign-off run of one level |
+| `make flat-timing`, `make gray-spread` | flat timing of the top with its eight partitions, and the Gray pointer spread per bus, on the sign-off runs' netlists and parasitics |
+| `make clock-tree`, `make slvt-share`, `make layout-figures`, `make ir-sum` | clock insertion and skew per domain and over the hierarchy, SLVT share, partition utilization and channel width, the two levels' summed partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open drop |
+| `make scan-sim`, `make xcheck` | scan shift simulation of the routed netlists, and the four-state check that no control output is unknown after reset |
+| `make check-floorplan` | the placed levels against the planned floorplan and scan rules |
+
+Each own check has a self-test target (`timing-checks-selftest`,
+`layout-checks-selftest`, `scan-sim-selftest`, `check-floorplan-selftest`) that
+requires its bad inputs to fail.
 
 ## Documents
 
