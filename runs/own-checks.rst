@@ -52,10 +52,8 @@ sign-off runs (runs/partition-and-top-signoff.rst).
        -27.1 ps), left to sign-off, which meets them
    * - IR drop of the two levels added
      - 2.5%
-     - 4.67% on VDD and 4.95% on VSS (partition at most 0.26%, top 4.41% and
-       4.69%), missed. The script reads the top's finished report, which the
-       run had not written when this record was made, so these are the two
-       runs' ir figures added
+     - 4.67% on VDD and 4.93% on VSS (partition 0.26% and 0.24%, top 4.41%
+       and 4.69%), missed
 
 The clock tree script times both levels' netlists flat with their extracted
 parasitics (the partition's by ``read_spef -path`` for each copy) and takes

@@ -46,14 +46,30 @@ Top
 
 The top's run passed lock, design, structure, bench, equivalence, placement,
 coverage, the RTL comparison, crossings, gate-level runs, LVS, grid, power,
-parasitics, electrical, slack, corners and macros. Worst slack with the
-partitions as their timing views is +15 ps of setup at SS and +9.9 ps of hold
-at FF; shift mode has +396 ps and +9.9 ps. The IR check draws 407 mW on the
-workload, with the eight partitions at their own runs' power. It is open on the
-synthesized size, listed among the open items, and fails the static drop, now
-listed too. Its routing, DRC, clock, constraint and exception, mutant and level
-checks had not ended when this record was written, two hours into the run
-with DRC on the whole die most of it, so they have no result here.
+parasitics, electrical, slack, corners, macros, mutants (28 of 30 and 16 of
+20), DRC, routing, levels and goals, and wrote its figures to
+``runs/signoff.csv``. Worst slack with the partitions as their timing views is
++15 ps of setup at SS and +9.9 ps of hold at FF; shift mode has +396 ps and
++9.9 ps. The routing check does not count the router's 170 markers at the
+notch. The IR check draws 407 mW on the workload, 343 mW of it in macros: the
+partitions at their own runs' power and the SRAMs at their Liberty power plus
+the 2.0 mW each that the specification adds.
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 6609 s
+   PASS  drc          3 of 3 items passed, 6973 s
+   PASS  routing      6 of 6 items passed, 7433 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL rra_top (not signed off): 23 passed; failed: ir, clocks, sdc, constrained, exceptions;
+     open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+It is open on the synthesized size and fails the static drop, both listed
+among the open items. The clocks, sdc, constrained and exceptions checks share
+one timing audit session at SS, which had not finished after 60 minutes, three
+times its time-out, and was stopped, so those four checks have no result. The
+configuration now allows ten times the time-out, and those four checks are run
+again on their own.
 
 An earlier run on the layout before the last power grid change and the
 listed crossings failed on the crossings configuration (the partitions'

@@ -22,7 +22,11 @@ north-east corner.*
 
 Both levels are routed to GDS and have been through full sign-off runs in both
 modes. The partition is signed off: its run ended in SIGNOFF PASS. The top is
-not signed off: its run is open on the synthesized size and fails the static partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open drop (4.41% on VDD and 4.69% on VSS against 2.0%), with every other finished check passing; its routing, DRC, clock, constraint, mutant and level checks were still running when these figures were written. The RTL is frozen at commit 3bbb4fe (doc/plan.rst,
+not signed off: its run is open on the synthesized size and fails the static IR
+drop (4.41% on VDD and 4.69% on VSS against 2.0%), and its clocks, sdc,
+constrained and exceptions checks have no result, because their shared timing
+audit ran past its time-out; every other check passed, DRC, routing, mutants
+and levels among them. The RTL is frozen at commit 3bbb4fe (doc/plan.rst,
 section RTL freeze). Every figure below comes from the run record in its last
 column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943.
 
@@ -40,8 +44,8 @@ column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943.
 | SLVT share | at most 35% of cells | partition 2.8%, top 10.6%, block 6.8% | runs/own-checks.rst |
 | partition utilization | at most 58% | 56.5% routed | runs/own-checks.rst |
 | channels between partitions | at most 12 um | 10.42 um | runs/own-checks.rst |
-| static partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open | runs/partition-and-top-signoff.rst |
-| DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing); top LVS clean, its routing and DRC checks still running; the router leaves 170 end-of-line markers at the pins on the notch edges | runs/partition-and-top-signoff.rst |
+| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.93%, both open | runs/partition-and-top-signoff.rst |
+| DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing); top clean in DRC beyond stock-block rules, LVS and routing (the router's 170 end-of-line markers at the notch's pins are not counted) | runs/partition-and-top-signoff.rst |
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | runs/own-checks.rst |
 | mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | runs/bench-mutants.rst |
 | coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | runs/bench-mutants.rst |
@@ -76,7 +80,7 @@ every result and starts empty.
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top on the partition's views, through its ECO stages to GDS |
 | `make signoff-channel`, `make top-signoff` | the full sign-off run of one level |
 | `make flat-timing`, `make gray-spread` | flat timing of the top with its eight partitions, and the Gray pointer spread per bus, on the sign-off runs' netlists and parasitics |
-| `make clock-tree`, `make slvt-share`, `make layout-figures`, `make ir-sum` | clock insertion and skew per domain and over the hierarchy, SLVT share, partition utilization and channel width, the two levels' summed partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.95%, both open drop |
+| `make clock-tree`, `make slvt-share`, `make layout-figures`, `make ir-sum` | clock insertion and skew per domain and over the hierarchy, SLVT share, partition utilization and channel width, the two levels' summed partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.93%, both open drop |
 | `make scan-sim`, `make xcheck` | scan shift simulation of the routed netlists, and the four-state check that no control output is unknown after reset |
 | `make check-floorplan` | the placed levels against the planned floorplan and scan rules |
 
