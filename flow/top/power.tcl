@@ -6,15 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # the rails and the M5 and M6 straps stop at the partitions, over which the top owns M7 and up only
 # M5 and M6 straps come every 5.4 um and M5's are 0.312 um wide, since at 10.8 um and 0.12 um the
-# static drop at the cells of the SRAM row reached 7 to 9% at sign-off.
+# static drop at the cells of the SRAM row reached 7 to 9% at sign-off. With those, it still reached
+# 3 to 4.4% in the band above the partitions, whose logic draws about 5 W/mm2, so M7 comes every
+# 5.4 um as well, and so do M8 and M9 at their widest, 2 um, since they carry no signals.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
