@@ -28,7 +28,9 @@ constrained and exceptions checks have no result, because their shared timing
 audit ran past its time-out; every other check passed, DRC, routing, mutants
 and levels among them. The RTL is frozen at commit 3bbb4fe (doc/plan.rst,
 section RTL freeze). Every figure below comes from the run record in its last
-column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943.
+column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943. Since
+then the top's power grid and bump map have changed (commit f86d0de), and only
+the IR check has run on that layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943.
 | SLVT share | at most 35% of cells | partition 2.8%, top 10.6%, block 6.8% | runs/own-checks.rst |
 | partition utilization | at most 58% | 56.5% routed | runs/own-checks.rst |
 | channels between partitions | at most 12 um | 10.42 um | runs/own-checks.rst |
-| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.93%, both open | runs/partition-and-top-signoff.rst |
+| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.93%, both open. The flow now builds a denser grid, on which the ir check alone measured 1.52% and 1.96% (sum 1.78% and 2.20%) | runs/partition-and-top-signoff.rst, runs/top-routing.rst |
 | DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing); top clean in DRC beyond stock-block rules, LVS and routing (the router's 170 end-of-line markers at the notch's pins are not counted) | runs/partition-and-top-signoff.rst |
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | runs/own-checks.rst |
 | mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | runs/bench-mutants.rst |
