@@ -101,14 +101,14 @@ now come every 5.4 um, M5 at 0.312 um, and each SRAM has its own M5 straps
 every 2.16 um. M5 and M6 carry 6% and 9% of their tracks in signal wire, so
 the denser grid costs little routing.
 
-That run measured 4.41% on VDD and 4.69% on VSS, still worst at the SRAM row,
-whose band draws about 5 W/mm2. M7 now comes every 5.4 um as well, and so do M8
-and M9 at their widest, 2 um (a 4 um strap stops the grid generator, whose
-limit is 2 um there). The bump map moved a quarter pitch west, VDD columns at
-12.5 um plus multiples of 50 um and VSS at 37.5 um, because the worst VSS drop
-sat at the west end SRAM, 45 um from the nearest VSS bump. A sign-off run of
-the ir check alone on that layout measured 1.52% on VDD and 1.96% on VSS
-against 2.0%, so with the partition's 0.26% and 0.24% the sum is 1.78% and
-2.20% against 2.5%. The flow's final report gives +16 ps of setup and +10 ps of
-hold. The layout has not had a full sign-off run, DRC and timing with extracted
-wires among the checks that it still owes.
+The full sign-off run on that grid measured 4.41% on VDD and 4.69% on VSS,
+still worst at the SRAM row, whose band draws about 5 W/mm2. M7 now comes every
+5.4 um as well, and so do M8 and M9 at their widest, 2 um (a 4 um strap stops
+the grid generator, whose limit is 2 um there). The bump map moved a quarter
+pitch west, VDD columns at 12.5 um plus multiples of 50 um and VSS at 37.5 um,
+because the worst VSS drop sat at the west end SRAM, 45 um from the nearest VSS
+bump. A sign-off run of the ir check alone on that layout measured 1.52% on VDD
+and 1.96% on VSS against 2.0%, so with the partition's 0.26% and 0.24% the sum
+is 1.78% and 2.20% against 2.5%. The flow's final report gives +16 ps of setup
+and +10 ps of hold. The layout has not had a full sign-off run, DRC and timing
+with extracted wires among the checks that it still owes.
