@@ -244,16 +244,20 @@ bumps on a 50 um pitch for each rail over the whole outline, landing on its M9
 straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
-in the package and bumps is the chip's share and comes on top. The block's
-power at the sustained workload is to come from sign-off's power check, which
-has not run yet.
+in the package and bumps is the chip's share and comes on top. Sign-off's
+power check puts the block at 407 mW on the sustained workload, the SRAMs at
+their Liberty power plus 2.0 mW each. The bump map that sign-off models has
+the VDD columns at x = 12.5 um plus multiples of 50 um and the VSS columns
+25 um east of them, on rows at y = 25, 75 and 125 um.
 
 Hand-off views
 --------------
 
 Views are build products under ``build/`` and are not kept in the
-repository. The top is not routed yet, so the block has no GDS, LEF, Liberty,
-routed netlist or SPEF for the chip. The make targets below build what exists.
+repository. The block's GDS, routed netlist and SPEF come from ``make
+top-gds`` (``build/top/final.gds``, ``final.v`` and ``final.spef``), with the
+partition's GDS merged in. No LEF or Liberty of the whole block is written
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +284,14 @@ routed netlist or SPEF for the chip. The make targets below build what exists.
    * - ``early-channel``, ``top-early``, ``check-floorplan``, ``top-check``
      - early sign-off and the floorplan check of each placed level
      - reports under each level's build folder
+   * - ``route``, ``gds-channel``, ``top-route``, ``top-gds``
+     - both levels routed, filled and merged to GDS, the top through its ECO
+       stages
+     - ``build/channel/final.*``, ``build/top/final.*``
+   * - ``signoff``
+     - every level from the sources, both sign-off runs and the project's own
+       checks
+     - ``build/signoff.log`` and the reports under each level's build folder
    * - ``ci``
      - the benches and mutants of both levels, the partition through
        placement with its equivalence proof, the floorplan check's self-test,
