@@ -147,13 +147,13 @@ First review
        and M9 mesh.
      - ``signoff ir`` at both levels with the SRAMs at 2.0 mW and the bump
        sources, IR sum script
-     - open. The partition drops 0.26% (sign-off, ideal supplies at its M6
+     - closed. The partition drops 0.26% (sign-off, ideal supplies at its M6
        pins). The top, fed at four points on the M9 straps under each bump,
        dropped 10.2% at first and 4.4% on VDD and 4.7% on VSS after denser M5
        and M6 straps and the SRAMs' own M5 straps, worst at the SRAM row. With
-       M7 to M9 every 5.4 um and the bump map a quarter pitch west, the ir
-       check alone measured 1.52% and 1.96%, a sum of 1.78% and 2.20%; that
-       layout has had no full run (runs/top-routing.rst).
+       M7 to M9 every 5.4 um and the bump map a quarter pitch west, the full
+       sign-off run measured 1.52% and 1.96%, and make ir-sum 1.77% and 2.20%
+       (runs/top-signoff-dense-grid.rst).
    * - DR-10
      - With the partitions on the die's south edge, the 2,728 PHY, reset and
        scan ports drive partition pins with no buffer, which the electrical

@@ -82,3 +82,6 @@ A run of the ir check alone on a layout with M7, M8 and M9 every 5.4 um (M8 and
 M9 at their widest, 2 um) measured 1.51% on VDD and 2.39% on VSS, worst at the
 west end SRAM, 45 um from the nearest VSS bump. That layout is not the one
 signed off here.
+
+The full run on the layout that followed, with M7 to M9 every 5.4 um and the
+bump map a quarter pitch west, is in runs/top-signoff-dense-grid.rst.

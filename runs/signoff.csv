@@ -24,12 +24,12 @@ rra_top,bench_l2_gbytes_per_s,256.064
 rra_top,bench_retry_free_latency_cclk,15.502
 rra_top,bench_steady_end_ns,2550.32
 rra_top,bench_steady_start_ns,550.317
-rra_top,cell_area_um2,16546.1
+rra_top,cell_area_um2,16676.4
 rra_top,core_area_um2,120193
 rra_top,die_area_um2,122203
-rra_top,hold_slack_ns,0.009931
+rra_top,hold_slack_ns,0.009939
 rra_top,period_ns,0.941
-rra_top,power_mw,406.965
-rra_top,setup_slack_ns,0.014981
+rra_top,power_mw,407.943
+rra_top,setup_slack_ns,0.024726
 rra_top,synth_cells,74763
-rra_top,wire_length_um,957941
+rra_top,wire_length_um,961670

@@ -228,3 +228,11 @@ Runs
      - 297 tracks, none short
      - 170 at the notch pins
      - 85,006
+   * - top, M7 to M9 every 5.4 um, bumps a quarter pitch west (top-routing, top-signoff-dense-grid)
+     - sign-off open (size; clocks, sdc, constrained and exceptions without result), ir passed at 1.52% and 1.96%
+     - +24.7 (sign-off, views)
+     - 0
+     - +9.9 (FF)
+     - 258 tracks, none short
+     - 0 (sign-off DRC, 250 of 1,248 windows)
+     - 85,136

@@ -110,5 +110,5 @@ because the worst VSS drop sat at the west end SRAM, 45 um from the nearest VSS
 bump. A sign-off run of the ir check alone on that layout measured 1.52% on VDD
 and 1.96% on VSS against 2.0%, so with the partition's 0.26% and 0.24% the sum
 is 1.78% and 2.20% against 2.5%. The flow's final report gives +16 ps of setup
-and +10 ps of hold. The layout has not had a full sign-off run, DRC and timing
-with extracted wires among the checks that it still owes.
+and +10 ps of hold. The full sign-off run on that layout confirmed the drop and
+passed DRC, routing and timing (runs/top-signoff-dense-grid.rst).

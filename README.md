@@ -22,36 +22,40 @@ north-east corner.*
 
 Both levels are routed to GDS and have been through full sign-off runs in both
 modes. The partition is signed off: its run ended in SIGNOFF PASS. The top is
-not signed off: its run is open on the synthesized size and fails the static IR
-drop (4.41% on VDD and 4.69% on VSS against 2.0%), and its clocks, sdc,
-constrained and exceptions checks have no result, because their shared timing
-audit ran past its time-out; every other check passed, DRC, routing, mutants
-and levels among them. The RTL is frozen at commit 3bbb4fe (doc/plan.rst,
-section RTL freeze). Every figure below comes from the run record in its last
-column, on the RTL of commit 3bbb4fe and the layouts of commit 600d943. Since
-then the top's power grid and bump map have changed (commit f86d0de), and only
-the IR check has run on that layout.
+not signed off. Its run is open on the synthesized size (74,507 cells against
+48,000), and the clocks, sdc, constrained and exceptions checks have no result,
+because the shift-mode session of the timing audit that they share was still
+running after 3 h 26 min and was stopped. Every other check of the top passed,
+the static IR drop, DRC, timing, routing, mutants and levels among them. The
+partition's timing views carry only the functional clocks' arcs, so in shift
+mode the top's sign-off sees no path through a partition pin. The flat timing
+below times those paths but leaves the port budgets unjudged, and reads hold
+misses down to -29 ps from scan_in, scan_en and cclk_rst_n into partition
+registers in shift mode, so those paths are not signed off. The RTL is frozen at commit 3bbb4fe
+(doc/plan.rst, section RTL freeze). Every figure below comes from the run
+record in its last column, on the RTL of commit 3bbb4fe and the layouts that
+the flow builds at commit f86d0de (runs/top-signoff-dense-grid.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | L2 throughput, sustained workload | at least 255 GB/s (256 GB/s) | 256.06 GB/s | bench `test=workload` |
 | retry-free latency | at most 18 cclk | 15.5 cclk | bench `test=workload` |
-| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +106 ps, hold +0.6 ps; top (partitions as timing views): setup +15 ps at SS, hold +9.9 ps at FF | runs/partition-and-top-signoff.rst |
-| flat timing over the hierarchy, both modes, SS and FF | no negative slack | every judged path met, setup +24.9 ps at SS and hold +0.6 ps at FF; the top's port budgets are left to sign-off | runs/own-checks.rst |
-| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 459.2 ps and 69.8 ps at SS, flat on the routed levels | runs/own-checks.rst |
+| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +106 ps, hold +0.6 ps; top (partitions as timing views): setup +24.7 ps at SS, hold +9.9 ps at FF | runs/partition-and-top-signoff.rst, runs/top-signoff-dense-grid.rst |
+| flat timing over the hierarchy, both modes, SS and FF | no negative slack | every judged path met, setup +5.3 ps at SS and hold +0.6 ps at FF; the top's port budgets are left to sign-off | runs/own-checks.rst |
+| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 460.8 ps and 69.1 ps at SS, flat on the routed levels | runs/own-checks.rst |
 | rclk insertion from the partition pin, skew in each domain | 350 ps, 80 ps | at most 223.5 ps and 14.2 ps at SS | runs/own-checks.rst |
 | cclk skew in each partition | 80 ps | 57.6 ps at SS, the read pointers' two delay buffers included | runs/own-checks.rst |
-| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 147.5 ps at SS, 81.2 ps at FF | runs/own-checks.rst |
+| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 142.1 ps at SS, 78.2 ps at FF | runs/own-checks.rst |
 | Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | at most 9.9 ps and 104.7 ps over all 32 buses, flat on the routed top at SS, TT and FF | runs/own-checks.rst |
-| SLVT share | at most 35% of cells | partition 2.8%, top 10.6%, block 6.8% | runs/own-checks.rst |
+| SLVT share | at most 35% of cells | partition 3.7%, top 8.0%, block 5.6% | runs/own-checks.rst |
 | partition utilization | at most 58% | 56.5% routed | runs/own-checks.rst |
 | channels between partitions | at most 12 um | 10.42 um | runs/own-checks.rst |
-| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.93%, both open. The flow now builds a denser grid, on which the ir check alone measured 1.52% and 1.96% (sum 1.78% and 2.20%) | runs/partition-and-top-signoff.rst, runs/top-routing.rst |
-| DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing); top clean in DRC beyond stock-block rules, LVS and routing (the router's 170 end-of-line markers at the notch's pins are not counted) | runs/partition-and-top-signoff.rst |
+| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26% on VDD and 0.24% on VSS; top 1.52% and 1.96%; sum 1.77% and 2.20% | runs/partition-and-top-signoff.rst, runs/top-signoff-dense-grid.rst |
+| DRC, LVS, antennas, routing | clean | partition clean (DRC beyond stock-block rules, LVS, routing); top clean in DRC beyond stock-block rules, LVS and routing (the router's end-of-line markers at the notch's pins are not counted) | runs/partition-and-top-signoff.rst, runs/top-signoff-dense-grid.rst |
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | runs/own-checks.rst |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | runs/bench-mutants.rst |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | runs/bench-mutants.rst, runs/top-signoff-dense-grid.rst |
 | coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | runs/bench-mutants.rst |
-| top cell count | 48,000 (1.5 times the planned 32,000) | 74,286 synthesized cells, buffers and ties aside | runs/partition-and-top-signoff.rst, listed in signoff/pending |
+| top cell count | 48,000 (1.5 times the planned 32,000) | 74,507 synthesized cells, buffers and ties aside | runs/top-signoff-dense-grid.rst, listed in signoff/pending |
 
 `EB_DEPTH` is 10. The first synthesis of the partition gave 14,604 cells at
 depth 8 and 15,472 at depth 10, and 16,814 placed cells at depth 10, well short
@@ -82,7 +86,7 @@ every result and starts empty.
 | `make top-place`, `make top-cts`, `make top-route`, `make top-gds` | the top on the partition's views, through its ECO stages to GDS |
 | `make signoff-channel`, `make top-signoff` | the full sign-off run of one level |
 | `make flat-timing`, `make gray-spread` | flat timing of the top with its eight partitions, and the Gray pointer spread per bus, on the sign-off runs' netlists and parasitics |
-| `make clock-tree`, `make slvt-share`, `make layout-figures`, `make ir-sum` | clock insertion and skew per domain and over the hierarchy, SLVT share, partition utilization and channel width, the two levels' summed partition 0.26%; top 4.41% on VDD and 4.69% on VSS; sum 4.67% and 4.93%, both open drop |
+| `make clock-tree`, `make slvt-share`, `make layout-figures`, `make ir-sum` | clock insertion and skew per domain and over the hierarchy, SLVT share, partition utilization and channel width, the two levels' summed IR drop |
 | `make scan-sim`, `make xcheck` | scan shift simulation of the routed netlists, and the four-state check that no control output is unknown after reset |
 | `make check-floorplan` | the placed levels against the planned floorplan and scan rules |
 
