@@ -14,7 +14,7 @@ pipe and the configuration ring master.
 
 ![rra_top after routing](doc/images/rra_top_routed.png)
 
-*The routed top (run top-routing): eight partitions along the south edge, the
+*The routed top at commit f86d0de (runs top-routing and top-signoff-dense-grid): eight partitions along the south edge, the
 SRAM row and aligner logic in the band above, and the scheduler's notch at the
 north-east corner.*
 
