@@ -245,7 +245,7 @@ straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
 in the package and bumps is the chip's share and comes on top. Sign-off's
-power check puts the block at 407 mW on the sustained workload, the SRAMs at
+power check puts the block at 408 mW on the sustained workload, the SRAMs at
 their Liberty power plus 2.0 mW each. The bump map that sign-off models has
 the VDD columns at x = 12.5 um plus multiples of 50 um and the VSS columns
 25 um east of them, on rows at y = 25, 75 and 125 um.
@@ -300,8 +300,11 @@ yet.
 
 The partition's Liberty views give its boundary alone, so paths inside the
 partitions count only in flat timing, which needs the netlists and SPEF of
-both levels. Timing that involves the SRAMs rests on their typical-only view,
-with a 10% derate, and is an estimate.
+both levels. The views are written from the partition's functional
+constraints and have no arcs for ``tclk``, so in shift mode the paths through
+a partition pin, the scan links among them, are timed only flat. Timing that
+involves the SRAMs rests on their typical-only view, with a 10% derate, and is
+an estimate.
 
 Open points
 -----------
