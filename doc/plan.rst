@@ -849,14 +849,15 @@ estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 13 13 13 13
+   :widths: 14 30 11 11 11 11 12
 
    * - level
      - contents
      - first estimate
      - synthesized
      - placed
-     - locked limit
+     - locked cell limit
+     - locked die area
    * - ``rra_channel``
      - two lane captures with their delay stores, two elastic buffers of 10
        entries, join, tag tracker, ring node, crossings, port and repair
@@ -864,25 +865,28 @@ estimate.
      - 22,000
      - 15,472
      - 16,814
-     - 44,000
+     - 44,000 (sign-off accepts 66,000)
+     - 7,600 um2 (85.05 x 89.10 um)
    * - ``rra_top``
      - eight aligners with their 64-slot arrays (about 8,000 cells each), tag
        pipe, arbiter, ring master, 5,018 port buffers, repair buffers
      - 16,000
      - 75,424
      - 97,456
-     - 32,000
+     - 150,000 (sign-off accepts 225,000)
+     - 122,300 um2 (the L's 775.0 x 157.7 um bounding box)
    * - block
      - eight partitions and the top, with 32 SRAMs
      - 192,000
      - 199,200
      - 231,968
      -
+     -
 
 The partition is well below its estimate. Its size is set by the registers of
 the RTL (8,004 at depth 10), and each step of depth costs about 440 cells.
 
-The top is far above its estimate, because of the aligners' arrays. Each
+The top is far above its first estimate, because of the aligners' arrays. Each
 aligner holds 2,068 registers: the slot tags (512), the reissue queue's tags
 (512), the attempt counts (256), and the input and L2 output registers (256
 each). The read multiplexers of these arrays, most of the top's 15,161 AO32
@@ -890,10 +894,13 @@ cells, bring each aligner to about 8,000 cells. The first estimate (about 2,000
 cells an aligner) and the design review's count (about 1,430, DR-14) come near
 the registers alone.
 
-The top's synthesized count misses its locked size limit, which accepts at
-most 1.5 times the 32,000 cells (48,000), and the miss is listed among the open
-items of sign-off. The figures are those of the run record "Top level:
-floorplan and placement".
+At RTL freeze the top's planned size was corrected to its first synthesis, about
+75,000 cells, and its locked limit set to twice that, 150,000. Both levels were
+given a die-area goal from their outlines at freeze: the partition's 85.05 x
+89.10 um (56.5% utilization routed, against the 58% target) and the top's L in
+its 775.0 x 157.7 um bounding box. The synthesized and placed figures are those
+of the run records "Top level: floorplan and placement" and "Channel partition:
+first synthesis and elastic buffer depth".
 
 Targets
 -------

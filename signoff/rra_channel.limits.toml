@@ -32,3 +32,8 @@ name = "tclk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
+
+# outline at RTL freeze: 85.05 x 89.10 um, 56.5% utilization routed against the 58% target
+[[goal]]
+figure = "die_area_um2"
+max = 7600.0

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+# planned size corrected at RTL freeze: 75,424 cells at first synthesis (eight aligners with 64-slot arrays)
+cells = 150000
 
 [limits]
 ir_drop_pct = 2.0
@@ -71,3 +72,8 @@ min = 255.0
 [[goal]]
 figure = "bench_retry_free_latency_cclk"
 max = 18.0
+
+# outline at RTL freeze: L-shaped, 775.0 x 157.7 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 122300.0

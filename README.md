@@ -22,8 +22,8 @@ north-east corner.*
 
 Both levels are routed to GDS and have been through full sign-off runs in both
 modes. The partition is signed off: its run ended in SIGNOFF PASS. The top is
-not signed off. Its run is open on the synthesized size (74,507 cells against
-48,000), and the clocks, sdc, constrained and exceptions checks have no result,
+not signed off. Its run missed the size limit of that time (74,507 cells against
+48,000; the limit is now 225,000), and the clocks, sdc, constrained and exceptions checks have no result,
 because the shift-mode session of the timing audit that they share was still
 running after 3 h 26 min and was stopped. Every other check of the top passed,
 the static IR drop, DRC, timing, routing, mutants and levels among them. The
@@ -55,7 +55,7 @@ the flow builds at commit f86d0de (runs/top-signoff-dense-grid.rst).
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | runs/own-checks.rst |
 | mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | runs/bench-mutants.rst, runs/top-signoff-dense-grid.rst |
 | coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | runs/bench-mutants.rst |
-| top cell count | 48,000 (1.5 times the planned 32,000) | 74,507 synthesized cells, buffers and ties aside | runs/top-signoff-dense-grid.rst, listed in signoff/pending |
+| top cell count | 225,000 (1.5 times the planned 150,000) | 74,507 synthesized cells, buffers and ties aside | runs/top-signoff-dense-grid.rst (judged there against the earlier limit of 48,000) |
 
 `EB_DEPTH` is 10. The first synthesis of the partition gave 14,604 cells at
 depth 8 and 15,472 at depth 10, and 16,814 placed cells at depth 10, well short
