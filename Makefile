@@ -2,9 +2,32 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-top clean signoff
+.PHONY: all ci ci-bench ci-top clean signoff FORCE
 
 all: place
+
+# content sums: a stage lists the sums of its inputs, and a sum is rewritten only when the content
+# changes, so that a stage reruns on new content, not on a new date; a result's sum is named
+# relative to the build folder, so that the same results reached by another path are not redone
+SUMS := $(BUILD)/sums
+sum = $(foreach file,$(1),$(SUMS)/$(patsubst $(BUILD)/%,build/%,$(file)).sum)
+
+define write_sum
+	@mkdir -p $(dir $@)
+	@sha256sum < $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SUMS)/build/%.sum: $(BUILD)/% FORCE
+	$(call write_sum,$<)
+
+$(SUMS)/%.sum: FORCE
+	$(call write_sum,$*)
+
+FORCE:
+
+# results and sums are kept, those that pattern rules make included
+.SECONDARY:
 
 -include tools/tools.mk
 -include model/model.mk

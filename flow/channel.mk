@@ -11,21 +11,10 @@ TOP_ONLY_RTL := rtl/rra_top.sv rtl/rra_retry_aligner.sv rtl/rra_holding_buffer.s
   rtl/rra_reissue_arbiter.sv rtl/rra_tag_pipe.sv rtl/rra_ring_master.sv
 CHANNEL_RTL := $(filter-out $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
 
-CHANNEL_SUMS := $(CHANNEL_DIR)/sums
-channel_sum = $(addprefix $(CHANNEL_SUMS)/,$(addsuffix .sum,$(1)))
-
 export SS_LIBS
 export CHANNEL_DIR
 
-.PHONY: synth-channel floorplan place cts route gds-channel views picture-channel picture-channel-routed signoff-channel early-channel ci-channel FORCE
-
-# a stage reruns only when the content of an input changed
-$(CHANNEL_SUMS)/%.sum: FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-FORCE:
+.PHONY: synth-channel floorplan place cts route gds-channel views picture-channel picture-channel-routed signoff-channel early-channel ci-channel
 
 # synthesis
 synth-channel: $(CHANNEL_DIR)/synth/synth.v
@@ -36,39 +25,37 @@ $(CHANNEL_DIR)/parameters: FORCE
 	@echo "$(CHANNEL_PARAMETERS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(CHANNEL_DIR)/synth/synth.v: $(CHANNEL_DIR)/parameters $(call channel_sum,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SYNTH_SCRIPT))
+$(CHANNEL_DIR)/synth/synth.v: $(CHANNEL_DIR)/parameters $(call sum,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SYNTH_SCRIPT))
 	$(call synthesize,rra_channel,$(CHANNEL_DIR)/synth,$(CHANNEL_SDC),$(CHANNEL_RTL),$(CHANNEL_PARAMETERS))
 
 # floorplan: outline, pins, taps, power grid, then the scan flops
-$(call channel_sum,$(CHANNEL_DIR)/synth/synth.v): $(CHANNEL_DIR)/synth/synth.v
-
 floorplan: $(CHANNEL_DIR)/3_scan.odb
 
-$(CHANNEL_DIR)/2_floorplan.odb: $(call channel_sum,$(CHANNEL_DIR)/synth/synth.v $(CHANNEL_SDC) \
+$(CHANNEL_DIR)/2_floorplan.odb: $(call sum,$(CHANNEL_DIR)/synth/synth.v $(CHANNEL_SDC) \
     flow/channel/libraries.tcl flow/channel/floorplan.tcl flow/channel/pins.tcl flow/channel/grid.tcl)
 	$(call pnr_stage,flow/channel/floorplan.tcl,$(CHANNEL_DIR)/logs/2_floorplan.log)
 
-$(CHANNEL_DIR)/3_scan.odb: $(CHANNEL_DIR)/2_floorplan.odb $(call channel_sum,flow/channel/scan_swap.tcl)
+$(CHANNEL_DIR)/3_scan.odb: $(call sum,$(CHANNEL_DIR)/2_floorplan.odb) $(call sum,flow/channel/scan_swap.tcl)
 	$(call pnr_stage,flow/channel/scan_swap.tcl,$(CHANNEL_DIR)/logs/3_scan.log)
 
 # placement: global, chains by location, port buffers, detailed
 place: $(CHANNEL_DIR)/placed.def
 
-$(CHANNEL_DIR)/4_global.odb: $(CHANNEL_DIR)/3_scan.odb $(call channel_sum,flow/channel/global_place.tcl flow/channel/checks.tcl)
+$(CHANNEL_DIR)/4_global.odb: $(call sum,$(CHANNEL_DIR)/3_scan.odb) $(call sum,flow/channel/global_place.tcl flow/channel/checks.tcl)
 	$(call pnr_stage,flow/channel/global_place.tcl,$(CHANNEL_DIR)/logs/4_global.log)
 
-$(CHANNEL_DIR)/5_stitched.odb: $(CHANNEL_DIR)/4_global.odb $(call channel_sum,flow/channel/scan_stitch.tcl)
+$(CHANNEL_DIR)/5_stitched.odb: $(call sum,$(CHANNEL_DIR)/4_global.odb) $(call sum,flow/channel/scan_stitch.tcl)
 	$(call pnr_stage,flow/channel/scan_stitch.tcl,$(CHANNEL_DIR)/logs/5_stitched.log)
 
-$(CHANNEL_DIR)/6_placed.odb $(CHANNEL_DIR)/placed.def &: $(CHANNEL_DIR)/5_stitched.odb \
-    $(call channel_sum,flow/channel/detail_place.tcl flow/channel/checks.tcl)
+$(CHANNEL_DIR)/6_placed.odb $(CHANNEL_DIR)/placed.def &: $(call sum,$(CHANNEL_DIR)/5_stitched.odb) \
+    $(call sum,flow/channel/detail_place.tcl flow/channel/checks.tcl)
 	$(call pnr_stage,flow/channel/detail_place.tcl,$(CHANNEL_DIR)/logs/6_placed.log)
 
 # clock trees and timing repair on the built trees
 cts: $(CHANNEL_DIR)/7_cts.odb
 
-$(CHANNEL_DIR)/7_cts.odb $(CHANNEL_DIR)/cts.def &: $(CHANNEL_DIR)/6_placed.odb \
-    $(call channel_sum,flow/channel/corners.tcl flow/channel/cts.tcl flow/channel/checks.tcl flow/channel/clock_report.tcl)
+$(CHANNEL_DIR)/7_cts.odb $(CHANNEL_DIR)/cts.def &: $(call sum,$(CHANNEL_DIR)/6_placed.odb) \
+    $(call sum,flow/channel/corners.tcl flow/channel/cts.tcl flow/channel/checks.tcl flow/channel/clock_report.tcl)
 	$(call pnr_stage,flow/channel/cts.tcl,$(CHANNEL_DIR)/logs/7_cts.log)
 	$(call pnr_stage,flow/channel/clock_report.tcl,$(CHANNEL_DIR)/logs/7_clock_report.log)
 	@grep '^clock ' $(CHANNEL_DIR)/logs/7_clock_report.log
@@ -76,34 +63,34 @@ $(CHANNEL_DIR)/7_cts.odb $(CHANNEL_DIR)/cts.def &: $(CHANNEL_DIR)/6_placed.odb \
 # routing: global routes, repair on them in both modes, antenna check, detailed routes and fill
 route: $(CHANNEL_DIR)/final.def
 
-$(CHANNEL_DIR)/8_groute.odb: $(CHANNEL_DIR)/7_cts.odb $(call channel_sum,flow/channel/global_route.tcl)
+$(CHANNEL_DIR)/8_groute.odb: $(call sum,$(CHANNEL_DIR)/7_cts.odb) $(call sum,flow/channel/global_route.tcl)
 	$(call pnr_stage,flow/channel/global_route.tcl,$(CHANNEL_DIR)/logs/8_groute.log)
 
-$(CHANNEL_DIR)/9_groute_repaired.odb: $(CHANNEL_DIR)/8_groute.odb $(call channel_sum,flow/channel/route_repair.tcl)
+$(CHANNEL_DIR)/9_groute_repaired.odb: $(call sum,$(CHANNEL_DIR)/8_groute.odb) $(call sum,flow/channel/route_repair.tcl)
 	$(call pnr_stage,flow/channel/route_repair.tcl,$(CHANNEL_DIR)/logs/9_groute_repaired.log)
 
-$(CHANNEL_DIR)/10_shift_repaired.odb: $(CHANNEL_DIR)/9_groute_repaired.odb \
-    $(call channel_sum,flow/channel/shift_repair.tcl $(CHANNEL_SHIFT_SDC))
+$(CHANNEL_DIR)/10_shift_repaired.odb: $(call sum,$(CHANNEL_DIR)/9_groute_repaired.odb) \
+    $(call sum,flow/channel/shift_repair.tcl $(CHANNEL_SHIFT_SDC))
 	$(call pnr_stage,flow/channel/shift_repair.tcl,$(CHANNEL_DIR)/logs/10_shift_repaired.log)
 
-$(CHANNEL_DIR)/11_antenna.odb: $(CHANNEL_DIR)/10_shift_repaired.odb $(call channel_sum,flow/channel/antenna.tcl)
+$(CHANNEL_DIR)/11_antenna.odb: $(call sum,$(CHANNEL_DIR)/10_shift_repaired.odb) $(call sum,flow/channel/antenna.tcl)
 	$(call pnr_stage,flow/channel/antenna.tcl,$(CHANNEL_DIR)/logs/11_antenna.log)
 
-$(CHANNEL_DIR)/12_routed.odb: $(CHANNEL_DIR)/11_antenna.odb $(call channel_sum,flow/channel/detail_route.tcl)
+$(CHANNEL_DIR)/12_routed.odb: $(call sum,$(CHANNEL_DIR)/11_antenna.odb) $(call sum,flow/channel/detail_route.tcl)
 	$(call pnr_stage,flow/channel/detail_route.tcl,$(CHANNEL_DIR)/logs/12_routed.log)
 
-$(CHANNEL_DIR)/13_filled.odb: $(CHANNEL_DIR)/12_routed.odb $(call channel_sum,flow/channel/fill.tcl)
+$(CHANNEL_DIR)/13_filled.odb: $(call sum,$(CHANNEL_DIR)/12_routed.odb) $(call sum,flow/channel/fill.tcl)
 	$(call pnr_stage,flow/channel/fill.tcl,$(CHANNEL_DIR)/logs/13_filled.log)
 
 # final database, DEF, netlist and parasitics
 $(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.v $(CHANNEL_DIR)/final.spef &: \
-    $(CHANNEL_DIR)/13_filled.odb $(call channel_sum,flow/channel/final.tcl $(CHANNEL_SDC))
+    $(call sum,$(CHANNEL_DIR)/13_filled.odb) $(call sum,flow/channel/final.tcl $(CHANNEL_SDC))
 	$(call pnr_stage,flow/channel/final.tcl,$(CHANNEL_DIR)/logs/14_final.log)
 
 # layout of the cells merged in with the platform's layer map
 gds-channel: $(CHANNEL_DIR)/final.gds
 
-$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.def $(call channel_sum,flow/channel/gds.py)
+$(CHANNEL_DIR)/final.gds: $(call sum,$(CHANNEL_DIR)/final.def) $(call sum,flow/channel/gds.py)
 	klayout -b -r flow/channel/gds.py > $(CHANNEL_DIR)/logs/15_gds.log 2>&1 || (tail -20 $(CHANNEL_DIR)/logs/15_gds.log; exit 1)
 	@tail -1 $(CHANNEL_DIR)/logs/15_gds.log
 
@@ -112,27 +99,40 @@ $(CHANNEL_DIR)/equiv_netlists/global.v: export EQUIV_DATABASE = $(CHANNEL_DIR)/4
 $(CHANNEL_DIR)/equiv_netlists/placed.v: export EQUIV_DATABASE = $(CHANNEL_DIR)/6_placed.odb
 $(CHANNEL_DIR)/equiv_netlists/%.v: export EQUIV_NETLIST = $@
 
-$(CHANNEL_DIR)/equiv_netlists/global.v: $(CHANNEL_DIR)/4_global.odb $(call channel_sum,flow/channel/equiv_netlist.tcl)
+$(CHANNEL_DIR)/equiv_netlists/global.v: $(call sum,$(CHANNEL_DIR)/4_global.odb) $(call sum,flow/channel/equiv_netlist.tcl)
 	$(call pnr_stage,flow/channel/equiv_netlist.tcl,$(CHANNEL_DIR)/logs/equiv_global.log)
 
-$(CHANNEL_DIR)/equiv_netlists/placed.v: $(CHANNEL_DIR)/6_placed.odb $(call channel_sum,flow/channel/equiv_netlist.tcl)
+$(CHANNEL_DIR)/equiv_netlists/placed.v: $(call sum,$(CHANNEL_DIR)/6_placed.odb) $(call sum,flow/channel/equiv_netlist.tcl)
 	$(call pnr_stage,flow/channel/equiv_netlist.tcl,$(CHANNEL_DIR)/logs/equiv_placed.log)
 
-# abstract and timing views for the top from the routed partition, one session a corner
+# abstract and timing views for the top from the routed partition: one session a corner and mode,
+# then the two modes' arcs in one view a corner
 CHANNEL_CORNERS := SS TT FF
+CHANNEL_VIEW_MODES := func shift
 views: $(CHANNEL_DIR)/views/rra_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_DIR)/views/rra_channel_$(corner).lib)
 
-$(CHANNEL_DIR)/views/views.sdc: $(CHANNEL_SDC)
+$(CHANNEL_DIR)/views/func.sdc: $(call sum,$(CHANNEL_SDC))
 	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(CHANNEL_SDC) > $@
 
-$(CHANNEL_DIR)/views/rra_channel.lef: $(CHANNEL_DIR)/final.odb $(call channel_sum,flow/channel/abstract.tcl)
+$(CHANNEL_DIR)/views/shift.sdc: $(call sum,$(CHANNEL_SHIFT_SDC))
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $(CHANNEL_SHIFT_SDC) > $@
+
+$(CHANNEL_DIR)/views/rra_channel.lef: $(call sum,$(CHANNEL_DIR)/final.odb) $(call sum,flow/channel/abstract.tcl)
 	$(call pnr_stage,flow/channel/abstract.tcl,$(CHANNEL_DIR)/logs/abstract.log)
 
-$(CHANNEL_DIR)/views/rra_channel_%.lib: $(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.spef $(CHANNEL_DIR)/views/views.sdc \
-    $(call channel_sum,flow/channel/timing_view.tcl)
-	VIEW_CORNER=$* $(PNR_TOOL) $(PNR_FLAGS) -log $(CHANNEL_DIR)/logs/view_$*.log flow/channel/timing_view.tcl \
-	  > $(CHANNEL_DIR)/logs/view_$*.log.out 2>&1 || (tail -30 $(CHANNEL_DIR)/logs/view_$*.log.out; exit 1)
+define channel_view
+$(CHANNEL_DIR)/views/rra_channel_$(1)_$(2).lib: $(call sum,$(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.spef \
+    $(CHANNEL_DIR)/views/$(2).sdc flow/channel/timing_view.tcl)
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) $$(PNR_TOOL) $$(PNR_FLAGS) -log $(CHANNEL_DIR)/logs/view_$(1)_$(2).log flow/channel/timing_view.tcl \
+	  > $(CHANNEL_DIR)/logs/view_$(1)_$(2).log.out 2>&1 || (tail -30 $(CHANNEL_DIR)/logs/view_$(1)_$(2).log.out; exit 1)
+endef
+$(foreach corner,$(CHANNEL_CORNERS),$(foreach mode,$(CHANNEL_VIEW_MODES),$(eval $(call channel_view,$(corner),$(mode)))))
+
+$(CHANNEL_DIR)/views/rra_channel_%.lib: $(call sum,$(CHANNEL_DIR)/views/rra_channel_%_func.lib $(CHANNEL_DIR)/views/rra_channel_%_shift.lib \
+    flow/channel/merge_views.py)
+	python3 flow/channel/merge_views.py $(CHANNEL_DIR)/views/rra_channel_$*_func.lib $(CHANNEL_DIR)/views/rra_channel_$*_shift.lib $@
 
 # picture of the placed partition
 picture-channel: $(CHANNEL_DIR)/placed.def

@@ -41,36 +41,36 @@ $(TOP_STAGES): export TOP_NETLIST := $(TOP_DIR)/synth/synth.v
 # synthesis
 top-synth: $(TOP_DIR)/synth/synth.v
 
-$(TOP_DIR)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS)
+$(TOP_DIR)/synth/synth.v: $(call sum,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS))
 	$(call synthesize,rra_top,$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_RTL),,$(TOP_MACRO_LIBS))
 
 # floorplan: outline, partitions, sram groups, taps, pins and power grid
 top-floorplan: $(TOP_DIR)/floorplan.odb
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/synth.v $(TOP_CHANNEL_LEF) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS)
+$(TOP_DIR)/floorplan.odb: $(call sum,$(TOP_DIR)/synth/synth.v $(TOP_CHANNEL_LEF) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS))
 	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
 # scan flops in place of the plain flops
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb $(TOP_STAGE_SCRIPTS) flow/scan.tcl flow/top/scan_swap.tcl
+$(TOP_DIR)/scan.odb: $(call sum,$(TOP_DIR)/floorplan.odb $(TOP_STAGE_SCRIPTS) flow/scan.tcl flow/top/scan_swap.tcl)
 	$(call pnr_stage,flow/top/scan_swap.tcl,$(TOP_DIR)/logs/scan.log)
 
 # placement: port buffers and global placement, chains by location, then repair and detailed placement
 top-place: $(TOP_DIR)/placed.def
 
-$(TOP_DIR)/global.odb: $(TOP_DIR)/scan.odb $(TOP_STAGE_SCRIPTS) flow/top/place.tcl
+$(TOP_DIR)/global.odb: $(call sum,$(TOP_DIR)/scan.odb $(TOP_STAGE_SCRIPTS) flow/top/place.tcl)
 	$(call pnr_stage,flow/top/place.tcl,$(TOP_DIR)/logs/global.log)
 
-$(TOP_DIR)/stitched.odb: $(TOP_DIR)/global.odb $(TOP_STAGE_SCRIPTS) flow/scan.tcl flow/top/scan_stitch.tcl
+$(TOP_DIR)/stitched.odb: $(call sum,$(TOP_DIR)/global.odb $(TOP_STAGE_SCRIPTS) flow/scan.tcl flow/top/scan_stitch.tcl)
 	$(call pnr_stage,flow/top/scan_stitch.tcl,$(TOP_DIR)/logs/stitched.log)
 
-$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/stitched.odb $(TOP_STAGE_SCRIPTS) flow/top/detail_place.tcl
+$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(call sum,$(TOP_DIR)/stitched.odb $(TOP_STAGE_SCRIPTS) flow/top/detail_place.tcl)
 	$(call pnr_stage,flow/top/detail_place.tcl,$(TOP_DIR)/logs/place.log)
 
 # clock trees, then setup repair at the slow corner and hold repair at both, on the built trees
 top-cts: $(TOP_DIR)/cts.def
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/placed.odb $(TOP_CORNER_SCRIPTS) flow/top/cts.tcl $(PNR_HOOKS) \
-    flow/top/clock_report.tcl $(TOP_CHANNEL_VIEWS)/rra_channel_TT.lib $(TOP_CHANNEL_VIEWS)/rra_channel_FF.lib
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(call sum,$(TOP_DIR)/placed.odb $(TOP_CORNER_SCRIPTS) flow/top/cts.tcl $(PNR_HOOKS) \
+    flow/top/clock_report.tcl $(TOP_CHANNEL_VIEWS)/rra_channel_TT.lib $(TOP_CHANNEL_VIEWS)/rra_channel_FF.lib)
 	$(call pnr_stage,flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
 	for corner in SS TT FF; do \
 	  CLOCK_CORNER=$$corner $(PNR_TOOL) $(PNR_FLAGS) -log $(TOP_DIR)/logs/clock_report_$$corner.log flow/top/clock_report.tcl \
@@ -81,43 +81,43 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/placed.odb $(TOP_CORNER_SCRI
 # routing: global routes, repair on them in both modes, detailed routes, fill
 top-route: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb $(TOP_CORNER_SCRIPTS) flow/top/global_route.tcl
+$(TOP_DIR)/groute.odb: $(call sum,$(TOP_DIR)/cts.odb $(TOP_CORNER_SCRIPTS) flow/top/global_route.tcl)
 	$(call pnr_stage,flow/top/global_route.tcl,$(TOP_DIR)/logs/groute.log)
 
-$(TOP_DIR)/groute_repaired.odb: $(TOP_DIR)/groute.odb $(TOP_CORNER_SCRIPTS) flow/top/route_repair.tcl
+$(TOP_DIR)/groute_repaired.odb: $(call sum,$(TOP_DIR)/groute.odb $(TOP_CORNER_SCRIPTS) flow/top/route_repair.tcl)
 	$(call pnr_stage,flow/top/route_repair.tcl,$(TOP_DIR)/logs/groute_repaired.log)
 
-$(TOP_DIR)/shift_repaired.odb: $(TOP_DIR)/groute_repaired.odb $(TOP_CORNER_SCRIPTS) $(TOP_SHIFT_SDC) flow/top/shift_repair.tcl
+$(TOP_DIR)/shift_repaired.odb: $(call sum,$(TOP_DIR)/groute_repaired.odb $(TOP_CORNER_SCRIPTS) $(TOP_SHIFT_SDC) flow/top/shift_repair.tcl)
 	$(call pnr_stage,flow/top/shift_repair.tcl,$(TOP_DIR)/logs/shift_repaired.log)
 
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/shift_repaired.odb $(TOP_STAGE_SCRIPTS) flow/top/detail_route.tcl
+$(TOP_DIR)/routed.odb: $(call sum,$(TOP_DIR)/shift_repaired.odb $(TOP_STAGE_SCRIPTS) flow/top/detail_route.tcl)
 	$(call pnr_stage,flow/top/detail_route.tcl,$(TOP_DIR)/logs/routed.log)
 
-$(TOP_DIR)/filled.odb: $(TOP_DIR)/routed.odb $(TOP_STAGE_SCRIPTS) flow/top/fill.tcl
+$(TOP_DIR)/filled.odb: $(call sum,$(TOP_DIR)/routed.odb $(TOP_STAGE_SCRIPTS) flow/top/fill.tcl)
 	$(call pnr_stage,flow/top/fill.tcl,$(TOP_DIR)/logs/filled.log)
 
 # last misses on the extracted routes, in each mode, by repair and incremental routing
 $(TOP_DIR)/eco_func.odb: export ECO_INPUT := filled
 $(TOP_DIR)/eco_func.odb: export ECO_OUTPUT := eco_func
 $(TOP_DIR)/eco_func.odb: export ECO_SDC := $(TOP_SDC)
-$(TOP_DIR)/eco_func.odb: $(TOP_DIR)/filled.odb $(TOP_CORNER_SCRIPTS) $(TOP_SDC) flow/top/eco.tcl
+$(TOP_DIR)/eco_func.odb: $(call sum,$(TOP_DIR)/filled.odb $(TOP_CORNER_SCRIPTS) $(TOP_SDC) flow/top/eco.tcl)
 	$(call pnr_stage,flow/top/eco.tcl,$(TOP_DIR)/logs/eco_func.log)
 
 $(TOP_DIR)/eco_shift.odb: export ECO_INPUT := eco_func
 $(TOP_DIR)/eco_shift.odb: export ECO_OUTPUT := eco_shift
 $(TOP_DIR)/eco_shift.odb: export ECO_SDC := $(TOP_SHIFT_SDC)
-$(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_func.odb $(TOP_CORNER_SCRIPTS) $(TOP_SHIFT_SDC) flow/top/eco.tcl
+$(TOP_DIR)/eco_shift.odb: $(call sum,$(TOP_DIR)/eco_func.odb $(TOP_CORNER_SCRIPTS) $(TOP_SHIFT_SDC) flow/top/eco.tcl)
 	$(call pnr_stage,flow/top/eco.tcl,$(TOP_DIR)/logs/eco_shift.log)
 
 # final database, DEF, netlist and parasitics
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/eco_shift.odb \
-    $(TOP_CORNER_SCRIPTS) $(TOP_SDC) flow/top/final.tcl
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(call sum,$(TOP_DIR)/eco_shift.odb \
+    $(TOP_CORNER_SCRIPTS) $(TOP_SDC) flow/top/final.tcl)
 	$(call pnr_stage,flow/top/final.tcl,$(TOP_DIR)/logs/final.log)
 
 # layout of the cells and the routed partitions merged in with the platform's layer map
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(BUILD)/channel/final.gds flow/top/gds.py
+$(TOP_DIR)/final.gds: $(call sum,$(TOP_DIR)/final.def $(BUILD)/channel/final.gds flow/top/gds.py)
 	klayout -b -r flow/top/gds.py > $(TOP_DIR)/logs/gds.log 2>&1 || (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
 	@tail -1 $(TOP_DIR)/logs/gds.log
 

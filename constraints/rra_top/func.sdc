@@ -26,6 +26,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # scan_mode low keeps every clock mux on its own clock, and scan_en low keeps the flops on their functional inputs
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# the test clock is held low, as the functional clocks are in shift mode, which keeps the partitions' shift-mode arcs in their timing views idle
+set_case_analysis 0 [get_ports tclk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

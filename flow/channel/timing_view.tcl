@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set channel_dir $::env(CHANNEL_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -15,10 +16,10 @@ foreach vt {LVT SLVT} {
 }
 read_db $channel_dir/final.odb
 
-# the constraints without port drivers, whose delay the view would otherwise count into every arc,
-# read on the built trees so that the arcs include the clock insertion
+# this mode's constraints without port drivers, whose delay the view would otherwise count into
+# every arc, read on the built trees so that the arcs include the clock insertion
 set ::clock_tree_built 1
-read_sdc $channel_dir/views/views.sdc
+read_sdc $channel_dir/views/$mode.sdc
 read_spef $channel_dir/final.spef
 
-write_timing_model -library_name rra_channel_$corner $channel_dir/views/rra_channel_$corner.lib
+write_timing_model -library_name rra_channel_$corner $channel_dir/views/rra_channel_${corner}_$mode.lib
