@@ -748,9 +748,9 @@ def top_rule(name, partitions, groups):
         return 'notch south', None, ''
     if re.match(r'sched_reissue_', name):
         return 'notch west', None, ''
-    if name == 'cclk':
+    if name in ('cclk', 'tclk'):
         return 'north', None, ''
-    if re.match(r'ring_|tclk$|scan_mode$|scan_en$|cclk_rst_n$', name):
+    if re.match(r'ring_|scan_mode$|scan_en$|cclk_rst_n$', name):
         return 'west', None, ''
     return None, None, ''
 

@@ -214,7 +214,7 @@ wire_to $root_net $root_x $root_y $head 100.0 cclk_trunk_feed
 # test clock
 # In shift mode tclk must reach every register at about the time that cclk does in the functional
 # mode, or the port registers of the ring and the core part by a nanosecond and every crossing
-# misses hold by as much. So tclk runs from its port buffer on the west edge to a root beside the
+# misses hold by as much. So tclk runs from its port buffer beside the cclk pin to a root beside the
 # cclk root, which feeds the top's clock mux, and from there along a trunk of its own, a row above
 # the cclk trunk, to each partition's tclk pin. The ring mux takes tclk from partition 0's leaf,
 # which puts the top's ring registers near the partitions' flops. Three buffers ahead of the ring mux

@@ -79,7 +79,7 @@ spread_ports [port_names "l2_ch0_.*"] M4 [list 0 [expr {$band_bottom + 1}]] [lis
 
 # ring, test and core reset on the west edge
 set west_ports [concat [port_names {ring_in_.*}] ring_rst_n ring_clk [port_names {ring_out_.*}] \
-  tclk scan_mode scan_en cclk_rst_n [port_names {scan_in\[(6[4-9]|[7-9][0-9])\]}] \
+  scan_mode scan_en cclk_rst_n [port_names {scan_in\[(6[4-9]|[7-9][0-9])\]}] \
   [port_names {scan_out\[(6[4-9]|[7-9][0-9])\]}]]
 spread_ports $west_ports M4 [list 0 [expr {$partition_y + 2}]] [list 0 [expr {$band_bottom - 2}]] east
 
@@ -89,6 +89,8 @@ spread_ports [port_names {sched_reissue_.*}] M4 [list $notch_x [expr {$notch_y +
 
 # core clock near the middle of the north edge, in the gap between the l2 pins of channels 4 and 5
 place_port cclk M5 [expr {$m + 5 * $group_width}] $die_height south
+# test clock beside it, so that its feed to the root beside cclk's is as short
+place_port tclk M5 [expr {$m + 5 * $group_width - 0.55}] $die_height south
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
