@@ -35,6 +35,7 @@ FORCE:
 -include tb/scan.mk
 -include flow/channel.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/layout_checks.mk
 -include scripts/timing_checks.mk
@@ -57,8 +58,9 @@ ci-top: views $(BUILD)/top/synth/synth.v
 clean:
 	rm -rf $(BUILD)/*
 
-# every level from the sources to GDS, sign-off of the partition and then of the top, and the
-# project's own checks; a level is signed off only when its run ends in SIGNOFF PASS
+# every level from the sources to GDS, sign-off of the partition beside the top's build, then the
+# top's sign-off, which reads the partition's report, and the project's own checks; a level is
+# signed off only when its run ends in SIGNOFF PASS
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
 signoff:
@@ -77,9 +79,11 @@ signoff:
 	  printf '%-16s %s\n' "$$name" "$$result" | tee -a $(SIGNOFF_LOG); \
 	}; \
 	run channel-build $(MAKE) --no-print-directory views gds-channel; \
-	run channel-run $(MAKE) --no-print-directory signoff-channel; \
-	verdict channel $(BUILD)/signoff_channel-run.log; \
+	run channel-run $(MAKE) --no-print-directory signoff-channel & \
 	run top-build $(MAKE) --no-print-directory top-gds; \
+	wait; \
+	grep -q 'channel-run *PASS' $(SIGNOFF_LOG) || status=1; \
+	verdict channel $(BUILD)/signoff_channel-run.log; \
 	run top-run $(MAKE) --no-print-directory top-signoff; \
 	verdict top $(BUILD)/signoff_top-run.log; \
 	run flat-timing $(MAKE) --no-print-directory flat-timing; \

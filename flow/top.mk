@@ -123,7 +123,7 @@ $(TOP_DIR)/final.gds: $(call sum,$(TOP_DIR)/final.def $(BUILD)/channel/final.gds
 
 # full sign-off of the routed top in both modes, after the partition's own run
 top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-	signoff run signoff/rra_top.toml --out $(TOP_DIR)/so_full -j 4
+	signoff run signoff/rra_top.toml --out $(TOP_DIR)/so_full -j 6
 
 # the bumps' feed points for sign-off's IR check, from the straps of the routed top
 top-bumps: $(TOP_DIR)/final.def scripts/bump_sources.py

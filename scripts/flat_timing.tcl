@@ -409,14 +409,21 @@ foreach {side check} {max setup min hold} {
   }
   set judged {}
   set ports 0
+  set left {}
   foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
     if {[port_budget $path_end]} {
       incr ports
+      lappend left [format "%-5s left to sign-off: %s to %s, %s ps" $check \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+        [format %.2f [get_property $path_end slack]]]
     } else {
       lappend judged [get_property $path_end slack]
     }
   }
   note [format "%-5s %d of them on port budgets, left to sign-off" $check $ports]
+  foreach line $left {
+    note $line
+  }
   if {[llength $judged]} {
     note [format "%-5s judged here: %d violating endpoints, worst %s ps" $check [llength $judged] \
       [format %.2f [tcl::mathfunc::min {*}$judged]]]

@@ -11,7 +11,7 @@ LAYOUT_TOP_LEFS := $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(LAYOUT_CHANNEL
 # the top's latest layout: routed, else after its clock tree, else placed
 LAYOUT_TOP_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.def cts.def placed.def)) $(BUILD)/top/final.def)
 
-.PHONY: clock-tree slvt-share layout-figures ir-sum layout-checks layout-checks-selftest
+.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc hold-causes layout-checks layout-checks-selftest
 
 # routed wires where the level is routed; the top's clock tree database is timed on estimated wires
 # until then, and its lines say so
@@ -42,9 +42,24 @@ ir-sum:
 	@python3 scripts/ir_sum.py --channel $(BUILD)/channel/so_full/report.json --top $(BUILD)/top/so_full/report.json \
 	  > $(LAYOUT_DIR)/ir_sum.log 2>&1; status=$$?; cat $(LAYOUT_DIR)/ir_sum.log; exit $$status
 
+# the kit's deck on windows along the notch's two inner edges of the routed top
+PYTHON_EXE ?= python3
+notch-drc:
+	@mkdir -p $(LAYOUT_DIR)/notch_drc
+	@$(PYTHON_EXE) scripts/notch_drc.py $(BUILD)/top/final.gds $(BUILD)/top/final.def \
+	  $(LAYOUT_PLATFORM)/drc/asap7.lydrc $(LAYOUT_DIR)/notch_drc > $(LAYOUT_DIR)/notch_drc.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/notch_drc.log; exit $$status
+
+# the top's hold buffers by the source and sinks of their chains
+hold-causes:
+	@mkdir -p $(LAYOUT_DIR)
+	@HOLD_ODB=$(BUILD)/top/final.odb HOLD_REPORT=$(LAYOUT_DIR)/hold_causes.log \
+	  $(PNR_TOOL) $(PNR_FLAGS) scripts/hold_causes.tcl > $(LAYOUT_DIR)/hold_causes.out 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/hold_causes.log; exit $$status
+
 # every target runs, and any failure fails the whole
 layout-checks:
-	@status=0; for target in clock-tree slvt-share layout-figures ir-sum; do \
+	@status=0; for target in clock-tree slvt-share layout-figures ir-sum notch-drc; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 

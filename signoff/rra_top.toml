@@ -1,4 +1,5 @@
 include = ["signoff/rra_top.limits.toml", "signoff/rra_top.function.toml", "signoff/rra_top.layout.toml", "signoff/rra_top.power.toml"]
 design = "designs/rra_top.json"
-# the timing audit of the full top ran past three times its time-out
-patience = 10
+# the full top's timing audit searches once from each of about 2,800 inputs in each mode, about
+# a second each, which runs past the one-hour time-out
+patience = 4
