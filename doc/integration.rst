@@ -115,7 +115,7 @@ Clocks and resets
    * - ``tclk``
      - test controller
      - 200 MHz
-     - West edge, used in shift mode only.
+     - North edge beside ``cclk``, used in shift mode only.
 
 The block has no divided or forwarded clock at its boundary.
 
@@ -208,33 +208,130 @@ entry.
 Pins
 ----
 
+Every pin is placed by the floorplan script of its level and keeps its place
+through the rest of the flow. Pins on the north and south edges and on the
+notch's south-facing inner edge are on M5, and pins on the west and east edges
+and on the notch's west-facing inner edge are on M4. The block's pins sit on a routing track, inside
+the outline against its edge, 0.3 um deep.
+
+Block pins (``rra_top``), each edge listed in pin order:
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 42 40
 
    * - edge
      - ports
+     - placement
    * - south
-     - ``phy_ch<n>_l<l>_*``, ``rclk_ch<n>_l<l>``, ``phy_rst_ch<n>_n`` and
-       ``scan_in`` and ``scan_out`` bits 8n+7 to 8n, under partition n, with
-       lane 0 in the west half and lane 1 in the east half
+     - ``phy_ch<n>_l<l>_*``, ``rclk_ch<n>_l<l>``, ``phy_rst_ch<n>_n``,
+       ``scan_in`` and ``scan_out`` bits 8n+7 to 8n
+     - Each port directly below the partition pin that it feeds, so the
+       channels run from west to east in channel order and each keeps the
+       partition's own pin order.
    * - north
-     - ``l2_ch<n>_*`` of channels 1 to 7 above their aligner group, ``cclk``
-       near the middle
-   * - west
-     - ``l2_ch0_*``, ``ring_in_*``, ``ring_out_*``, ``ring_clk``,
-       ``ring_rst_n``, ``tclk``, ``scan_mode``, ``scan_en``, ``cclk_rst_n``,
-       ``scan_in`` and ``scan_out`` bits 95 to 64
+     - ``l2_ch<n>_*`` of channels 1 to 7
+     - Spread evenly over the width of channel n's aligner group, less 1 um at
+       each end, in name order from west to east.
+   * - north
+     - ``tclk``, ``cclk``
+     - ``cclk`` in the gap between the L2 pins of channels 4 and 5
+       (x = 365.3 um), and ``tclk`` 0.53 um west of it with no pin between,
+       so that the feeds to the two clock roots are equally short.
+   * - west, upper part
+     - ``l2_ch0_*``
+     - From 1 um above the partitions to 2 um below the north edge, in name
+       order from south to north.
+   * - west, lower part
+     - ``ring_in_*``, ``ring_rst_n``, ``ring_clk``, ``ring_out_*``,
+       ``scan_mode``, ``scan_en``, ``cclk_rst_n``, ``scan_in`` bits 64 to 95,
+       ``scan_out`` bits 64 to 95
+     - In this order from south to north, spread evenly beside the partitions,
+       2 um inside their south and north edges.
    * - notch, south-facing inner edge
-     - ``sched_ch<n>_tag_valid``, ``sched_ch<n>_tag``
+     - ``sched_ch<n>_tag``, ``sched_ch<n>_tag_valid``
+     - In name order from west to east, channel 0 first and each channel's tag
+       bits ahead of its valid, 2 um from each end.
    * - notch, west-facing inner edge
-     - ``sched_reissue_*``
+     - ``sched_reissue_channel``, ``_ready``, ``_tag``, ``_valid``
+     - In this order from south to north, 2 um from each end.
+
+Partition pins (``rra_channel``), placed on the partition's outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - edge
+     - ports
+     - placement
+   * - south
+     - ``phy_l<l>_*``, ``rclk<l>``
+     - Lane 0 in the west half and lane 1 in the east half, each 4 um clear
+       of the ends of its half. ``rclk<l>`` sits at the middle of its lane's
+       half, with the first half burst (``data`` bits 0 to 63, ``dbi`` 0 to
+       7, ``edc`` 0 to 7) west of it and ``valid`` with the second half burst
+       (``data`` 64 to 127, ``dbi`` 8 to 15, ``edc`` 8 to 15) east of it, 1 um
+       clear of the clock.
+   * - south, west end
+     - ``phy_rst_n``, ``scan_in[7:0]``
+     - Within 4 um of the corner, where the block's port buffers sit below.
+   * - south, east end
+     - ``scan_out[7:0]``
+     - Within 4 um of the corner.
+   * - north
+     - ``burst_data``
+     - Bits 0 to 127 in the west half and 128 to 255 in the east half, 5 um
+       clear of the middle.
+   * - north, middle
+     - ``burst_valid``, ``burst_status``, ``burst_hold``, ``burst_tag``,
+       ``cclk``, ``sched_tag_valid``, ``sched_tag``, ``cclk_rst_n``, ``tclk``,
+       ``scan_mode``, ``scan_en``
+     - In this order from west to east within 5 um of the middle, ``cclk``
+       exactly at the middle.
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
+     - From 55% to 75% of the height, south to north.
+   * - east
+     - ``ring_out_valid``, ``ring_out_data``
+     - At the same height as the ring input.
 
 The outline is L-shaped, 775.0 um by 157.7 um, with the scheduler's corner
 (190.1 um by 30.2 um) cut out at the north-east above channels 6 and 7. The
-partitions stand at a pitch of 95.47 um, and ``cclk`` enters the north edge at
-x = 365.3 um. The block routes signals on M1 to M7 and leaves M8 and M9 to
-power. These figures are those of the first placement of the top.
+partitions stand at a pitch of 95.47 um. The block routes signals on M1 to M7
+and leaves M8 and M9 to power.
+
+Pin order files
+~~~~~~~~~~~~~~~
+
+``make pin-order`` writes ``build/handoff/pin_order_rra_top.csv`` and
+``pin_order_rra_channel.csv`` from the routed database of each level, with
+one line for every signal pin. The supply is not listed, because it enters
+through the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - column
+     - contents
+   * - ``pin``
+     - port name, with a bus bit as ``name[bit]``
+   * - ``interface``
+     - ``phy``, ``scheduler``, ``l2``, ``ring``, ``scan``, ``clock`` or
+       ``reset``, and ``burst`` for the partition's output to its aligner
+   * - ``side``
+     - the edge nearest to the pin: ``south``, ``east``, ``north``,
+       ``west``, or ``notch south`` and ``notch west`` for the notch's
+       south-facing and west-facing inner edges
+   * - ``layer``
+     - ``M4`` or ``M5``
+   * - ``order``
+     - position along the side, from 1 at its west end on ``south``,
+       ``north`` and ``notch south``, and at its south end on ``east``,
+       ``west`` and ``notch west``
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape, from the lower left corner of the die
 
 Power
 -----
@@ -253,11 +350,72 @@ the VDD columns at x = 12.5 um plus multiples of 50 um and the VSS columns
 Hand-off views
 --------------
 
-Views are build products under ``build/`` and are not kept in the
-repository. The block's GDS, routed netlist and SPEF come from ``make
-top-gds`` (``build/top/final.gds``, ``final.v`` and ``final.spef``), with the
-partition's GDS merged in. No LEF or Liberty of the whole block is written
-yet.
+``make handoff`` writes the views of both levels into ``build/handoff/``, one
+folder for each block, from the routed databases and the sign-off runs, and
+then checks them by use. Views are build products and are not kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - file
+     - contents
+     - written from
+   * - ``<block>.gds``
+     - Layout. The block's holds the partition's layout as cell
+       ``rra_channel``, placed eight times.
+     - the level's ``final.gds``
+   * - ``<block>.lef``
+     - Abstract with the signal pins, the supply straps and an obstruction on
+       every used layer. The block's obstructions follow the L outline, so the
+       notch stays free.
+     - the partition's abstract that the top's flow reads, and for the block
+       its routed database
+   * - ``<block>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing view with the arcs of both modes. The func arcs are related to
+       ``cclk``, the lane clocks and ``ring_clk``, and the shift arcs to
+       ``tclk``.
+     - One session a corner and mode, on the routed database with that
+       corner's libraries and parasitics and the mode's constraints without
+       port drivers, merged for each corner. The block's session takes the
+       partition's view of the same corner.
+   * - ``<block>.v``
+     - Routed netlist with the scan chains. The block's has ``rra_channel``
+       and ``fakeregfile_64x64`` as cells.
+     - the level's ``final.v``
+   * - ``<block>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics.
+     - the sign-off run's extraction for that corner, or the flow's
+       ``final.spef`` for every corner where the level has no sign-off run
+       of its present layout
+   * - ``<block>_func.sdc``, ``_shift.sdc``
+     - Constraints with every object resolved, times in ns and loads in fF.
+     - the constraints that the sign-off run read at SS, or, where the level
+       has no sign-off run of its present layout, the mode's constraints
+       written back from the routed database
+   * - ``sources.txt``
+     - The file that each view was copied or written from.
+     -
+   * - ``pin_order_<block>.csv``
+     - Pin order, as in the Pins section.
+     - the routed database
+
+A sign-off run counts as one of the present layout when the layout it read is
+the level's ``final.def``, byte for byte.
+
+The check reads each block's abstract and the timing view of each corner into
+a timing session, with a user of the block written from the block's own
+netlist with every port connected. It fails on a netlist pin that is not
+linked or has no Liberty pin, on a pin that one view has and the other lacks,
+and on a view without func or shift arcs, and it reports the arcs of each
+mode. It also requires the block's GDS to hold ``rra_channel`` eight times
+with the shapes of the partition's own GDS. ``make handoff-selftest`` requires
+the check to fail on a copy of the partition's Liberty without
+``phy_rst_n``, on a copy of its abstract without ``scan_en``, and on its
+functional view alone.
+
+The views and the layouts behind them are built by these targets:
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +455,25 @@ yet.
        placement with its equivalence proof, the floorplan check's self-test,
        and the early sign-off of both levels
      - reports under ``build/ci/`` and ``build/channel/``
+   * - ``top-views``
+     - the block's abstract and its timing views, each corner's merged from
+       the two modes
+     - ``build/top/views/``
+   * - ``handoff``, ``pin-order``
+     - the hand-off views of both levels and the pin order files, with the
+       check by use
+     - ``build/handoff/``
+   * - ``handoff-check``, ``handoff-selftest``
+     - the check by use alone, and its self-test
+     - ``build/handoff/check/``, ``build/handoff/selftest/``
 
-The partition's Liberty views give its boundary alone, so paths inside the
+The Liberty views give each level's boundary alone, so paths inside the
 partitions count only in flat timing, which needs the netlists and SPEF of
-both levels. The views are written from the partition's functional
-constraints and have no arcs for ``tclk``, so in shift mode the paths through
-a partition pin, the scan links among them, are timed only flat. Timing that
-involves the SRAMs rests on their typical-only view, with a 10% derate, and is
-an estimate.
+both levels. The view writer leaves out path exceptions given with ``-to``
+(in func mode the bounds on the scan outputs and on the crossings between
+clocks), so a view can be tighter than the constraints where a boundary path
+meets one of them. Timing that involves the SRAMs rests on their typical-only
+view, with a 10% derate, and is an estimate.
 
 Open points
 -----------
