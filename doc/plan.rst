@@ -592,8 +592,8 @@ SRAMs are placed R0 or MY with their pin edge facing their group's logic, and
 are never rotated. L2 ports leave on the north edge above each group, and
 channel 0's on the west edge. Read tags enter on the notch's south-facing inner
 edge, and the reissue port on its west-facing inner edge beside the arbiter.
-cclk enters on the north edge near the middle of the die. The ring, ``tclk``,
-the scan control and the core reset enter on the west edge.
+cclk and ``tclk`` enter side by side on the north edge near the middle of the
+die. The ring, the scan control and the core reset enter on the west edge.
 
 The partition port budgets follow from this floorplan. The PHY inputs keep the
 top's 400 ps plus the strip buffer, and the burst outputs and read tags leave
@@ -814,8 +814,12 @@ Threshold voltages and layers
 
    * - cells
      - threshold voltage
-   * - flops, lockup latches, clock buffers, clock gates, clock muxes
+   * - flops, lockup latches, clock buffers
      - LVT
+   * - the top's two clock muxes
+     - LVT
+   * - the partition's clock gates and clock muxes
+     - LVT from the RTL, sized by repair to LVT or SLVT
    * - logic, repair and hold buffers
      - LVT, swapped to SLVT where timing needs it
    * - SLVT share of each level
@@ -823,6 +827,17 @@ Threshold voltages and layers
 
 SLVT cells that have slack to spare after closure are swapped back to LVT to
 save leakage.
+
+The partition's repair sizes its 100 clock gates and four clock muxes like any
+other cell, and leaves 77 of the gates and all four muxes in SLVT. Each sits
+in the first levels of its tree, so the SLVT cell shortens the whole domain's
+insertion. A build with those cells held to LVT (run record "Channel
+partition: clock gates and muxes held to LVT") lengthened the insertion by
+14 ps on cclk, 24 ps on rclk0 and 48 ps on rclk1. The top pays every
+picosecond of rclk insertion in hold buffers on the PHY inputs, whose budget
+counts from the rclk port, so the partition keeps the SLVT gates and muxes.
+The top has no clock gates, and its two clock muxes are kept from resizing
+and stay LVT.
 
 .. list-table::
    :header-rows: 1
