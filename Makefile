@@ -8,14 +8,14 @@ all: place
 
 # content sums: a stage lists the sums of its inputs, and a sum is rewritten only when the content
 # changes, so that a stage reruns on new content, not on a new date; a result's sum is named
-# relative to the build folder, so that the same results reached by another path are not redone
+# relative to the build folder, so that the same results reached by another path are not redone;
+# each writer has a temporary file of its own, since two makes may check one sum at once
 SUMS := $(BUILD)/sums
 sum = $(foreach file,$(1),$(SUMS)/$(patsubst $(BUILD)/%,build/%,$(file)).sum)
 
 define write_sum
 	@mkdir -p $(dir $@)
-	@sha256sum < $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum < $(1) > $$new && if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 $(SUMS)/build/%.sum: $(BUILD)/% FORCE

@@ -22,8 +22,7 @@ synth-channel: $(CHANNEL_DIR)/synth/synth.v
 # parameters kept in a file that changes only with them
 $(CHANNEL_DIR)/parameters: FORCE
 	@mkdir -p $(dir $@)
-	@echo "$(CHANNEL_PARAMETERS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo "$(CHANNEL_PARAMETERS)" > $$new && if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 $(CHANNEL_DIR)/synth/synth.v: $(CHANNEL_DIR)/parameters $(call sum,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SYNTH_SCRIPT))
 	$(call synthesize,rra_channel,$(CHANNEL_DIR)/synth,$(CHANNEL_SDC),$(CHANNEL_RTL),$(CHANNEL_PARAMETERS))
