@@ -2,7 +2,7 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci ci-bench ci-top clean signoff FORCE
+.PHONY: all ci ci-bench ci-layout ci-top clean signoff FORCE
 
 all: place
 
@@ -42,18 +42,28 @@ FORCE:
 
 # continuous integration: the locked limits, design descriptions, benches, coverage and
 # mutants of both levels, the partition through placement with its equivalence proof,
-# early sign-off and floorplan check, and the top's early sign-off on its
-# synthesized netlist
-ci: ci-bench ci-channel check-floorplan-selftest ci-top
+# early sign-off and floorplan check, and the top's early sign-off on its placed layout
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$bench; bench_status=$$?; cat $(BUILD)/ci-bench.log; \
+	test $$layout -eq 0 && test $$bench_status -eq 0
 
-SIGNOFF_CORES ?= 12
+# the layout half of continuous integration, beside the benches, which share no result with it
+ci-layout: ci-channel check-floorplan-selftest ci-top
+
+# seven cores for the benches and mutants, eight threads for the layout half beside them
+SIGNOFF_CORES ?= 7
 
 ci-bench:
 	signoff run signoff/rra_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/channel
 	signoff run signoff/rra_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top
 
-ci-top: views $(BUILD)/top/synth/synth.v
-	signoff run signoff/rra_top.toml --early $(BUILD)/top/synth/synth.v --out $(BUILD)/ci/top_early
+# on the placed top, whose own scan chains carry the paths that the scan inputs' bounds cover in the
+# functional mode; the partitions' scan pins have shift-mode arcs alone, and tclk is held low there
+ci-top: views $(BUILD)/top/placed.def
+	signoff run signoff/rra_top.toml --early $(BUILD)/top/placed.def --out $(BUILD)/ci/top_early
 
 clean:
 	rm -rf $(BUILD)/*
@@ -75,7 +85,7 @@ signoff:
 	verdict() { \
 	  name=$$1; log=$$2; \
 	  line=$$(grep -E '^SIGNOFF ' $$log | tail -1); \
-	  if [ "$$line" = "SIGNOFF PASS" ]; then result=PASS; else result="FAIL ($${line:-no verdict})"; status=1; fi; \
+	  case "$$line" in "SIGNOFF PASS"|"SIGNOFF PASS "*) result=PASS ;; *) result="FAIL ($${line:-no verdict})"; status=1 ;; esac; \
 	  printf '%-16s %s\n' "$$name" "$$result" | tee -a $(SIGNOFF_LOG); \
 	}; \
 	run channel-build $(MAKE) --no-print-directory views gds-channel; \
