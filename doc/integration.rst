@@ -140,34 +140,53 @@ and the design plan what each reset does inside.
 Port timing
 -----------
 
-The budgets below are at the block's ports in func mode. Each input is taken as
-driven by ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF.
+The budgets below are at the block's ports in func mode, and each neighbour must
+meet its side of them. An input's latest arrival is the time after the clock
+edge by which the neighbour's data must have reached the port, and its
+earliest is the time after the same edge before which it must not change. An
+output's budget is the time that the block leaves to the neighbour after the
+port. The edge is the clock as the block's registers see it: for cclk and
+ring_clk, the mean arrival at the top's registers of that clock, and for each
+rclk, which clocks no register of the top, the edge at the port. Each input is
+taken as driven by ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 20 20 20
 
    * - ports
      - clock
-     - budget
-   * - ``phy_ch<n>_l<l>_*``
+     - latest
+     - earliest
+   * - ``phy_ch<n>_l<l>_*`` (in)
      - ``rclk_ch<n>_l<l>``
-     - input 400 ps
-   * - ``sched_ch<n>_tag*``, ``sched_reissue_ready``
+     - 400 ps
+     - 0 ps, the edge itself
+   * - ``sched_ch<n>_tag*``, ``sched_reissue_ready`` (in)
      - ``cclk``
-     - input 425 ps
-   * - ``sched_reissue_valid``, ``_channel``, ``_tag``
+     - 425 ps
+     - 0 ps
+   * - ``sched_reissue_valid``, ``_channel``, ``_tag`` (out)
      - ``cclk``
-     - output 425 ps
-   * - ``l2_ch<n>_valid``, ``_data``, ``_tag``, ``_error``
+     - 425 ps left to the scheduler
+     - 0 ps
+   * - ``l2_ch<n>_credit`` (in)
      - ``cclk``
-     - output 515 ps
-   * - ``l2_ch<n>_credit``
+     - 515 ps
+     - 0 ps
+   * - ``l2_ch<n>_valid``, ``_data``, ``_tag``, ``_error`` (out)
      - ``cclk``
-     - input 515 ps
-   * - ``ring_in_*``, ``ring_out_*``
+     - 515 ps left to L2
+     - 0 ps
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
      - ``ring_clk``
-     - input and output 2.0 ns
+     - 2.0 ns
+     - 0 ps
+
+The resets and the scan inputs carry no budget against a clock in func mode.
+Each reset is bounded to 941 ps from its port to the reset synchronizers, and
+each scan port to 941 ps. In shift mode every data port is timed against tclk
+with 2.0 ns latest and 0 ps earliest, and the functional clocks are held low.
 
 Scan
 ----
