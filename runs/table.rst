@@ -236,3 +236,35 @@ Runs
      - 258 tracks, none short
      - 0 (sign-off DRC, 250 of 1,248 windows)
      - 85,136
+   * - top, views with tclk arcs, tclk held low in func mode (top-shift-views)
+     - routed, flow report
+     - +7.7
+     - 0
+     - +10.2
+     - not read
+     - 170 at the notch pins
+     - not read
+   * - top, tclk beside cclk (top-audit-time)
+     - routed, flow report
+     - +20.6
+     - 0
+     - +10.1
+     - not read
+     - 170 at the notch pins
+     - not read
+   * - channel, clock gates and muxes held to LVT (channel-clock-gate-threshold)
+     - GDS, judged at the clock tree: rclk insertion 24 to 48 ps longer, not taken
+     - not read
+     - not read
+     - not read
+     - not read
+     - not checked
+     - not read
+   * - channel, closing run from a clean checkout (closing-signoff)
+     - sign-off PASS, release PASS
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,144

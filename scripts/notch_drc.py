@@ -1,19 +1,6 @@
-"""The kit's DRC deck on windows that cover the notch's two inner edges of the top.
+"""The kit's DRC deck on windows along the notch's two inner edges of the top, against windows on straight edges.
 
 usage: notch_drc.py TOP.gds TOP.def DECK OUT_DIR [--inject]
-
-The die is an L: its outline in the DEF has one concave corner, the notch's, from which one edge
-runs east to the die's east side and one north to its north side. Each edge gets a window that
-reaches 4 um into the die and 1 um past the edge, in pieces of at most 20 um along it, since the
-deck slows sharply on a long clip; each is clipped from the GDS with a further 2 um margin;
-the deck runs on each clip, and only markers inside the window count, since the clip's own cut
-edges make markers in the margin. The M4 and M5 shapes that touch the edge are the pins there.
-Markers of the pin's metal or of its vias within 50 nm of such a shape are listed by rule, and the
-rest of the window's markers apart. Two windows of the same size on the straight west and north edges, whose M4 and M5 pins
-have no notch beside them, give the rules that pins break anyway. The check fails when the deck
-does not run, when its report cannot be read, when an edge holds no pin shape, or when a rule has
-a marker at a notch pin and none in the straight edges' windows. With --inject, a 10 x 10 nm M5
-square is added beside a pin of the horizontal inner edge first, which must fail the check.
 """
 
 import os
@@ -63,8 +50,7 @@ def notch_edges(points):
 
 
 def windows(corner, edges):
-    """Per edge, in pieces of at most PIECE_UM: (name, window box), each reaching INSIDE_UM into the
-    die and OUTSIDE_UM past the edge."""
+    """Per edge, in pieces of at most PIECE_UM, since the deck slows sharply on a long clip: (name, box)."""
     found = []
     for start, end in edges:
         horizontal = start[1] == end[1]
@@ -120,6 +106,7 @@ def main(gds_path, def_path, deck, out_dir, inject=False):
     controls = [("west edge, for comparison", db.DBox(west - OUTSIDE_UM, middle - PIECE_UM / 2, west + INSIDE_UM, middle + PIECE_UM / 2)),
                 ("north edge, for comparison", db.DBox(100.0, north - INSIDE_UM, 100.0 + PIECE_UM, north + OUTSIDE_UM))]
     notch_rules, control_rules = set(), set()
+    # a 10 x 10 nm square 20 nm from a notch pin, which the self-test requires to fail
     if inject:
         line = db.DBox(corner[0], corner[1] - 0.005, corner[0] + PIECE_UM, corner[1])
         metal = layout.layer(50, 0)

@@ -1,12 +1,6 @@
-"""One timing view from the two that the modes give: the functional view with the shift view's arcs added.
+"""One timing view a corner from the two modes' views: the functional one with the shift one's arcs added.
 
 usage: merge_views.py FUNC.lib SHIFT.lib OUT.lib
-
-Each mode's view is written from that mode's constraints, so the functional one carries the arcs
-of cclk, rclk0, rclk1 and ring_clk and the shift one those of tclk. The result keeps the functional
-view's library and cell attributes, adds the shift view's lookup-table templates under their own
-names, and adds to each pin the shift view's attributes that it lacks and its timing groups, except
-a group that the functional view already has for the same related pin and timing type.
 """
 
 import re
