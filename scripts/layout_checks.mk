@@ -11,7 +11,7 @@ LAYOUT_TOP_LEFS := $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(LAYOUT_CHANNEL
 # the top's latest layout: routed, else after its clock tree, else placed
 LAYOUT_TOP_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.def cts.def placed.def)) $(BUILD)/top/final.def)
 
-.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc hold-causes layout-checks layout-checks-selftest
+.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc notch-drc-selftest hold-causes layout-checks layout-checks-selftest
 
 # routed wires where the level is routed; the top's clock tree database is timed on estimated wires
 # until then, and its lines say so
@@ -49,6 +49,16 @@ notch-drc:
 	@$(PYTHON_EXE) scripts/notch_drc.py $(BUILD)/top/final.gds $(BUILD)/top/final.def \
 	  $(LAYOUT_PLATFORM)/drc/asap7.lydrc $(LAYOUT_DIR)/notch_drc > $(LAYOUT_DIR)/notch_drc.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/notch_drc.log; exit $$status
+
+# a square beside a notch pin must fail the notch check
+notch-drc-selftest:
+	@mkdir -p $(LAYOUT_DIR)/notch_selftest
+	@$(PYTHON_EXE) scripts/notch_drc.py $(BUILD)/top/final.gds $(BUILD)/top/final.def \
+	  $(LAYOUT_PLATFORM)/drc/asap7.lydrc $(LAYOUT_DIR)/notch_selftest --inject > $(LAYOUT_DIR)/notch_selftest.log 2>&1; \
+	  status=$$?; tail -3 $(LAYOUT_DIR)/notch_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q '^notch drc: FAIL$$' $(LAYOUT_DIR)/notch_selftest.log; then \
+	    echo "notch-drc-selftest: PASS, the injected square fails the check"; \
+	  else echo "notch-drc-selftest: FAIL, the injected square did not fail the check"; exit 1; fi
 
 # the top's hold buffers by the source and sinks of their chains
 hold-causes:
