@@ -20,9 +20,10 @@ number, as the protocol models document lists them.
 The state column gives what has run. All twelve testbench runs pass, both in
 Verilator and in the simulator, and every variant of the two protocol
 models passes or trips its named check as required. Layout and sign-off
-checks stand as the run records show them, and no level has been through a
-full sign-off yet. The mutation check of sign-off catches 28 of 30 mutants on
-each level against a bar of 26, and the survivors change nothing at the ports.
+checks stand as the run records show them, the closing sign-off run of both
+levels among them (run record "Closing sign-off run"). The mutation check of
+sign-off catches 28 of 30 mutants on each level against a bar of 26, and the
+survivors change nothing at the ports. A row whose state is open says why.
 
 First review
 ------------
@@ -164,8 +165,9 @@ First review
        edge and the partitions holds one buffer for each such port.
      - Signoff timing (electrical) on the placed top, floorplan check of pin
        sides
-     - Strip of 18 rows (4.86 um) with the port buffers, pin sides pass.
-       Electrical check not run.
+     - met. Strip of 18 rows (4.86 um) with the port buffers, pin sides
+       pass, and the sign-off's electrical check passes at both levels in the
+       closing run.
    * - DR-11
      - A reissued burst that fails again matched two rules. Filling the hole
        would release failed data as good, and taking a slot as a new hole
@@ -184,9 +186,10 @@ First review
        there, 150 ps at the slow corner and about 84 ps at the fast one.
      - Signoff timing (hold at FF) at the top, SRAM offset line of the skew
        script
-     - met. The routed top's SRAM pins come 147.5 ps before its registers'
-       mean at SS and the sign-off run meets hold at FF in both modes, with
-       the partitions as timing views (runs/partition-and-top-signoff.rst).
+     - met. On the closing layout the SRAM pins come 141.6 ps before the
+       top registers' mean at SS and 76.5 ps at FF, and the closing sign-off
+       run meets hold at FF in both modes (+9.9 ps), with the partitions as
+       timing views (runs/closing-signoff.rst).
    * - DR-13
      - The corridor at the notch's west end carries about 588 wires, about 84%
        of its M4 and M6 tracks after the router's adjustment.
@@ -196,8 +199,10 @@ First review
      - Global route congestion map of the top
      - Global routing of the top ends with overflow on the adjusted capacity
        only (no edge short of free tracks), and detailed routing converges to
-       170 markers, all at the pins on the notch's inner edges
-       (runs/top-routing.rst).
+       170 markers, all between the pins on the notch's inner edges and the
+       notch, which the router counts as an obstruction (runs/top-routing.rst).
+       The kit's deck on windows along both notch edges finds no marker at
+       those pins (runs/top-notch-pins.rst).
    * - DR-14
      - The top estimate is low. The 64-slot tag and state array, the input and
        output registers and the release select come to about 1,430 cells per
@@ -206,8 +211,9 @@ First review
      - Cells are counted at the first synthesis, and the planned size is
        corrected in the plan.
      - First synthesis cell count in the runs table
-     - 75,424 cells, plan corrected. The locked size limit is missed and
-       listed among the open items.
+     - 75,424 cells, plan corrected. At RTL freeze the planned size became
+       150,000 cells, and the sign-off's size check of the closing run passes
+       with 74,431 cells.
    * - DR-15
      - The reissue grant could change while valid is high and ready is low. If
        reissues counted against the 64-read limit, a channel with 64 reads out
@@ -238,9 +244,12 @@ First review
      - Signoff timing in shift mode, Gray spread script after any hold repair
      - met without exceptions. The partition's read pointer registers launch
        two buffers later and the pointer nets are kept out of repair; the top's
-       tclk runs on its own trunk beside cclk's. Both levels' sign-off runs meet
+       tclk runs on its own trunk beside cclk's. The partition's timing views
+       carry its tclk arcs, so the top's sign-off times the shift paths
+       through partition pins as well. Both levels' sign-off runs meet
        shift-mode hold, and the Gray spread is at most 9.9 ps at SS
-       (runs/channel-shift-timing.rst, runs/own-checks.rst).
+       (runs/channel-shift-timing.rst, runs/top-shift-views.rst,
+       runs/own-checks.rst).
    * - DR-18
      - The kit's ``fakeregfile_64x64`` model is single-port and ORs each write
        into the old word, unlike its two-clock LEF and Liberty.
@@ -314,10 +323,12 @@ configuration to the plan, and these changes were reviewed in the same way.
        lanes launched a burst in the last 1.5 rclk cycles, stepped in
        sixteenths of an rclk cycle and, as near as the two clocks allow, of a
        cclk cycle. ``core_reset`` covers the core reset.
-     - fixed, run passes. Copies with the read side closed two cclk cycles
-       late and the write pointer cleared at once were not seen to fail,
-       because the join closes on its own reset at once and drops what the
-       read side delivers.
+     - open. The fix is in and the run passes, but copies with the read
+       side closed two cclk cycles late and the write pointer cleared at once
+       were not seen to fail it, because the join closes on its own reset at
+       once and drops what the read side delivers. The bench cannot tell the
+       guard from the join's own close, so the guard has no test that fails
+       without it.
    * - SR-4
      - A core reset left the L2 credits and the scheduler's count of reads
        undefined. The credit count could exceed L2's return buffer, and the

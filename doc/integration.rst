@@ -361,7 +361,7 @@ straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
 in the package and bumps is the chip's share and comes on top. Sign-off's
-power check puts the block at 408 mW on the sustained workload, the SRAMs at
+power check puts the block at 407 mW on the sustained workload (closing run, TT), the SRAMs at
 their Liberty power plus 2.0 mW each. The bump map that sign-off models has
 the VDD columns at x = 12.5 um plus multiples of 50 um and the VSS columns
 25 um east of them, on rows at y = 25, 75 and 125 um.
@@ -497,10 +497,33 @@ view, with a 10% derate, and is an estimate.
 Open points
 -----------
 
-The block is not signed off until one full run passes at every level. The
-open items of sign-off and the run records give the current state, with every
-open item and its figure. Among them, the top's synthesized size is above its
-locked limit.
+The README gives the state of sign-off at the commit that it names, with every
+target and its figure, and the open items of sign-off list what stays open.
+The items below are known limits of the block, and each is given with its
+reason in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - limit
+   * - PHY traffic outside the interface rules
+     - A burst lost or duplicated on both lanes, or duplicated on one lane,
+       while bursts come back to back inside a window wider than the issue
+       interval, is not detected (design review VF-1). The PHY must return
+       exactly one burst per read.
+   * - Hold buffers on the PHY inputs
+     - About 14,000 of the top's 17,403 hold buffers delay the PHY inputs by
+       about the partition's rclk insertion (215 to 232 ps at SS), because the
+       PHY's data may change at the rclk edge itself at the port.
+   * - M8 and M9 straps
+     - The 2.0 um VDD and VSS straps stand 0.7 um apart, where the technology
+       LEF's wide-metal spacing asks 1.0 um; the deck's rules for it are among
+       those that stock blocks break, and sign-off does not judge them.
+   * - Stale-pop guard after a PHY reset
+     - The fix is in, but the testbench cannot tell it from the join's own
+       close (design review SR-3).
 
 The interface document does not bound the time from the release of a reset to
 the end of the configuration refresh. The scheduler needs no wait after a reset, because tags sent during

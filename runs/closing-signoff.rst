@@ -1,0 +1,131 @@
+Closing sign-off run
+====================
+
+One ``make signoff THREADS=8`` ran from a clean checkout of commit 3d5df0a in an
+empty build folder, started at 22:46 on 2026-12-20. It built both levels from
+the sources, ran the partition's sign-off beside the top's build, then the
+top's sign-off, then the own checks. The partition's ``final.def`` and the
+top's came out byte for byte as in the cached build that the commits before
+were judged on (sha256 d5f84cc2... and e6a308df...).
+
+Summary of make
+---------------
+
+``build/signoff.log`` of the run::
+
+    channel-build    PASS
+    top-build        PASS
+    channel-run      PASS
+    channel          FAIL (SIGNOFF PASS rra_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults)
+    top-run          FAIL
+    top              FAIL (SIGNOFF FAIL rra_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults)
+    MAKE_OWN_LINES
+
+The times of each step are in the run record "Make: reruns and run time".
+
+Partition
+---------
+
+``signoff run signoff/rra_channel.toml --out build/channel/so_full -j 4``::
+
+    SIGNOFF PASS rra_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check has no ``../shared/lock`` beside a clean checkout and is not
+applicable there; the same check in the working tree passed (2 of 2 items).
+The make summary printed ``channel FAIL (SIGNOFF PASS rra_channel: ...)``,
+because its test took only a bare ``SIGNOFF PASS`` line for a pass; commit
+989c70b reads the line with its summary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func SS, TT, FF
+     - +106.5, +157.6, +186.2 ps
+   * - setup slack, shift SS, TT, FF
+     - +217.3, +239.8, +250.8 ps
+   * - hold slack, func and shift, SS, TT, FF
+     - +15.0, +6.5, +0.6 ps
+   * - static IR drop
+     - 0.255% (1.79 mV)
+   * - die area
+     - 7,578 um2 (goal at most 7,600)
+   * - logic cells, placed cells
+     - 15,513, 20,053
+   * - mutants caught, control mutants
+     - 93.3%, 100%
+   * - power on the workload
+     - 11.5 mW
+
+Top
+---
+
+``signoff run signoff/rra_top.toml --out build/top/so_full -j 6``::
+
+    SIGNOFF FAIL rra_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+            exceptions, max_delays_ns, timed_endpoints
+
+Every check with a bar passed, the timing audit's clocks, sdc, constrained and
+exceptions among them, for the first time on the top. The record check
+compares a run's main figures with ``runs/signoff.csv``, which only a run with
+``--record`` writes, and no earlier run's audit had finished, so its four
+figures had never been written. The item stands among the open items with the
+figures of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func SS, TT, FF
+     - +32.6, +157.3, +224.9 ps
+   * - setup slack, shift SS, TT, FF
+     - +311.5, +479.5, +559.9 ps
+   * - hold slack, func and shift, SS, TT, FF
+     - +24.2, +16.1, +9.9 ps
+   * - partition pins in shift mode, worst hold (scan links)
+     - +85.3 ps at SS, +32.0 ps at FF (``u_ch4/scan_in[0]``)
+   * - static IR drop, VDD and VSS
+     - 1.80% and 1.96% (limit 2.0%)
+   * - die area
+     - 122,203 um2 (goal at most 122,300)
+   * - synthesized cells, buffers and ties aside
+     - 74,431 (at most 225,000)
+   * - placed cells
+     - 127,836
+   * - DRC
+     - no marker beyond stock-block rules on the deck's windows
+   * - LVS, routing
+     - clean; 0 of 135,174 signal nets open, 0 shorts
+   * - mutants caught, control mutants
+     - 28 of 30, 16 of 20
+   * - lines and branches covered
+     - 99.4%, 99.2%
+   * - timed endpoints, exceptions, excepted endpoints
+     - 101,017, 17, 506
+   * - power on the workload (TT)
+     - 406.9 mW
+
+Own checks
+----------
+
+While the top's sign-off ran its audit, the own checks ran once by hand in
+the closing run's build folder (flat timing, Gray spread, clock tree, SLVT
+share, layout figures, the notch check, floorplan check, scan simulation and
+the four-state check), and every one passed; ``make ir-sum`` on the two
+reports gave 2.06% on VDD and 2.20% on VSS against 2.5%. Their figures are in
+the run record "Own checks on the routed levels" and the Gray spread per bus
+in "Gray pointer spread per bus". The make run then ran them again after the
+top's sign-off: OWN_MAKE
+
+Release
+-------
+
+The partition's release run, ``signoff run signoff/rra_channel.toml
+--release``, ran in the working tree on the same layout (its ``final.def``
+byte for byte as the closing run's) and ended in SIGNOFF PASS, 28 checks
+passed, the lock among them. The top's release run has not been made, since
+its record item is open.
