@@ -19,7 +19,12 @@ Summary of make
     channel          FAIL (SIGNOFF PASS rra_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults)
     top-run          FAIL
     top              FAIL (SIGNOFF FAIL rra_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults)
-    MAKE_OWN_LINES
+    flat-timing      PASS
+    gray-spread      PASS
+    layout-checks    PASS
+    floorplan        PASS
+    scan-sim         PASS
+    xcheck           PASS
 
 The times of each step are in the run record "Make: reruns and run time".
 
@@ -119,7 +124,27 @@ the four-state check), and every one passed; ``make ir-sum`` on the two
 reports gave 2.06% on VDD and 2.20% on VSS against 2.5%. Their figures are in
 the run record "Own checks on the routed levels" and the Gray spread per bus
 in "Gray pointer spread per bus". The make run then ran them again after the
-top's sign-off: OWN_MAKE
+top's sign-off, and every one passed again (the summary above).
+
+Hand-off views
+--------------
+
+``make handoff`` then ran in the same build folder (5 min 21 s at four
+threads) and built both levels' GDS, LEF, Liberty at SS, TT and FF, netlists,
+SPEF and constraints, taking the SPEF and the constraints from both sign-off
+runs, whose layouts are the levels' own. Its check by use passed at every
+corner::
+
+    view rra_top SS: 5086 netlist pins, 5086 Liberty pins, 5086 abstract pins and 2 supply pins
+    arcs rra_top SS func: 10053 (4538 Reg Clk to Q, 2688 hold, 18 max clock tree path, ...)
+    arcs rra_top SS shift: 10122 (4538 Reg Clk to Q, 2785 hold, 1 max clock tree path, ...)
+    view rra_top SS: PASS
+    view rra_channel SS: 691 netlist pins, 691 Liberty pins, 691 abstract pins and 2 supply pins
+    view rra_channel SS: PASS
+
+and ``make handoff-selftest`` failed each of its three bad views (a Liberty
+view without a pin, an abstract without a pin, a view without shift-mode
+arcs), as it must.
 
 Release
 -------

@@ -56,12 +56,13 @@ partition's report, and then the own checks. From a clean checkout of commit
    * - own checks (flat timing, Gray spread, layout checks, floorplan, scan
        simulation, four-state check)
      - 02:16
-     - OWN_END
+     - 02:41
 
-The run ended inside one working session, started at its beginning. The
-partition's and the top's sign-off, with every own check, took about
-OWN_TOTAL in all. CPU time was shared with other runs for parts of it: a
-clean CI run and the partition's release run.
+The run ended inside one working session, started at its beginning: make
+reported 234 min 59 s of wall time (the make summary in the run record
+"Closing sign-off run"). The machine was shared with other runs for parts of it: two
+clean CI runs, the partition's release run, the own checks run once by hand,
+and from 02:19 a run of the top's audit checks with ``--record``.
 
 Continuous integration
 ----------------------

@@ -268,3 +268,11 @@ Runs
      - not read
      - 0 beyond stock (deck)
      - 4,144
+   * - top, closing run from a clean checkout (closing-signoff)
+     - sign-off failed on the record of the audit's four figures alone, every other check passed
+     - +32.6 (sign-off, views)
+     - 0
+     - +9.9 (FF)
+     - not read
+     - 0 beyond stock (deck), 170 router markers at the notch pins, none in the deck
+     - 16,578
