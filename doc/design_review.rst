@@ -1,7 +1,7 @@
 Capoeira-RRA design review
 ==========================
 
-The plan was reviewed before any design work, against the statement of work
+The plan was reviewed before any design work, against the requirements
 alone. The review worked concrete cases through the plan, recomputed its
 budgets for area, pins, timing, clocks and power, and reported only faults that
 it could show with a failing case. Each fault was fixed in the plan or in the
@@ -74,9 +74,9 @@ First review
        that is not a power of two uses a cyclic Gray code.
      - ``skew_sweep`` at depth 10 (skews of 0, 0.5 and 1.0 ns, cclk phase
        swept, no lane overflow). The test at a depth below the minimum is not
-       run, because the testbench takes no parameter override, so the drop
-       rate at depth 6 is not measured. The one-bit step of the cyclic code is
-       not checked on its own, only through the runs' data checks.
+       run, because the testbench takes no parameter override. The drop rate
+       at depth 6 is therefore not measured. The one-bit step of the cyclic
+       code is not checked on its own, only through the runs' data checks.
      - fixed, depth 10, runs pass
    * - DR-4
      - With both pointers at 11, a core reset alone zeroes the read pointer and
@@ -136,7 +136,8 @@ First review
      - Floorplan check on the placed partition, in CI. The outline came out
        85.05 um by 89.10 um, because the scan swap alone added 583 um².
      - 53% after placement, 55.6% after the clock tree and 56.5% routed, by
-       the utilization script (runs/own-checks.rst).
+       the utilization script (run record "Own checks on the routed
+       levels").
    * - DR-9
      - A grid fed at one source point per bump on a 50 um pitch drops about
        2.7% at 1.6 W/mm², and the block draws 1.7 to 2.0 W/mm² (2.4 in the
@@ -154,7 +155,7 @@ First review
        and M6 straps and the SRAMs' own M5 straps, worst at the SRAM row. With
        M7 to M9 every 5.4 um and the bump map a quarter pitch west, the full
        sign-off run measured 1.52% and 1.96%, and make ir-sum 1.77% and 2.20%
-       (runs/top-signoff-dense-grid.rst).
+       (run record "Top: full sign-off run on the dense M7 to M9 grid").
    * - DR-10
      - With the partitions on the die's south edge, the 2,728 PHY, reset and
        scan ports drive partition pins with no buffer, which the electrical
@@ -189,7 +190,7 @@ First review
      - met. On the closing layout the SRAM pins come 141.6 ps before the
        top registers' mean at SS and 76.5 ps at FF, and the closing sign-off
        run meets hold at FF in both modes (+9.9 ps), with the partitions as
-       timing views (runs/closing-signoff.rst).
+       timing views (run record "Closing sign-off run").
    * - DR-13
      - The corridor at the notch's west end carries about 588 wires, about 84%
        of its M4 and M6 tracks after the router's adjustment.
@@ -200,9 +201,10 @@ First review
      - Global routing of the top ends with overflow on the adjusted capacity
        only (no edge short of free tracks), and detailed routing converges to
        170 markers, all between the pins on the notch's inner edges and the
-       notch, which the router counts as an obstruction (runs/top-routing.rst).
-       The kit's deck on windows along both notch edges finds no marker at
-       those pins (runs/top-notch-pins.rst).
+       notch, which the router counts as an obstruction (run record "Top
+       level: routing to GDS"). The kit's deck on windows along both notch
+       edges finds no marker at those pins (run record "Top level: router
+       markers at the notch's pins").
    * - DR-14
      - The top estimate is low. The 64-slot tag and state array, the input and
        output registers and the release select come to about 1,430 cells per
@@ -239,17 +241,18 @@ First review
        pointer paths.
      - minor
      - Such hold is met by balancing the trees below the tclk muxes, or cut by
-       a named exception with its reason, and never by buffers on the Gray
+       a named exception with its reason, and not by buffers on the Gray
        pointer paths.
      - Signoff timing in shift mode, Gray spread script after any hold repair
      - met without exceptions. The partition's read pointer registers launch
-       two buffers later and the pointer nets are kept out of repair; the top's
-       tclk runs on its own trunk beside cclk's. The partition's timing views
-       carry its tclk arcs, so the top's sign-off times the shift paths
-       through partition pins as well. Both levels' sign-off runs meet
-       shift-mode hold, and the Gray spread is at most 9.9 ps at SS
-       (runs/channel-shift-timing.rst, runs/top-shift-views.rst,
-       runs/own-checks.rst).
+       two buffers later and the pointer nets are kept out of repair. The
+       top's tclk runs on a separate trunk beside cclk's. Because the
+       partition's timing views carry its tclk arcs, the top's sign-off times
+       the shift paths through partition pins as well. Both levels' sign-off
+       runs meet shift-mode hold, and the Gray spread is at most 9.9 ps at SS
+       (run records "Channel partition: shift-mode timing without
+       exceptions", "Top level: shift-mode paths through the partition pins"
+       and "Own checks on the routed levels").
    * - DR-18
      - The kit's ``fakeregfile_64x64`` model is single-port and ORs each write
        into the old word, unlike its two-clock LEF and Liberty.
@@ -257,7 +260,7 @@ First review
      - The project models the macro as a two-clock 1R1W memory from its
        Liberty and names that model under the macro.
      - Signoff macros check, gate-level simulation of the top
-     - The own model is used by every testbench run. The top's macro check
+     - The project's model is used by every testbench run. The top's macro check
        and its gate-level runs (24 of 24) pass in its sign-off run.
 
 Second review
@@ -286,7 +289,7 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The two-phase rule of the interface document. Every tag fails until
        tags pause for more than a window width, and bursts are then dropped
        until the last failed tag's window has closed.
-     - ``lone_faults`` ends with the narrow case on channels 0 to 3: the PHY
+     - ``lone_faults`` ends with the narrow case on channels 0 to 3. The PHY
        delay brings the burst ages to 44 to 46, the window is 44 to 48, and in
        traffic at one burst per ns a read is lost on both lanes and seen by
        its timeout. Pauses of 6 to 9 cycles in the tags follow, shorter than
@@ -398,7 +401,7 @@ Findings since the reviews
      - The lateness margin of 8 cclk cycles. The fail phase ends only after a
        pause in the tags of ``WINDOW_END - WINDOW_START + 8`` cycles, the drain
        lasts until ``WINDOW_END + 8`` cycles after the last failed tag, and the
-       PHY must never deliver a burst later than 8 cycles after its window.
+       PHY must not deliver a burst later than 8 cycles after its window.
      - Message model variants 0 and 5, ``lone_faults`` (a failed tag's burst
        up to 7 cycles late beside the first read after the phase, and no
        reissue offer of the channel during the drain)

@@ -4,7 +4,7 @@ Capoeira-RRA documents
 Capoeira-RRA is a GDDR6 read return and retry aligner for eight x16 channels in
 ASAP7 at 1,062.5 MHz.
 
-- `Interface <interface.rst>`_ gives the ports, registers and behaviour seen
+- `Interface <interface.rst>`_ gives the ports, registers and behavior seen
   from outside, fully enough to verify from.
 - `Design plan <plan.rst>`_ is the specification of the structure, clocking,
   floorplan and budgets.

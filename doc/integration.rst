@@ -7,7 +7,7 @@ dual-channel devices), and the chip places three of them for its 384-bit
 interface. The block is one hard macro, ``rra_top``, with eight copies of the
 channel partition inside. Its ports and registers are specified in the
 Capoeira-RRA interface document, and its structure and budgets in the design
-plan. These notes give what the surrounding chip must provide and what it gets.
+plan.
 
 Environment
 -----------
@@ -30,7 +30,7 @@ PHY, for each channel:
 - The two lanes of a burst are launched within one rclk cycle of each other at
   the partition pins. The block adds one matched buffer between each port and
   its partition pin, so the limit holds at the block's ports too.
-- The EDC bytes follow their data by exactly ``EDC_LATENCY`` rclk cycles.
+- The EDC bytes follow their data by ``EDC_LATENCY`` rclk cycles.
 - After releasing ``phy_rst_ch<n>_n`` the PHY waits at least 8 rclk cycles
   before it asserts valid. The lane clock may stop while the reset is held.
 - Data, DBI, EDC and valid arrive at most 400 ps after their lane's rclk.
@@ -39,7 +39,7 @@ Scheduler, for each channel:
 
 - It sends a read's tag on ``sched_ch<n>_tag_valid`` and ``sched_ch<n>_tag``
   when it issues the read, at most one tag a cycle.
-- It never issues a tag on a channel while an earlier read with that tag is
+- It does not issue a tag on a channel while an earlier read with that tag is
   between its first issue and its release at the L2 port, except as that
   read's reissue.
 - It keeps at most 64 reads of the channel between a read's first issue and
@@ -60,8 +60,8 @@ L2, for each channel:
   ready.
 - It returns one credit, one cycle of ``l2_ch<n>_credit`` high, for each entry
   of its return buffer that frees up. A credit sampled on one edge can pay
-  for a word whose valid is set on the second edge after it, so the earliest
-  word that it pays for is sampled by L2 on the third edge.
+  for a word whose valid is set on the second edge after it, and L2 samples
+  the earliest word that it pays for on the third edge.
 - At every core reset it clears its return buffer and returns one credit for
   each entry again, at most 64 in all. The block's credit count starts at zero.
 - A word with ``l2_ch<n>_error`` set carries no valid data.
@@ -80,7 +80,7 @@ expected age is the read latency from issue to the PHY's launch, plus about 10
 cycles in the block (6 rclk cycles of capture and 3 to 4 cclk cycles of
 crossing and pop), minus the tag pipe's delay. The window must cover the
 spread around that age, which is the cclk phase (up to one cycle), the lane
-skew (up to 1.06 cycles) and the PHY's own variation. The reset values are 16
+skew (up to 1.06 cycles) and the variation of the PHY. The reset values are 16
 and 48. A wide window costs time at every resynchronization, which waits for a
 pause in the tags longer than the window's width plus the lateness margin of 8
 cycles, and then drains until ``WINDOW_END + 8`` cycles after the last failed
@@ -129,8 +129,8 @@ its inputs and holds its valid outputs low.
 
 The logic of a domain leaves reset on the second rising edge of its clock
 after the reset input rises. The first transfer that a port accepts is the one
-sampled on the third edge, so a tag, a credit or a ring request may be sent for
-that edge. A tag that arrives before the channel's configuration refresh is
+sampled on the third edge, and a tag, a credit or a ring request may be sent
+for that edge. A tag that arrives before the channel's configuration refresh is
 done is accepted and failed, and comes back as a reissue, and the bursts of
 that time are dropped. The credit counter and the reissue port work from the
 third edge on. After a PHY reset the PHY waits at least 8 rclk cycles before
@@ -140,15 +140,16 @@ and the design plan what each reset does inside.
 Port timing
 -----------
 
-The budgets below are at the block's ports in func mode, and each neighbour must
+The budgets below are at the block's ports in func mode, and each neighbor must
 meet its side of them. An input's latest arrival is the time after the clock
-edge by which the neighbour's data must have reached the port, and its
+edge by which the neighbor's data must have reached the port, and its
 earliest is the time after the same edge before which it must not change. An
-output's budget is the time that the block leaves to the neighbour after the
-port. The edge is the clock as the block's registers see it: for cclk and
-ring_clk, the mean arrival at the top's registers of that clock, and for each
-rclk, which clocks no register of the top, the edge at the port. Each input is
-taken as driven by ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF.
+output's budget is the time that the block leaves to the neighbor after the
+port. The edge is the clock as the block's registers see it. For cclk and
+ring_clk it is the mean arrival of that clock at the top's registers, and for
+each rclk, which clocks no register of the top, it is the edge at the port.
+Each input is taken as driven by ``BUFx2_ASAP7_75t_L`` and each output as
+loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +194,8 @@ Scan
 
 The block has 96 scan chains of at most 1,000 flops each. Chain 8n+k is chain k
 of partition n, and chains 64 to 95 hold the top's own flops. Each chain keeps
-to one clock domain or has a lockup latch where it changes. ASAP7's scan flop
-has only an inverted output, so the data of a chain is inverted at each flop,
+to one clock domain or has a lockup latch where it changes. Because ASAP7's scan
+flop has only an inverted output, the data of a chain is inverted at each flop,
 and the expected values at ``scan_out`` must count the inversions in the chain's
 order. The SRAMs are not in the chains, and the block has no memory test.
 
@@ -218,8 +219,8 @@ order. The SRAMs are not in the chains, and the block has no memory test.
    * - capture
      - 1
      - 0
-     - Flops take their functional inputs on ``tclk``. This state is not a
-       timed mode, so its timing is not signed off.
+     - Flops take their functional inputs on ``tclk``. Its timing is not
+       signed off, because this state is not a timed mode.
 
 ``scan_mode`` is static, because it switches the clock muxes at every clock
 entry.
@@ -230,8 +231,8 @@ Pins
 Every pin is placed by the floorplan script of its level and keeps its place
 through the rest of the flow. Pins on the north and south edges and on the
 notch's south-facing inner edge are on M5, and pins on the west and east edges
-and on the notch's west-facing inner edge are on M4. The block's pins sit on a routing track, inside
-the outline against its edge, 0.3 um deep.
+and on the notch's west-facing inner edge are on M4. The block's pins sit on a
+routing track, inside the outline against its edge, 0.3 um deep.
 
 Block pins (``rra_top``), each edge listed in pin order:
 
@@ -245,9 +246,9 @@ Block pins (``rra_top``), each edge listed in pin order:
    * - south
      - ``phy_ch<n>_l<l>_*``, ``rclk_ch<n>_l<l>``, ``phy_rst_ch<n>_n``,
        ``scan_in`` and ``scan_out`` bits 8n+7 to 8n
-     - Each port directly below the partition pin that it feeds, so the
-       channels run from west to east in channel order and each keeps the
-       partition's own pin order.
+     - Each port directly below the partition pin that it feeds. The
+       channels therefore run from west to east in channel order, and each
+       keeps the partition's pin order.
    * - north
      - ``l2_ch<n>_*`` of channels 1 to 7
      - Spread evenly over the width of channel n's aligner group, less 1 um at
@@ -307,7 +308,7 @@ Partition pins (``rra_channel``), placed on the partition's outline:
        ``cclk``, ``sched_tag_valid``, ``sched_tag``, ``cclk_rst_n``, ``tclk``,
        ``scan_mode``, ``scan_en``
      - In this order from west to east within 5 um of the middle, ``cclk``
-       exactly at the middle.
+       at the middle.
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
      - From 55% to 75% of the height, south to north.
@@ -350,7 +351,7 @@ through the power grid.
        ``north`` and ``notch south``, and at its south end on ``east``,
        ``west`` and ``notch west``
    * - ``x_um``, ``y_um``
-     - centre of the pin shape, from the lower left corner of the die
+     - center of the pin shape, from the lower left corner of the die
 
 Power
 -----
@@ -360,11 +361,12 @@ bumps on a 50 um pitch for each rail over the whole outline, landing on its M9
 straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
-in the package and bumps is the chip's share and comes on top. Sign-off's
-power check puts the block at 407 mW on the sustained workload (closing run, TT), the SRAMs at
-their Liberty power plus 2.0 mW each. The bump map that sign-off models has
-the VDD columns at x = 12.5 um plus multiples of 50 um and the VSS columns
-25 um east of them, on rows at y = 25, 75 and 125 um.
+in the package and bumps is the chip's share and comes on top. The power
+check of sign-off puts the block at 407 mW on the sustained workload (closing
+run, TT), with the SRAMs at their Liberty power plus 2.0 mW each. The bump map
+that sign-off models has the VDD columns at x = 12.5 um plus multiples of
+50 um and the VSS columns 25 um east of them, on rows at y = 25, 75 and
+125 um.
 
 Hand-off views
 --------------
@@ -424,9 +426,9 @@ A sign-off run counts as one of the present layout when the layout it read is
 the level's ``final.def``, byte for byte.
 
 The check reads each block's abstract and the timing view of each corner into
-a timing session, with a user of the block written from the block's own
-netlist with every port connected. It fails on a netlist pin that is not
-linked or has no Liberty pin, on a pin that one view has and the other lacks,
+a timing session, with a user of the block written from the block's netlist
+with every port connected. It fails on a netlist pin that is not linked or has
+no Liberty pin, on a pin that one view has and the other lacks,
 and on a view without func or shift arcs, and it reports the arcs of each
 mode. It also requires the block's GDS to hold ``rra_channel`` eight times
 with the shapes of the partition's own GDS. ``make handoff-selftest`` requires
@@ -486,13 +488,13 @@ The views and the layouts behind them are built by these targets:
      - the check by use alone, and its self-test
      - ``build/handoff/check/``, ``build/handoff/selftest/``
 
-The Liberty views give each level's boundary alone, so paths inside the
-partitions count only in flat timing, which needs the netlists and SPEF of
-both levels. The view writer leaves out path exceptions given with ``-to``
-(in func mode the bounds on the scan outputs and on the crossings between
-clocks), so a view can be tighter than the constraints where a boundary path
-meets one of them. Timing that involves the SRAMs rests on their typical-only
-view, with a 10% derate, and is an estimate.
+The Liberty views give each level's boundary alone. Paths inside the
+partitions therefore count only in flat timing, which needs the netlists and
+SPEF of both levels. The view writer leaves out path exceptions given with
+``-to`` (in func mode the bounds on the scan outputs and on the crossings
+between clocks). A view can therefore be tighter than the constraints where a
+boundary path meets one of them. Timing that involves the SRAMs rests on their
+typical-only view, with a 10% derate, and is an estimate.
 
 Open points
 -----------
@@ -519,13 +521,13 @@ reason in the run records.
        PHY's data may change at the rclk edge itself at the port.
    * - M8 and M9 straps
      - The 2.0 um VDD and VSS straps stand 0.7 um apart, where the technology
-       LEF's wide-metal spacing asks 1.0 um; the deck's rules for it are among
-       those that stock blocks break, and sign-off does not judge them.
+       LEF's wide-metal spacing asks 1.0 um. The deck's rules for it are
+       among those that stock blocks break, and sign-off does not judge them.
    * - Stale-pop guard after a PHY reset
      - The fix is in, but the testbench cannot tell it from the join's own
        close (design review SR-3).
 
 The interface document does not bound the time from the release of a reset to
-the end of the configuration refresh. The scheduler needs no wait after a reset, because tags sent during
-the refresh are failed and reissued rather than lost, but each such tag costs
-one reissue.
+the end of the configuration refresh. The scheduler needs no wait after a
+reset, because tags sent during the refresh are failed and reissued rather than
+lost, but each such tag costs one reissue.

@@ -5,9 +5,8 @@ Capoeira-RRA takes read bursts for eight x16 GDDR6 channels from the data PHY,
 checks their EDC, aligns the two byte lanes of each channel, matches each burst
 to the read tag that the scheduler issued, and returns the bursts to L2 in
 request order. A read that fails is reissued through one shared reissue port,
-and the bursts behind it are held until it returns. This document gives what is
-seen at the ports and in the registers. The plan gives the structure, clocking
-and budgets.
+and the bursts behind it are held until it returns. The structure, clocking and
+budgets are given in the design plan.
 
 Conventions
 -----------
@@ -15,7 +14,7 @@ Conventions
 Every signal is active high unless its name ends in ``_n``. A transfer on a
 valid/ready pair happens in a cycle in which both are high. "Cycle" means a
 cycle of the clock named for the interface. Channel numbers run from 0 to 7 and
-lane numbers from 0 to 1. Bit vectors are little endian: bit 0 is the least
+lane numbers from 0 to 1. Bit vectors are little endian, with bit 0 the least
 significant.
 
 Top-level ports
@@ -59,7 +58,7 @@ Top-level ports
      - in
      - 128
      - rclk
-     - the lane's 16 beats; beat ``b`` is bits ``8b+7`` to ``8b``
+     - the lane's 16 beats, beat ``b`` in bits ``8b+7`` to ``8b``
    * - ``phy_ch<n>_l<l>_dbi``
      - in
      - 16
@@ -119,7 +118,7 @@ Top-level ports
      - out
      - 1
      - cclk
-     - the read failed ``ATTEMPT_LIMIT`` times; data is not specified
+     - the read failed ``ATTEMPT_LIMIT`` times, and the data is not specified
    * - ``l2_ch<n>_credit``
      - in
      - 1
@@ -154,7 +153,7 @@ Top-level ports
      - in
      - 1
      - static
-     - selects ``tclk`` at every clock entry and holds every reset synchronizer released
+     - selects ``tclk`` at every clock entry and holds all reset synchronizers released
    * - ``scan_en``
      - in
      - 1
@@ -164,10 +163,10 @@ Top-level ports
      - in, out
      - 96
      - tclk
-     - chain ``8n+k`` is chain ``k`` of channel ``n``'s partition; chains 64 to 95 are the top's own
+     - chain ``8n+k`` is chain ``k`` of the partition of channel ``n``, and chains 64 to 95 are the top's
 
 Inputs are sampled on the rising edge of their clock. Outputs change only after
-a rising edge of their clock, and every output is driven from a register.
+a rising edge of their clock, and each output is driven from a register.
 
 Channel partition ports
 -----------------------
@@ -193,7 +192,7 @@ burst output below, which is registered.
      - one record for the oldest outstanding tag
    * - ``burst_data``
      - 256
-     - decoded burst, as on the L2 port; not specified unless the status is good or EDC error
+     - decoded burst, as on the L2 port, and not specified unless the status is good or EDC error
    * - ``burst_tag``
      - 8
      - the tag the record belongs to
@@ -202,9 +201,9 @@ burst output below, which is registered.
      - 0 good, 1 EDC error, 2 timeout (no data), 3 lane error (no data)
    * - ``burst_hold``
      - 1
-     - the channel is resynchronizing or a lane is closed: no reissue may be requested for it
+     - the channel is resynchronizing or a lane is closed, and no reissue may be requested for it
 
-The tracker gives exactly one record for every tag that it accepts, in the
+The tracker gives exactly one record for each tag that it accepts, in the
 order in which the tags arrived.
 
 PHY lanes
@@ -214,8 +213,8 @@ Each lane delivers a burst as 16 beats of one byte, all in one cycle of its
 ``rclk``, with ``valid`` high. ``dbi[b]`` set means that beat ``b`` was sent
 inverted, and its decoded byte is ``data[8b+7:8b] ^ 8'hff``.
 
-The EDC bytes of a burst arrive exactly ``EDC_LATENCY`` rclk cycles after its
-data, on ``edc``, and are sampled whatever ``valid`` is in that cycle. ``edc``
+The EDC bytes of a burst arrive ``EDC_LATENCY`` rclk cycles after its data, on
+``edc``, and are sampled whatever ``valid`` is in that cycle. ``edc``
 bits 7 to 0 cover the first half burst (beats 0 to 7) and bits 15 to 8 the
 second (beats 8 to 15). Each is the CRC-8 with polynomial x^8+x^2+x+1, initial
 value zero, no reflection and no final inversion, of the 72-bit message
@@ -238,8 +237,8 @@ The PHY must obey these rules, which the block relies on:
 Lane stamps, elastic buffers and lane join
 ------------------------------------------
 
-Each lane counts its own rclk cycles from its reset and stamps each burst with
-that count, modulo 16. Each lane's elastic buffer (``EB_DEPTH`` entries, 10 in
+Each lane counts its rclk cycles from its reset and stamps each burst with that
+count, modulo 16. Each lane's elastic buffer (``EB_DEPTH`` entries, 10 in
 this design) holds checked bursts until the core clock reads them. A burst that
 arrives when its buffer is full is dropped, and sets the lane's overflow bit in
 ``STATUS``.
@@ -247,11 +246,11 @@ arrives when its buffer is full is dropped, and sets the lane's overflow bit in
 The join pops both lanes together. The first pair that it pops after it has
 opened sets the lane offset (lane 1's stamp minus lane 0's, modulo 16). Every
 later pair must agree with that offset, and a pair that does not is a lane
-error: both lanes are emptied and the tracker starts a resynchronization.
+error. Both lanes are then emptied, and the tracker starts a resynchronization.
 
 The join opens, and learns the offset again, only when both lanes are out of
 reset, have received their configuration, and have been empty together for 8
-cclk cycles. It closes after every reset of the channel and after every lane
+cclk cycles. It closes after each reset of the channel and after each lane
 error, and drops whatever its lanes deliver while it is closed.
 
 Tag tracker
@@ -270,23 +269,23 @@ window is ``WINDOW_START`` to ``WINDOW_END`` inclusive.
   window opens, is dropped, and a resynchronization starts.
 - A lane error starts a resynchronization.
 - A tag that arrives when 64 are outstanding is dropped and sets the tracker
-  overflow bit in ``STATUS``. The scheduler must never let this happen.
+  overflow bit in ``STATUS``. The scheduler must not let this happen.
 
 Resynchronization restores the pairing of bursts and tags after any loss of
 alignment or reset. It has two phases.
 
-1. Fail: every outstanding tag, and every tag that arrives, leaves with status
-   timeout (the cause's status for the first), at one record per cycle, and
-   every burst is dropped. ``burst_hold`` is high. The phase ends when no tag is
+1. Fail. Each outstanding tag, and each tag that arrives, leaves with status
+   timeout (the cause's status for the first), at one record per cycle, and all
+   bursts are dropped. ``burst_hold`` is high. The phase ends when no tag is
    outstanding and no tag has arrived for more than ``WINDOW_END -
    WINDOW_START + 8`` cycles.
-2. Drain: bursts are dropped until 8 cycles after the last failed tag's window
+2. Drain. Bursts are dropped until 8 cycles after the last failed tag's window
    has closed (``WINDOW_END + 8`` cycles after its arrival). Tags that arrive are
    kept and matched normally afterwards, because their windows open only after
    the drain. ``burst_hold`` stays high.
 
 The 8 cycles are the lateness margin. A burst that arrives up to 8 cclk cycles
-after its window closed is dropped safely. The PHY must never deliver a burst
+after its window closed is dropped safely. The PHY must not deliver a burst
 later than that, because it could then be taken by a later read.
 
 A core reset, a PHY reset of the channel and its configuration refresh put the
@@ -296,9 +295,9 @@ arrived at the end of the reset.
 Retry aligner and L2 port
 -------------------------
 
-For each channel the aligner keeps 64 slots in request order: the order of the
-tracker's records, except that a record whose tag belongs to a waiting hole
-fills that hole.
+For each channel the aligner keeps 64 slots in request order. This is the
+order of the tracker's records, except that a record whose tag belongs to a
+waiting hole fills that hole.
 
 - A record whose tag matches no hole is a new read, and takes the next slot. If
   it is good, the slot holds its data. Otherwise the slot becomes a hole, one
@@ -312,9 +311,9 @@ fills that hole.
   they only create or keep the hole and queue the reissue. The record that
   starts a resynchronization comes with ``burst_hold`` still low and counts.
 - A new read that finds all 64 slots taken is dropped and sets the holding
-  buffer overflow bit. The scheduler must keep at most 64 reads of a channel
-  between a read's first issue and its release, so this never happens in
-  correct use. A reissue does not count again.
+  buffer overflow bit. This does not happen in correct use, because the
+  scheduler must keep at most 64 reads of a channel between a read's first
+  issue and its release. A reissue does not count again.
 
 The oldest slot is released to L2 when it holds data (or has reached the attempt
 limit) and a credit is available, at most one slot a cycle. A good burst that
@@ -322,9 +321,9 @@ belongs to the oldest slot goes to L2 directly in the cycle after it reaches the
 aligner's input register. A burst written into the holding buffer can be
 released from the second cycle after the cycle in which it was written.
 
-The scheduler never issues a tag on a channel while an earlier read with that
-tag is between its first issue and its release at L2, except as that read's
-reissue.
+The scheduler must not issue a tag on a channel while an earlier read with
+that tag is between its first issue and its release at L2, except as that
+read's reissue.
 
 A credit counter starts at zero after a core reset, counts up for every cycle
 with ``l2_ch<n>_credit`` high, and down for every release. L2 must return one
@@ -334,10 +333,10 @@ unchanged. ``l2_ch<n>_valid`` is never high when the count is zero. A credit
 seen at the port on one edge can be spent on a release from the second edge
 after it.
 
-Retry-free latency: with EDC four rclk cycles behind its data and a credit
-available, the cclk edge that sets ``l2_ch<n>_valid`` for a burst comes at most
-18 cclk periods after the earlier of the two rclk edges on which the PHY
-launched the burst's lanes.
+The retry-free latency is bounded with EDC four rclk cycles behind its data and
+a credit available. The cclk edge that sets ``l2_ch<n>_valid`` for a burst then
+comes at most 18 cclk periods after the earlier of the two rclk edges on which
+the PHY launched the burst's lanes.
 
 Reissue port
 ------------
@@ -345,9 +344,10 @@ Reissue port
 Each channel queues the tags to reissue in the order in which they failed. The
 arbiter offers one request at a time on ``sched_reissue_valid``,
 ``sched_reissue_channel`` and ``sched_reissue_tag``, and keeps all three stable
-until the scheduler accepts it. A channel is not offered from the third cycle after its ``burst_hold``
-rises (two cycles pass through the aligner's and the arbiter's input registers),
-but a request already offered stays until accepted.
+until the scheduler accepts it. A channel is not offered from the third cycle
+after its ``burst_hold`` rises (two cycles pass through the aligner's and the
+arbiter's input registers), but a request already offered stays until
+accepted.
 
 Channels are served round robin. The pointer names the channel with the highest
 priority. When the scheduler accepts a request of channel ``c``, the pointer
@@ -391,30 +391,31 @@ clear. Each node passes other frames on after one ring_clk cycle, and holds a
 frame addressed to it until the access is complete.
 
 Every partition is the same netlist, so nodes are addressed by position. Inside
-the block the node field counts the nodes still to pass: a node serves a frame
+the block the node field counts the nodes still to pass. A node serves a frame
 whose count is zero, and passes any other frame on with the count lowered by
 one. A frame that is done passes unchanged. The master keeps the request's node
-field and restores it in the response.
+field and restores it in the response. It also clears the done and error bits
+of every request that it takes from ``ring_in``, since only a node sets them.
 
 Registers
 ---------
 
 Configuration is kept in the ring domain. Each clock domain that uses a value
-holds its own copy, which the node writes by a request and acknowledge
-handshake. A write completes when every copy has been written. A read returns
-the value stored in the ring domain. A destination that leaves reset is sent
-every value again, and accepts no traffic until that is done. An access to a
-destination held in reset completes at once with the stored value. After a ring
-reset, the node reads each value back from every destination that is out of
-reset before it serves any access or refresh, and only a destination that is
-itself in reset gets the reset value.
+holds a copy, which the node writes by a request and acknowledge handshake. A
+write completes when every copy has been written. A read returns the value
+stored in the ring domain. A destination that leaves reset is sent every value
+again, and accepts no traffic until that is done. An access to a destination
+held in reset completes at once with the stored value. After a ring reset, the
+node reads each value back from every destination that is out of reset before
+it serves any access or refresh, and only a destination that is itself in reset
+gets the reset value.
 
-Until its refresh is done, a lane drops every burst, and the tracker stays in
-the fail phase of a resynchronization, so tags that arrive meanwhile are
-accepted and failed (and later reissued), never lost. The top's credit counter
-and reissue port work from the first cycle after the core reset ends; only the
-attempt count waits for the top's refresh (records before it count no
-attempt).
+Until its refresh is done, a lane drops all bursts, and the tracker stays in
+the fail phase of a resynchronization. Tags that arrive meanwhile are accepted
+and failed, and later reissued, rather than lost. The top's credit counter and
+reissue port work from the first cycle after the core reset ends. Only the
+attempt count waits for the top's refresh, and records before it count no
+attempt.
 
 Channel node (node ``1 + n``):
 
@@ -431,17 +432,17 @@ Channel node (node ``1 + n``):
      - ``EDC_LATENCY``
      - RW
      - 4
-     - bits 2 to 0: rclk cycles from a burst's data to its EDC, 1 to 7; both lanes
+     - bits 2 to 0 hold the rclk cycles from a burst's data to its EDC, 1 to 7, for both lanes
    * - 0x01
      - ``WINDOW_START``
      - RW
      - 16
-     - bits 7 to 0: first age, in cclk cycles, at which a burst may take a tag
+     - bits 7 to 0 hold the first age, in cclk cycles, at which a burst may take a tag
    * - 0x02
      - ``WINDOW_END``
      - RW
      - 48
-     - bits 7 to 0: last such age; must not be below ``WINDOW_START``
+     - bits 7 to 0 hold the last such age, which must not be below ``WINDOW_START``
    * - 0x03
      - ``STATUS``
      - R, W1C
@@ -468,7 +469,7 @@ Top node (node 0):
      - ``ATTEMPT_LIMIT``
      - RW
      - 4
-     - bits 3 to 0: times a read is issued in all before it is released with an error, 1 to 15
+     - bits 3 to 0 hold the number of times a read is issued in all before it is released with an error, 1 to 15
    * - 0x03
      - ``STATUS``
      - R, W1C
@@ -494,9 +495,9 @@ Resets
    * - reset
      - effect
    * - ``cclk_rst_n``
-     - Resets the cclk domain of both levels and every rclk domain. Slots, holes, reissue queues, credits and tags in flight are lost. L2 must clear its return buffer and return its credits again, and the scheduler must forget every outstanding read of the block, at every core reset.
+     - Resets the cclk domain of both levels and every rclk domain. Slots, holes, reissue queues, credits and tags in flight are lost. L2 must clear its return buffer and return its credits again, and the scheduler must forget every outstanding read of the block, at each core reset.
    * - ``phy_rst_ch<n>_n``
-     - Resets both lanes of channel ``n``. The lane's read side closes as soon as the reset is asserted, before any pointer changes. The tracker then times out and resynchronizes; while the reset is held the channel's reissues and attempt counts are held.
+     - Resets both lanes of channel ``n``. The lane's read side closes as soon as the reset is asserted, before any pointer changes. The tracker then times out and resynchronizes. While the reset is held, the channel's reissues and attempt counts are held.
    * - ``ring_rst_n``
      - Resets the ring domain alone. Traffic continues with the configuration in use, which the nodes read back from the destinations.
 
@@ -504,12 +505,9 @@ Every reset is asserted asynchronously and released through a two-flop
 synchronizer in each clock domain that it resets. The logic of a domain leaves
 reset on the second rising edge of its clock after the reset input rises, and
 the reset ends there. No port accepts a transfer while the logic behind it is in
-reset: inputs are ignored and valid outputs are low. The first transfer that a
+reset. Inputs are ignored and valid outputs are low. The first transfer that a
 port accepts is the one sampled on the next rising edge after the reset ends
 (the third edge after the input rises). For a port whose logic also waits for
 its configuration refresh, the Registers section says what happens meanwhile.
 On the PHY lanes the first burst after a PHY reset comes no earlier than the
 PHY rule allows (8 rclk cycles after the release).
-
-The ring master clears the done and error bits of every request that it takes
-from ``ring_in``, since only a node sets them.

@@ -21,11 +21,11 @@ Data flow
 ---------
 
 A channel returns one 32-byte burst per nanosecond, 256 GB/s for the block. Each
-byte lane delivers its half of the burst in one cycle of its own recovered clock
-as 128 data bits, 16 DBI bits and 16 EDC bits with a valid. The EDC bytes follow
-their data by ``EDC_LATENCY`` rclk cycles (four in the latency target). The core
-clock is 6.25% faster than the lane clocks, so the read side of every crossing
-drains faster than the write side fills it.
+byte lane delivers its half of the burst in one cycle of its recovered clock as
+128 data bits, 16 DBI bits and 16 EDC bits with a valid. The EDC bytes follow
+their data by ``EDC_LATENCY`` rclk cycles (four in the latency target). Because
+the core clock is 6.25% faster than the lane clocks, the read side of each
+crossing drains faster than the write side fills it.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +101,9 @@ reissued read fills when it returns. The release decision compares the incoming
 tag with the oldest held slot and selects between the bypass word and the
 buffer's read word in one cycle. A slot is released from the buffer only from
 the second edge after its write, because the 1R1W SRAM returns the old word for
-a read on the edge that writes it. The kit's own model of ``fakeregfile_64x64``
-is single-port and merges writes into the old word, so the project models the
-macro as a two-clock 1R1W memory from its Liberty view.
+a read on the edge that writes it. The kit's model of ``fakeregfile_64x64`` is
+single-port and merges writes into the old word. The project therefore models
+the macro as a two-clock 1R1W memory from its Liberty view.
 
 Because retry ordering is a main job of the block, the reissue and release
 protocol is model-checked before the aligner RTL is written, in a message model
@@ -146,9 +146,9 @@ Levels and clocks
 The lane clocks come from the same reference as cclk but drift in phase, so
 they are asynchronous to cclk, to ring_clk and to each other. There are two
 modes. In ``func`` each tree carries its own clock. In ``shift`` the
-``rra_clock_mux`` at every clock entry of both levels selects tclk, so every
-tree carries tclk, ``scan_en`` is high, and ``scan_mode`` holds every reset
-synchronizer released.
+``rra_clock_mux`` at each clock entry of both levels selects tclk. All trees
+then carry tclk, ``scan_en`` is high, and ``scan_mode`` holds the reset
+synchronizers released.
 
 Every crossing goes through a wrapper and is bounded in the constraints with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Clock
@@ -180,9 +180,9 @@ groups are not used, because they would remove the bound.
      - ``rra_reset_sync`` in each domain that the reset clears
      - not timed
 
-An entry is read at least two cclk edges after its write pointer reaches the
-first synchronizer stage, so bounding the entry paths at one cclk period keeps
-the data ahead of the pointer that announces it.
+Because an entry is read at least two cclk edges after its write pointer
+reaches the first synchronizer stage, a bound of one cclk period on the entry
+paths keeps the data ahead of the pointer that announces it.
 
 Resets
 ------
@@ -202,7 +202,7 @@ every destination's reset for the refresh rule below.
 Core reset
    Clears the cclk domain of both levels and all sixteen rclk domains. The core
    reset reaches the rclk domains too because the two sides of an elastic buffer
-   must never hold pointers from different epochs. Tags in the trackers,
+   must not hold pointers from different epochs. Tags in the trackers,
    buffered bursts, slots, holes, reissue queues and credit counts are lost. The
    ring domain keeps the configuration. After the release each destination is
    refreshed, the trackers start in the fail phase of a resynchronization, the
@@ -229,17 +229,17 @@ Ring reset
    the reset value.
 
 Configuration lives in the ring domain, and each domain that uses a value keeps
-its own copy, written by a request and acknowledge handshake. When a
-destination leaves reset it is sent every value again, and it takes no traffic
-until that refresh is done. A ring access to a destination held in reset
+a copy, written by a request and acknowledge handshake. When a destination
+leaves reset it is sent every value again, and it takes no traffic until that
+refresh is done. A ring access to a destination held in reset
 completes at once with the stored value. The readback after a ring reset keeps
-the stored values equal to those in use, so a later refresh cannot load
+the stored values equal to those in use. A later refresh therefore cannot load
 defaults into a working channel.
 
 No port accepts a transfer while the logic behind it is in reset. Inputs are
 ignored and valid outputs are low. The logic of a domain leaves reset on the
-second edge of its clock after the reset input rises, so the first transfer is
-the one sampled on the third edge.
+second edge of its clock after the reset input rises, and the first transfer
+is the one sampled on the third edge.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ specifies.
    failed tag's arrival. Tags that arrive are kept.
 
 M is the lateness margin, 8 cclk cycles. The PHY may deliver a burst up to M
-cycles after its window has closed, and never later. ``burst_hold`` is high in
+cycles after its window has closed, and not later. ``burst_hold`` is high in
 both phases. A core reset, a PHY reset of the channel and its refresh start the
 fail phase with no tag outstanding.
 
@@ -301,10 +301,10 @@ grow with ``WINDOW_START``, and it makes each resynchronization 2 M cycles
 longer.
 
 The fail phase always ends. While ``burst_hold`` is high the channel's holes are
-not reissued and cannot be released, so the scheduler reaches its limit of 64
-reads and must pause, at the latest after 64 further tags.
+not reissued and cannot be released. The scheduler therefore reaches its limit
+of 64 reads and must pause, at the latest after 64 further tags.
 
-The lanes stamp each burst with a count of their own rclk cycles, modulo 16.
+Each lane stamps its bursts with a count of its rclk cycles, modulo 16.
 The join opens only when both lanes are out of reset, configured, and empty
 together for 8 cclk cycles, and the first pair after it opens sets the lane
 offset. Eight cycles (7.5 ns) exceed the lane skew limit of one rclk cycle plus
@@ -398,9 +398,9 @@ synchronizer). Time counts from the earlier lane's launch.
 The worst case leaves 3.0 cycles of margin to the bound. The bound is counted to
 the edge that loads the L2 output register. Counted to the next edge, at which
 L2 samples the valid, every figure grows by one cycle and the worst margin is
-2.0 cycles. Each repeater stage added to the burst path costs one cycle, so the
-burst path can take two repeater stages and not a third. One rclk cycle of lane
-skew costs 1.06 cycles, because the join waits for the later lane.
+2.0 cycles. Each repeater stage added to the burst path costs one cycle, which
+allows two repeater stages on the burst path and not a third. One rclk cycle of
+lane skew costs 1.06 cycles, because the join waits for the later lane.
 
 The workload run of the testbench measures at most 15.5 cclk periods from the
 launch edge to the edge at which L2 samples the valid, over lane skews of 0 to
@@ -412,8 +412,8 @@ Elastic buffer depth
 --------------------
 
 An entry stays occupied from its write until the write side sees the read
-pointer that frees it. The write side writes one burst per rclk cycle, so the
-depth must cover every write made during that round trip. The round trip for
+pointer that frees it. Because the write side writes one burst per rclk cycle,
+the depth must cover all writes made during that round trip. The round trip for
 an entry of the earlier lane, written at rclk edge 0, runs as follows.
 
 .. list-table::
@@ -436,9 +436,10 @@ an entry of the earlier lane, written at rclk edge 0, runs as follows.
 
 The first rclk stage samples the new read pointer at edge R1 = 6 at the latest,
 the second stage at edge 7, and the write side can reuse the entry at edge 8.
-It has written at each of edges 0 to 7 by then, so it needs R1 + 2 = 8 entries.
-The write side's full check compares its pointer with the synchronized read
-pointer directly, and a registered full flag would add one entry.
+It has written at each of edges 0 to 7 by then, and therefore needs
+R1 + 2 = 8 entries. The write side's full check compares its pointer with the
+synchronized read pointer directly, and a registered full flag would add one
+entry.
 
 .. list-table::
    :header-rows: 1
@@ -478,19 +479,19 @@ case with skew. The earlier lane finds its buffer full whenever the cclk phase
 puts the pop late, and drops a burst, which the design review's finding DR-3
 showed at about one burst in 14. The drop then surfaces as a lane error.
 
-``EB_DEPTH`` is chosen within 6 to 12, never below this minimum, nearest the
+``EB_DEPTH`` is chosen within 6 to 12, not below this minimum, and nearest the
 partition's size estimate. Depths 10 and 12 need a cyclic Gray code, because a
 plain Gray counter wrapped at those depths changes several bits at once.
 
-The depth is 10. Every depth stays far below the size estimate (see Size), so
+The depth is 10. All depths stay far below the size estimate (see Size), and
 the nearest would be 12, but the scan chains set the limit. Each entry holds
-about 134 flops, so one step of depth adds about 270 scan flops to the
+about 134 flops, and one step of depth adds about 270 scan flops to the
 partition. At depth 12 the partition has 8,526 scan flops, more than eight
 chains of 1,000 can hold, and depth 11 would need about 8,260. Depth 10 has
-7,990 and is the deepest that fits. It leaves room for about 10 more flops, so
-a later growth of the RTL moves the depth to 9 (about 7,720 flops), which is
-still above the minimum. The figures are those of the run record "Channel
-partition: first synthesis and elastic buffer depth".
+7,990 and is the deepest that fits. It leaves room for about 10 more flops. A
+later growth of the RTL therefore moves the depth to 9 (about 7,720 flops),
+which is still above the minimum. The figures are those of the run record
+"Channel partition: first synthesis and elastic buffer depth".
 
 Floorplan
 ---------
@@ -584,12 +585,12 @@ M4 and M6, and also on M2 and M3 at the notch's west end, where the corridor is
 fullest, because M7 is vertical. Keeping each group's SRAMs in one row leaves M4
 free over the rest of the band. If placed timing shows a hop longer than one
 cycle, that channel gets a repeater stage in the RTL. In the first placement of
-the top every hop meets one cycle, channel 7's burst with +591 ps at the
-aligner's input register, so no channel has a repeater stage (run record "Top
+the top every hop meets one cycle (channel 7's burst with +591 ps at the
+aligner's input register), and no channel has a repeater stage (run record "Top
 level: floorplan and placement").
 
 SRAMs are placed R0 or MY with their pin edge facing their group's logic, and
-are never rotated. L2 ports leave on the north edge above each group, and
+are not rotated. L2 ports leave on the north edge above each group, and
 channel 0's on the west edge. Read tags enter on the notch's south-facing inner
 edge, and the reissue port on its west-facing inner edge beside the arbiter.
 cclk and ``tclk`` enter side by side on the north edge near the middle of the
@@ -599,7 +600,7 @@ The partition port budgets follow from this floorplan. The PHY inputs keep the
 top's 400 ps plus the strip buffer, and the burst outputs and read tags leave
 and reach registers at both levels, so most of the cclk period goes to the hop
 across the band. The figures and their derivation stand with the partition
-constraints in the runs records.
+constraints in the run records.
 
 Clock plan
 ----------
@@ -646,15 +647,17 @@ tclk reaches every clock mux of both levels.
      -
      - 150 ps at the slow corner (132 to 200)
 
-The top's flops and the partitions' flops share the 100 ps skew budget, so the
-partitions are held to 50 ps inside and the trunk to 20 ps between them.
+Because the top's flops and the partitions' flops share the 100 ps skew budget,
+the partitions are held to 50 ps inside and the trunk to 20 ps between them.
 
 The partition's first trees, at SS with the 5% derates and estimated clock
 wires, are well inside these plans (run record "Channel partition: clock
 trees"). cclk reaches its registers 190 to 203 ps after the pin with 12.9 ps
 of skew, rclk0 and rclk1 218 to 229 ps after theirs with at most 11.2 ps, and
-ring_clk 143 to 144 ps. The top's trunk and the SRAM clock offset are not built
-in the run records yet.
+ring_clk 143 to 144 ps. On the closing layout at SS, cclk reaches every
+register of the block 466.1 ps after the block pin with 70.7 ps of skew over
+the hierarchy, and the SRAM clock pins come 141.6 ps before the top registers'
+mean (run record "Own checks on the routed levels").
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -671,10 +674,9 @@ with the SRAM's hold t_hold (50 ps, derated by 10% to 55 ps because the macro
 has only a typical view), the hold uncertainty u_hold (8 ps), and d_ocv, the 5%
 early and late derates on the two clock branches below their common point,
 about 11 ps for branches of up to 200 ps at the slow corner (112 ps at the
-fast one). The launching
-flop's clock-to-output and wire are left as margin. The offset is made of
-buffer stages, and at the fast corner buffer delays shrink to about 0.56 of their
-slow value, while the SRAM's hold does not. So
+fast one). The launching flop's clock-to-output and wire are left as margin.
+The offset is made of buffer stages, and at the fast corner buffer delays shrink
+to about 0.56 of their slow value, while the SRAM's hold does not. So
 
    Δ_fast ≥ 55 + 8 + 11 = 74 ps, and Δ_slow ≥ 74 / 0.56 = 132 ps
 
@@ -683,9 +685,9 @@ costs the same amount of setup on the paths into the SRAM, which leaves
 0.941 - 0.030 - 0.055 - 0.150 = 0.706 ns for a register's clock-to-output and
 wire, and it gives 150 ps to the paths out of the SRAM, which carry the release
 select. The offset is kept below 200 ps, so that the write paths keep at least
-0.65 ns. The skew script
-counts registers only, and reports the SRAM offset on its own line. These
-figures rest on the typical-only SRAM view and are estimates.
+0.65 ns. The skew script counts registers only, and reports the SRAM offset on
+a separate line. These figures rest on the typical-only SRAM view and are
+estimates.
 
 Gray pointer buses
 ~~~~~~~~~~~~~~~~~~
@@ -696,21 +698,22 @@ source register to its first synchronizer stage, and the arrival spread across
 its bits at that stage must be within 120 ps at every corner. The spread counts
 each bit's launch clock arrival, clock-to-output and wire. A spread far below a
 pointer step (0.941 ns or 1.0 ns) means that a sample holds either the old or
-the new pointer, never a mix of two steps, and the 500 ps bound is the a_w and
-a_r used in the latency and depth derivations above.
+the new pointer and not a mix of two steps. The 500 ps bound is the a_w and a_r
+used in the latency and depth derivations above.
 
-To meet it, every bit of one pointer register hangs on one clock leaf buffer,
-and the register is placed as a cluster beside its first synchronizer stage at
-the lane boundary. No hold buffer is placed on a Gray pointer path. A project
-script reports each bus's spread and bound at every corner.
+To meet the spread limit, all bits of one pointer register hang on one clock
+leaf buffer, and the register is placed as a cluster beside its first
+synchronizer stage at the lane boundary. No hold buffer is placed on a Gray
+pointer path. A project script reports each bus's spread and bound at every
+corner.
 
 Shift mode
 ~~~~~~~~~~
 
-In shift mode every tree carries tclk, so functional paths between domains
+In shift mode all trees carry tclk. Functional paths between domains then
 become tclk paths, and ASAP7's scan flops keep their D-pin checks. Their hold is
 met by balancing the trees below the tclk muxes, or is cut by a named exception
-with its reason. It is never met with hold buffers on the Gray pointer paths.
+with its reason. It is not met with hold buffers on the Gray pointer paths.
 
 Power
 -----
@@ -743,14 +746,14 @@ SRAM taken at 2.0 mW (64 mW for the 32). The budget is split between the levels.
 
 The drops add because the current of a partition's cell flows first through the
 top's mesh from the bumps to the partition's pins, and then through the
-partition's grid to the cell. Each level's sign-off sees only its own part,
-since the partition is run with ideal supplies at its pins, so the two limits
-must sum to the block's 2.5%. The top takes most of the budget because it
+partition's grid to the cell. Each level's sign-off sees only its part, since
+the partition is run with ideal supplies at its pins. The two limits must
+therefore sum to the block's 2.5%. The top takes most of the budget because it
 carries the current of all eight partitions and the SRAMs across the die. The
 design review (DR-9) estimated about 2.7% for such a die fed at one source point
 per bump, which the several source points per bump and the M7 to M9 mesh must
-bring under 2%. A partition of 85 um by 89 um under its own M6 pins drops
-about 0.2%. A project script adds the two levels' worst drops.
+bring under 2%. A partition of 85 um by 89 um under its M6 pins drops about
+0.2%. A project script adds the two levels' worst drops.
 
 Scan
 ----
@@ -790,11 +793,11 @@ Chains follow these rules.
   flops, counted at the first synthesis, and balanced so that the longest chain
   is as short as it can be.
 - The two stages of a synchronizer are stitched one after the other, first stage
-  then second, so the first stage keeps the second as its only load. No chain
-  ends on a first stage, because the scan output would load its possibly
+  then second, so that the first stage keeps the second as its only load. No
+  chain ends on a first stage, because the scan output would load its possibly
   metastable output.
-- ASAP7's scan flop has only an inverted output, so a chain inverts at each
-  flop, and the scan shift simulation accounts for it.
+- Because ASAP7's scan flop has only an inverted output, a chain inverts at
+  each flop. The scan shift simulation accounts for this.
 
 Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after the first global placement. Clock gates take
@@ -803,7 +806,7 @@ in tclk cycles, at most 5 us.
 
 At ``EB_DEPTH`` 10 the partition's first synthesis has 7,990 scan flops, which
 stitch into eight chains of 998 or 999 flops with three lockup latches. The
-top has 17,105 flops of its own, about 535 for each of its 32 chains.
+top itself has 17,105 flops, about 535 for each of its 32 chains.
 
 Threshold voltages and layers
 -----------------------------
@@ -835,9 +838,9 @@ insertion. A build with those cells held to LVT (run record "Channel
 partition: clock gates and muxes held to LVT") lengthened the insertion by
 14 ps on cclk, 24 ps on rclk0 and 48 ps on rclk1. The top pays every
 picosecond of rclk insertion in hold buffers on the PHY inputs, whose budget
-counts from the rclk port, so the partition keeps the SLVT gates and muxes.
-The top has no clock gates, and its two clock muxes are kept from resizing
-and stay LVT.
+counts from the rclk port. The partition therefore keeps the SLVT gates and
+muxes. The top has no clock gates, and its two clock muxes are kept from
+resizing and stay LVT.
 
 .. list-table::
    :header-rows: 1
@@ -999,8 +1002,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3bbb4fe. The first full pass of both levels to GDS
-and sign-off called for no RTL change: its misses were met in the constraints,
-the flow and the testbench, and the top's synthesized size, which only a
-different design of the aligner's slot arrays would change, stays an open item.
+and sign-off called for no RTL change. Its misses were met in the constraints,
+the flow and the testbench. The top's synthesized size, which only a different
+design of the aligner's slot arrays would change, stays an open item.
 A later RTL change needs a reason from a sign-off report, a review finding or
 a failing test, named in its commit.

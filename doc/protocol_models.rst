@@ -45,11 +45,11 @@ advances in cclk cycles. The scheduler issues at most one tag a cycle, new or
 reissued, and the tracker and the PHY see it in the same cycle. The PHY returns
 bursts in issue order, at most one a cycle, each at an age chosen at issue
 within the return window, or later as a fault. The tracker follows the Tag
-tracker section of the interface specification: a timeout, a burst before the
+tracker section of the interface document. A timeout, a burst before the
 oldest tag's window, a burst with no tag outstanding and a lane error start the
-fail phase, which fails one tag a cycle with ``burst_hold`` high, and the drain
-phase drops bursts until the last failed tag's window has closed. The model
-starts in the fail phase with no tag outstanding, as after a core reset.
+fail phase, which fails one tag a cycle with ``burst_hold`` high. The drain
+phase then drops bursts until the last failed tag's window has closed. The
+model starts in the fail phase with no tag outstanding, as after a core reset.
 
 A message that its receiver does not expect is an error: a record for a read
 whose slot holds data, a reissue request for a read that is not outstanding or
@@ -78,10 +78,10 @@ tracker full.
      - 16, 48
    * - latest arrival of a late burst (age)
      - 4 (``WINDOW_END + 2``)
-     - not stated
+     - ``WINDOW_END + 8`` (the lateness margin)
    * - PHY faults per run (late burst, lane error)
      - 1
-     -
+     - any
    * - L2 return buffer entries
      - 1
      - up to 64
@@ -97,15 +97,15 @@ hole lookup on the registered tag, the release decision, the holding buffer with
 its one-cycle read latency and the old word returned for a read on the edge
 that writes the same slot, the read of the next oldest slot, the L2 output
 register, the reissue queue, and the credit counter behind the registered credit
-input. The only bypass is the one the plan states: a good record that belongs to
-the oldest slot goes from the input register to the L2 output register. The
-only stalls are a missing credit and a hole at the oldest slot. The
-environment issues tags and returns records for the oldest tag in flight with
-any status and hold level, and returns credits only for words that L2 has
+input. The only bypass is the one that the plan states. A good record that
+belongs to the oldest slot goes from the input register to the L2 output
+register. The only stalls are a missing credit and a hole at the oldest slot.
+The environment issues tags and returns records for the oldest tag in flight
+with any status and hold level, and returns credits only for words that L2 has
 taken.
 
 The registered copies of the oldest slot's tag and state that the design keeps
-for timing are modelled by reading the table directly, which gives the same
+for timing are modeled by reading the table directly, which gives the same
 value in every cycle. The model has 2 slots, 2 tag values, a read limit of 2, an
 attempt limit of 2 and one L2 return buffer entry.
 
@@ -190,12 +190,11 @@ failed tag that is a few cycles late is then taken by the new read, with its
 own good EDC status (variant 5). With windows of 1 to 2 and of 2 to 3 cycles,
 the model drops every burst up to age ``WINDOW_END + 2`` and returns wrong
 data marked good for a burst at age ``WINDOW_END + 3``. The margin does not
-grow with ``WINDOW_START``. The interface specification then stated no
-lateness bound for the PHY, and the plan's late-burst test (1 to 3 cycles past
-the window) reaches the unsafe range when the delayed burst belongs to a tag
-that arrived during a fail phase. The interface specification now settles this
-with a
-lateness margin: a burst may arrive up to ``LATE_MARGIN`` cycles after its
+grow with ``WINDOW_START``. The interface document then stated no lateness
+bound for the PHY, and the plan's late-burst test (1 to 3 cycles past the
+window) reaches the unsafe range when the delayed burst belongs to a tag that
+arrived during a fail phase. The interface document now settles this with a
+lateness margin. A burst may arrive up to ``LATE_MARGIN`` cycles after its
 window closes (8 in the design), and both the quiet time that ends the fail
 phase and the drain are lengthened by that margin. Lengthening the drain alone
 is not enough, because tags kept during the drain then open their windows
@@ -208,7 +207,7 @@ whenever the window is wider than the issue interval (variant 4). This is the
 reason for the PHY rule that every read gets exactly one burst, and the design
 relies on it.
 
-A reissue must not count against the 64-read limit (variant 6): with two reads
+A reissue must not count against the 64-read limit (variant 6). With two reads
 outstanding and a hole at the oldest slot, a scheduler that holds the reissue
 back until a read is released waits forever. A permanent fault is released
 only by the attempt limit (variants 1 and 7).
@@ -220,12 +219,12 @@ the edge, so that a buffered word reaches the L2 output register in the second
 cycle after its write and ``l2_valid`` is seen in the third. The read of the
 oldest held slot is launched in every cycle, not only after a release, because
 a word buffered while no credit is available is otherwise never read (variant
-4). A buffer release and the bypass never meet in one cycle, which the model
-asserts: the bypass needs a hole or no slot at the head, a buffer release needs
-held data there.
+4). A buffer release and the bypass never meet in one cycle, and the model
+asserts this. The bypass needs a hole or no slot at the head, and a buffer
+release needs held data there.
 
-The models rest on these assumptions, which the interface specification does
-not state:
+The models rest on these assumptions, which the interface document does not
+state:
 
 - A tag is not reused while its read is between first issue and release.
   Holes are matched by tag alone.

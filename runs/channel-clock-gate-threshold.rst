@@ -1,8 +1,8 @@
 Channel partition: clock gates and muxes held to LVT
 ====================================================
 
-The plan's threshold table had every clock gate and clock mux in LVT. The RTL
-instantiates them so (``ICGx1_ASAP7_75t_L`` in ``rra_clock_gate``,
+The threshold table of the design plan had all clock gates and clock muxes in
+LVT. The RTL instantiates them so (``ICGx1_ASAP7_75t_L`` in ``rra_clock_gate``,
 ``AO22x2_ASAP7_75t_L`` in ``rra_clock_mux``), but the partition's repair sizes
 them like any other cell. In the signed-off partition 77 of the 100 gates and
 all four muxes are SLVT:
@@ -25,11 +25,11 @@ all four muxes are SLVT:
    * - ``AO22x2_ASAP7_75t_SL`` (clock muxes)
      - 4
 
-A trial build held them to LVT: the SLVT clock gates were barred from every
-stage's repair and the four mux cells were kept as the RTL has them. It ran
-``make views gds-channel`` in a build folder of its own on the sources of
-commit c954707 with that change, synthesis to GDS in 66 s at eight threads.
-The clock report after the trees (``7_clock_report.log``, SS):
+A trial build held them to LVT. The SLVT clock gates were barred from the
+repair of each stage, and the four mux cells were kept as the RTL has them. It
+ran ``make views gds-channel`` in a separate build folder on the sources of
+commit c954707 with that change, synthesis to GDS in 66 s at eight threads. The
+clock report after the trees (``7_clock_report.log``, SS):
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ The clock report after the trees (``7_clock_report.log``, SS):
 
 Each gate and mux sits in the first levels of its tree, so its threshold moves
 the whole domain. The rclk insertion grew by 24 to 48 ps, and the top pays it
-in hold buffers on every PHY input, because the PHY budget counts from the rclk
-port (run record "Top level: hold buffers by cause"). The design keeps the
-SLVT gates and muxes, and the plan's threshold table now says so with this
-reason. The trial was judged at the clock tree and was not signed off.
+in hold buffers on each PHY input, because the PHY budget counts from the rclk
+port (run record "Top level: hold buffers by cause"). The design keeps the SLVT
+gates and muxes, and the threshold table of the design plan now says so, with
+this reason. The trial was judged at the clock tree and was not signed off.

@@ -14,8 +14,8 @@ routing.
 The first build, with hold repaired at SS alone, copied the cclk clock mux
 (``clone_1_u_cclk_mux_u_mux``, an SLVT ``AO22x2``), which then stood outside
 ``rra_clock_mux``. Copies of gates in the clock network are now barred, and
-the trees came out tighter. Hold at SS alone then left misses at TT and FF, so
-hold is now repaired at both corners in one session.
+the trees came out tighter. Because hold at SS alone then left misses at TT
+and FF, hold is now repaired at both corners in one session.
 
 .. list-table::
    :header-rows: 1

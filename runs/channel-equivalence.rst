@@ -2,7 +2,7 @@ Channel partition: equivalence with the RTL
 ===========================================
 
 The first comparison of the synthesized netlist with the RTL ended with no
-answer after 1,200 s. The checker's own diagnosis asked for the resets, and
+answer after 1,200 s. The checker's diagnosis asked for the resets, and
 with ``cclk_rst_n``, ``phy_rst_n`` and ``ring_rst_n`` held low for eight
 cycles (``scan_mode`` low with them, since it holds every reset synchronizer
 released) it still ended without an answer after 600 s. It named 264 points
@@ -12,12 +12,12 @@ The checker's lines are kept with the tool notes in ``tools/``.
 
 The lane join reads the elastic buffers. The reference writer's findings name
 six sources of x, among them ``u_buffer_l0.read_data``,
-``u_buffer_l1.read_data`` and the capture units' ``read_valid``: a read of the
+``u_buffer_l1.read_data`` and the capture units' ``read_valid``. A read of the
 10-entry buffer and of the 6-entry valid line with an index past the end gives
 x in the RTL. The job required the netlist to match every value that such an
 x may take, which no netlist can. The recipe now lets an x of the reference
-take any value where the findings name one, and prints those findings. That
-an index never passes the end is not proved here and is left to the testbench.
+take any value where the findings name one, and prints those findings. That no
+index passes the end is not proved here and is left to the testbench.
 
 With that change the proofs took seconds, with the resets named (17 s) and
 without them (16 s). The jobs name no reset, since the claim then holds from
@@ -66,4 +66,4 @@ as cells, and since several clocks are compared at once, glitches on clocks
 and resets are not looked for.
 
 What was not run: a comparison of the netlist after the clock tree, and the
-register-by-register comparison that sign-off's own ``equiv`` check makes.
+register-by-register comparison that the ``equiv`` check of sign-off makes.

@@ -36,9 +36,10 @@ reset synchronizer stages (14 set/reset flops) among the registers.
 
 Each entry of a lane's buffer adds about 134 flops (128 data bits, two EDC
 flags and the stamp), so one step of depth costs about 270 flops and 440
-cells for the partition. Every depth stays far below the planned 22,000 placed
-cells, so the size is the register count of the RTL and the plan's estimate
-should be corrected to about 17,000 placed cells before the clock tree.
+cells for the partition. All three depths stay far below the planned 22,000
+placed cells. The size follows the register count of the RTL, and the estimate
+of the plan should be corrected to about 17,000 placed cells before the clock
+tree.
 
 Depth 12, which would come nearest the estimate, failed at scan stitching:
 
@@ -50,13 +51,13 @@ Depth 12, which would come nearest the estimate, failed at scan stitching:
    Error: scan_stitch.tcl, 65 8526 scan flops need more than 8 chains of 1000
 
 Eight chains of at most 1,000 flops hold 8,000 flops, and depth 11 would need
-about 8,260. Depth 10 is therefore the deepest that fits, with 7,990 scan
-flops in chains of 999, 999, ... and 997, and it is the depth nearest the
-estimate. It leaves room for only 10 more flops, so any growth of the RTL
-makes depth 9 (about 7,720 flops) the choice. Depth 10 is not a power of two,
-and the elastic buffer's RTL already uses a cyclic Gray code for it. The
-layout runs below passed ``CHANNEL_PARAMETERS=EB_DEPTH=10`` to make while the
-RTL default was still 8; the default has been 10 since.
+about 8,260. Depth 10 is therefore the deepest that fits, with 7,990 scan flops
+in chains of 999, 999, ... and 997, and it is the depth nearest the estimate.
+It leaves room for only 10 more flops, and any growth of the RTL makes depth 9
+(about 7,720 flops) the choice. Depth 10 is not a power of two, and the elastic
+buffer's RTL already uses a cyclic Gray code for it. The layout runs below
+passed ``CHANNEL_PARAMETERS=EB_DEPTH=10`` to make while the RTL default was
+still 8. The default has been 10 since.
 
 SLVT cells were 5.6% of the cells at depth 8 after synthesis and about 1% after
 placement, far inside the 35% limit.

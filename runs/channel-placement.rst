@@ -2,7 +2,7 @@ Channel partition: placement at depth 10
 ========================================
 
 ``make place views picture-channel CHANNEL_PARAMETERS=EB_DEPTH=10`` ran the
-partition's own stages in the place-and-route tool: floorplan (outline, pins
+partition's stages in the place-and-route tool: floorplan (outline, pins
 by interface, taps every 25 um, grid on M1, M2, M5 and M6 with pins on M6),
 scan swap, timing-driven global placement, chains stitched by location, port
 buffers, electrical repair, setup repair on placed wires and detailed
@@ -36,18 +36,18 @@ timing is at SS with the 5% derates and the setup uncertainty of the SDC.
      - not run (routing belongs to the next stage)
 
 The worst core path is the output register to ``burst_data`` under its 650 ps
-output budget, so no path is long because of the RTL at this stage. The
-crossing bounds are met with room: the Gray pointer buses reach their first
-synchronizer stage in at most 154 ps against 500 ps, and the resets in at most
-162 ps against 900 ps.
+output budget, which means that no path is long because of the RTL at this
+stage. The crossing bounds are met with room. The Gray pointer buses reach
+their first synchronizer stage in at most 154 ps against 500 ps, and the resets
+in at most 162 ps against 900 ps.
 
 Early sign-off
 --------------
 
 ``signoff run ... --early build/channel/placed.def`` gave SIGNOFF PARTIAL with
 lock, placement (taps), exceptions, constrained and sdc passing. The first
-attempt failed ``sdc`` on every port, because the partition's configuration
-had no ``[[timing.port]]`` entries for the budgets that the SDC sets; they were
+attempt failed ``sdc`` on every port, because the partition's configuration had
+no ``[[timing.port]]`` entries for the budgets that the SDC sets. They were
 added to ``signoff/rra_channel.layout.toml``. The run used a design description
 written under ``build/channel/so_cfg``, since ``designs/rra_channel.json`` does
 not exist yet, and it must be repeated with the committed one.
@@ -71,19 +71,19 @@ Budgets count from the mean clock arrival at the partition's registers.
    * - ``sched_tag*`` inputs
      - 500 ps after cclk
      - the tag pipe's last register at the top, with its wire of up to about
-       170 um, takes about half a cycle; the partition keeps 411 ps to its
+       170 um, takes about half a cycle, and the partition keeps 411 ps to its
        first register
    * - ``burst_*`` outputs
      - 650 ps
      - the partition's output register sits at the north edge and needs about
-       150 ps to the pin; the top keeps 650 ps for the hop to the aligner's
+       150 ps to the pin, the top keeps 650 ps for the hop to the aligner's
        input register, and a longer hop gets a repeater stage in the RTL
    * - ``ring_*``
      - 2.0 ns in and out, ring_clk
      - the top's ring budget, since nodes pass frames register to register
    * - ``scan_out`` (func)
      - 470 ps after cclk
-     - not functional; half a cycle keeps the path short
+     - not functional, and half a cycle keeps the path short
    * - all data ports (shift)
      - 2.0 ns in and out, tclk
      - the ring's share of the 5 ns shift clock
@@ -104,7 +104,7 @@ Equivalence
 
 ``make equiv-channel CHANNEL_PARAMETERS=EB_DEPTH=10`` compared the synthesized
 netlist with the RTL under free registers and ended with no answer after
-1,200 s on four threads, which counts as a failure (the checker's own lines
-are kept under tools/excerpts). Nine points stayed open. The next attempt names the three resets in the job
-and pairs registers by name, which synthesis keeps. The placed netlist (with
-scan) has not been compared yet.
+1,200 s on four threads, which counts as a failure (the checker's lines are
+kept under ``tools/excerpts``). Nine points stayed open. The next attempt names
+the three resets in the job and pairs registers by name, which synthesis keeps.
+The placed netlist (with scan) has not been compared yet.

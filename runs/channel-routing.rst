@@ -3,7 +3,7 @@ Channel partition: routing, GDS and timing views
 
 ``make route gds-channel views`` takes the partition from the clock tree
 database to a routed, filled layout, its GDS and the views for the top. Each
-stage is a script of its own under ``flow/channel`` and saves a database:
+stage is a separate script under ``flow/channel`` and saves a database:
 
 .. list-table::
    :header-rows: 1
@@ -37,26 +37,26 @@ stage is a script of its own under ``flow/channel`` and saves a database:
      - ``final.gds``
 
 From the clock tree database to the GDS the stages take about a minute at
-eight threads. The run repeated exactly at four and at eight threads.
+eight threads. The run gave the same results at four and at eight threads.
 
 Global routing
 --------------
 
 The partition is far from crowded. With the platform's reduction of 0.25 on
-every layer, global routing used 23% of the derated capacity (M3 29%, M2 13%),
+each layer, global routing used 23% of the derated capacity (M3 29%, M2 13%),
 the tightest 2.3 um window reached 56% of what detailed routing can fill, and
-the overflow of the first routes (33 tracks) was cleared. A try with 0.5 on
-M2, 0.4 on M3 and 0.2 above left more than four times that overflow after the
-first routes (143 tracks) and gained nothing at the tightest window (57%), so
-0.25 stayed. Setup after global routing read +110 ps, as after the clock
-trees, and hold -2.4 ps.
+the overflow of the first routes (33 tracks) was cleared. A try with 0.5 on M2,
+0.4 on M3 and 0.2 above left more than four times that overflow after the first
+routes (143 tracks) and gained nothing at the tightest window (57%). The
+reduction of 0.25 was kept. Setup after global routing read +110 ps, as after
+the clock trees, and hold -2.4 ps.
 
 Detailed routing started with no overflow and setup met, and ended clean
 after five iterations (1,307 violations in the first, none in the sixth),
-with 119,865 um of wire and 203,364 vias, in 4 s. ASAP7's technology LEF
-states no antenna rules, so ``check_antennas`` reports 0 violations on the
-global and on the detailed routes. The antenna stage stops the run if that
-ever changes, because the kit has no diode cell. The router's lines are kept
+with 119,865 um of wire and 203,364 vias, in 4 s. ``check_antennas`` reports
+0 violations on the global and on the detailed routes, because ASAP7's
+technology LEF states no antenna rules. The antenna stage stops the run if
+that changes, because the kit has no diode cell. The router's lines are kept
 under ``tools/excerpts``.
 
 Hold margin
@@ -89,7 +89,7 @@ most near ends are scan inputs between neighbouring flops:
      - 57.1%
 
 These counts are from the first routed layout, where the 3 ps shrank to
-+0.23 ps in the flow's own extracted timing and to +0.04 ps at FF in
++0.23 ps in the flow's extracted timing and to +0.04 ps at FF in
 sign-off. On the final layout the functional repair added 927 buffers and the
 shift-mode repair 781 more, and hold came out at +1.35 ps in the flow and
 +1.1 ps in sign-off. The 4 to 6 ps that flat timing at the top loses against

@@ -13,21 +13,21 @@ and two links were found:
          u_ring_node.g_channel.u_link_core.u_ack_sync.stage1$_DFF_P_ is followed by
          u_ring_node.g_channel.u_link_lane1.u_ack_sync.stage2$_DFF_P_; ...
 
-``flow/channel/scan_stitch.tcl`` now pairs every scanned first stage of an
-``rra_sync`` with its own second stage, by instance and bit, and puts the second
-stage on the chain right behind the first, whatever their places. A first
-stage without a scanned partner stops the run, and it did so twice while the
-pairing was written: once on a reset synchronizer's stage, which is not a scan
-flop and is now skipped, and once on the tracker's lane reset synchronizer
-below. Synthesis can give the two
-stages of one synchronizer unlike suffixes (``u_tracker.u_lane_reset_sync``
-has ``stage1$_SDFF_PP1_`` beside ``stage2$_DFF_P_``), so the pairing ignores
-the suffix. The chains are then cut at the nearest of eight equal shares, one
-flop later where a cut would fall inside a pair.
+``flow/channel/scan_stitch.tcl`` now pairs each scanned first stage of an
+``rra_sync`` with its second stage, by instance and bit, and puts the second
+stage on the chain right behind the first, whatever their places. A first stage
+without a scanned partner stops the run. It did so twice while the pairing was
+written, once on a reset synchronizer's stage, which is not a scan flop and is
+now skipped, and once on the tracker's lane reset synchronizer below. Synthesis
+can give the two stages of one synchronizer unlike suffixes
+(``u_tracker.u_lane_reset_sync`` has ``stage1$_SDFF_PP1_`` beside
+``stage2$_DFF_P_``), so the pairing ignores the suffix. The chains are then cut
+at the nearest of eight equal shares, one flop later where a cut would fall
+inside a pair.
 
 The sort by location was also mended. It ordered the flops of a domain by
-their place along the row first and by band second, so a chain ran up and
-down the partition column by column. It now runs band by band in a
+their place along the row first and by band second, and a chain therefore ran
+up and down the partition column by column. It now runs band by band in a
 serpentine, as intended.
 
 ``make place`` followed by ``make check-floorplan LEVEL=channel`` gave:
@@ -63,4 +63,4 @@ serpentine, as intended.
 The figures after the change also include a change of the tag tracker's RTL
 that landed in between (15,528 cells after synthesis against 15,472), so the
 gain in slack cannot be put down to the chain order alone. The run repeated
-exactly at eight threads (the same placed DEF, byte for byte, in two folders).
+at eight threads with the same placed DEF, byte for byte, in two folders.

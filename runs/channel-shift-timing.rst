@@ -32,17 +32,17 @@ the pointer nets ``dont_touch`` before any repair. The exceptions are gone.
 Two more shift-mode findings followed. Flat timing of the routed top found the
 reset from ``cclk_rst_n`` 46 ps late at the far partition's lane reset
 synchronizers, 189 ps of it inside the partition through two hold buffers.
-Shift mode had timed the reset inputs against tclk like data, so hold repair
-padded them. They are now asynchronous in both modes (a bound and no hold
+Shift mode had timed the reset inputs against tclk like data, and hold repair
+had padded them. They are now asynchronous in both modes (a bound and no hold
 check), and the partition takes 300 ps of the top's 941 ps, against 900 ps
 before. Its reset paths are 72 ps long.
 
 A full sign-off run of the partition then found one scan enable pin 2.5 ps
-short of hold in shift mode at TT and 0.1 ps at FF, where the flow repairs
-only SS and FF. A hold margin of 10 ps for all of shift mode took 4,150
-buffers and 59% utilization, over the 58% limit, so that build was dropped.
-scan_en instead enters through one HB4 hold buffer behind its port buffer,
-which its 2 ns budget allows; the margin stays 3 ps (445 hold buffers, 57%).
+short of hold in shift mode at TT and 0.1 ps at FF, where the flow repairs only
+SS and FF. A hold margin of 10 ps for all of shift mode took 4,150 buffers and
+59% utilization, over the 58% limit, and that build was dropped. Instead,
+scan_en enters through one HB4 hold buffer behind its port buffer, which its
+2 ns budget allows. The margin stays 3 ps (445 hold buffers, 57%).
 
-The figures of the partition's final sign-off run are in
-``runs/partition-and-top-signoff.rst``.
+The figures of the partition's final sign-off run are in the run record
+"Partition and top: full sign-off runs of the routed levels".

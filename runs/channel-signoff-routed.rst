@@ -27,31 +27,30 @@ First run
 Every other check that ran passed (lock, placement, size, structure, design,
 grid, lvs, crossings, rtl, parasitics, corners, routing, equiv, coverage,
 bench, power, clocks, exceptions, constrained, sdc, ir and drc). The run was
-stopped in mutants, after 37 minutes, so that the second could start. The
-shift constraints were edited while it was reading them, so its shift-mode
-timing at TT and FF already had the Gray pointer exceptions below and that at
-SS did not.
+stopped in mutants, after 37 minutes, so that the second could start.
+Because the shift constraints were edited while it was reading them, its
+shift-mode timing at TT and FF already had the Gray pointer exceptions below,
+and that at SS did not.
 
 The scan inputs had no port buffer. They are under case analysis in the
 functional constraints, so the placement stage's port buffering leaves them
 out, and they were missing from the list of ports that get their buffer by
 hand. The ninth port was tclk. Its buffer was placed by hand, and setup repair
 then removed it as a buffer that timing did not need. The placement stage now
-buffers the eight scan inputs as well and marks every hand-placed port buffer
-``dont_touch``, so all 15 stay.
+buffers the eight scan inputs as well and marks each hand-placed port buffer
+``dont_touch``, which keeps all 15.
 
-Hold in shift mode was never repaired, since every stage read only the
-functional constraints. In shift mode tclk reaches each register through its
-own domain's tree, whose insertions differ by up to 75 ps (ring_clk 152 ps,
-rclk 223 to 227 ps), and the ports count from the mean arrival of all of
-them. Sign-off named the scan inputs, and the flow's own timing of the same
-layout found misses at the PHY inputs, the reset inputs and the functional
-crossings between domains too. A stage after the functional
-repair on the global routes now reads the shift constraints and repairs hold
-alone (781 buffers). The Gray pointer paths are excepted from hold in shift
-mode, with their reason in the constraints, so that they get no buffers. The
-flow's own timing of the routed layout found 195 ends short in shift mode
-before the stage and none after it.
+Hold in shift mode had not been repaired, since each stage read only the
+functional constraints. In shift mode tclk reaches each register through the
+tree of its domain. These insertions differ by up to 75 ps (ring_clk 152 ps,
+rclk 223 to 227 ps), and the ports count from the mean arrival of all of them.
+Sign-off named the scan inputs, and the flow's timing of the same layout found
+misses at the PHY inputs, the reset inputs and the functional crossings between
+domains too. A stage after the functional repair on the global routes now reads
+the shift constraints and repairs hold alone (781 buffers). The Gray pointer
+paths are excepted from hold in shift mode, with their reason in the
+constraints, so that they get no buffers. The flow's timing of the routed
+layout found 195 ends short in shift mode before the stage and none after it.
 
 Second run
 ----------
@@ -149,17 +148,17 @@ database.
 
 Three checks failed, none of them in the layout:
 
-- gatesim: all 12 runs end with ``BENCH ERROR 1 ring responses came without a
-  request``, on the synthesized netlist as on the routed one and from every
-  start state, while the same runs pass on the RTL. The fault is therefore
+- In gatesim, all 12 runs end with ``BENCH ERROR 1 ring responses came without
+  a request``, on the synthesized netlist as on the routed one and from each
+  start state, while the same runs pass on the RTL. The fault therefore lies
   between the testbench and the netlists, not in routing.
-- mutants: 25 of 30 caught (83.3%, at least 85%), with survivors in the
+- The mutant check caught 25 of 30 (83.3%, at least 85%), with survivors in the
   configuration link's reset value of ``status``, the elastic buffer's
   ``write_open`` condition, the lane join's ``join_open``, the ring node's
   ``op_write`` and the tracker's ``head_early`` compare.
-- record: ``runs/signoff.csv`` held no figures of the partition. The third
-  run (43 minutes, ``--record``) wrote 19 of them and repeated every other
-  verdict, with mutants now open on the project's list:
+- The record check failed because ``runs/signoff.csv`` held no figures of the
+  partition. The third run (43 minutes, ``--record``) wrote 19 of them and
+  repeated all other verdicts, with mutants now open on the project's list:
 
   .. code-block:: text
 
@@ -168,7 +167,7 @@ Three checks failed, none of them in the layout:
              frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Hold at FF stands at +1.1 ps. Flat timing at the top is known to read hold
-inside a block a few ps worse than the block alone, so the partition's
+inside a block a few ps worse than the block alone, and the partition's
 nearest paths, most of them scan inputs between neighbouring flops, may show
 up there. The shift-mode exceptions on the Gray pointer paths rest on the
 claim that scan_en is high while the chains shift, which the constraints do

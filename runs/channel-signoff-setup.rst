@@ -1,16 +1,16 @@
 Channel partition: crossings, early sign-off and the CI flow
-===========================================================
+============================================================
 
 Crossings
 ---------
 
-Sign-off's crossing check searches the final netlist, which does not exist
-yet. It was run on the placed and on the clock tree layouts instead, through a
+Sign-off's crossing check searches the final netlist, which does not exist yet.
+It was run on the placed and on the clock tree layouts instead, through a
 configuration under ``build/channel`` that includes the committed limits and
 function files and a copy of the layout file without its ``[files]`` table, and
-points ``files.def`` at those DEFs (``--only crossings``, 66 to 84 s each). The first run listed 3,336 crossings with
-no entry and drafted 21 entries. ``signoff/rra_channel.layout.toml`` now holds
-ten, each with its reason.
+points ``files.def`` at those DEFs (``--only crossings``, 66 to 84 s each). The
+first run listed 3,336 crossings with no entry and drafted 21 entries.
+``signoff/rra_channel.layout.toml`` now holds ten, each with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -54,10 +54,10 @@ chains that end on a buffer entry were judged as qualified data and failed:
 With the entries in this order the check passed, 14 of 14 items, on the
 placed layout and on the layout after the clock tree. The scan output entry
 is of the scheme other and is printed as not verified. The check judges
-structure only, so Gray coding, pulse widths and the stability of held data
-stay with the testbench. The lane reset also reaches the tag tracker through
-an ``rra_sync`` (``u_tracker.u_lane_reset_sync``), but from the core domain's
-reset synchronizer, so it is no crossing.
+structure only. Gray coding, pulse widths and the stability of held data are
+left to the testbench. The lane reset also reaches the tag tracker through an
+``rra_sync`` (``u_tracker.u_lane_reset_sync``), but it comes from the reset
+synchronizer of the core domain and is therefore no crossing.
 
 Early sign-off
 --------------
@@ -111,5 +111,5 @@ threads, with other jobs on the machine, the times of its outputs gave:
    * - all of ``make ci-channel``
      - 2 min 50 s
 
-Every step passed, and ``make`` ended with status 0. The early sign-off is
+Every step passed, and ``make`` ended with status 0. The early sign-off takes
 most of the time.

@@ -35,11 +35,12 @@ Partition
 
     SIGNOFF PASS rra_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-The lock check has no ``../shared/lock`` beside a clean checkout and is not
-applicable there; the same check in the working tree passed (2 of 2 items).
-The make summary printed ``channel FAIL (SIGNOFF PASS rra_channel: ...)``,
-because its test took only a bare ``SIGNOFF PASS`` line for a pass; commit
-989c70b reads the line with its summary.
+The lock check finds no locked copy of the limits beside a clean checkout and
+is not applicable there. The same check in the working tree passed (2 of 2
+items). The make summary printed
+``channel FAIL (SIGNOFF PASS rra_channel: ...)``, because its test took only a
+bare ``SIGNOFF PASS`` line for a pass. Commit 989c70b reads the line with its
+summary.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +77,9 @@ Top
 Every check with a bar passed, the timing audit's clocks, sdc, constrained and
 exceptions among them, for the first time on the top. The record check
 compares a run's main figures with ``runs/signoff.csv``, which only a run with
-``--record`` writes, and no earlier run's audit had finished, so its four
-figures had never been written. The item stands among the open items with the
-figures of this run.
+``--record`` writes. Because no earlier run's audit had finished, its four
+figures had not been written before. The item stands among the open items with
+the figures of this run.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ figures of this run.
    * - DRC
      - no marker beyond stock-block rules on the deck's windows
    * - LVS, routing
-     - clean; 0 of 135,174 signal nets open, 0 shorts
+     - clean, with 0 of 135,174 signal nets open and 0 shorts
    * - mutants caught, control mutants
      - 28 of 30, 16 of 20
    * - lines and branches covered
@@ -117,14 +118,14 @@ figures of this run.
 Own checks
 ----------
 
-While the top's sign-off ran its audit, the own checks ran once by hand in
-the closing run's build folder (flat timing, Gray spread, clock tree, SLVT
-share, layout figures, the notch check, floorplan check, scan simulation and
-the four-state check), and every one passed; ``make ir-sum`` on the two
-reports gave 2.06% on VDD and 2.20% on VSS against 2.5%. Their figures are in
-the run record "Own checks on the routed levels" and the Gray spread per bus
-in "Gray pointer spread per bus". The make run then ran them again after the
-top's sign-off, and every one passed again (the summary above).
+While the top's sign-off ran its audit, the own checks ran once by hand in the
+closing run's build folder (flat timing, Gray spread, clock tree, SLVT share,
+layout figures, the notch check, floorplan check, scan simulation and the
+four-state check), and all of them passed. ``make ir-sum`` on the two reports
+gave 2.06% on VDD and 2.20% on VSS against 2.5%. Their figures are in the run
+record "Own checks on the routed levels" and the Gray spread per bus in "Gray
+pointer spread per bus". The make run then ran them again after the top's
+sign-off, and all passed again (the summary above).
 
 Hand-off views
 --------------
@@ -132,7 +133,7 @@ Hand-off views
 ``make handoff`` then ran in the same build folder (5 min 21 s at four
 threads) and built both levels' GDS, LEF, Liberty at SS, TT and FF, netlists,
 SPEF and constraints, taking the SPEF and the constraints from both sign-off
-runs, whose layouts are the levels' own. Its check by use passed at every
+runs, whose layouts are the levels' own. Its check by use passed at each
 corner::
 
     view rra_top SS: 5086 netlist pins, 5086 Liberty pins, 5086 abstract pins and 2 supply pins

@@ -9,26 +9,26 @@ after synthesis and rebuilt it byte for byte. Each stage then listed a sum file
 of each input, written by a rule that always runs and rewrites the sum only
 when it changes, so that a new date alone would not count. The sum held the
 file's path as well as its hash (``sha256sum FILE``), and it was named after
-that path. The cached build's sums of its own results were named after the
-path of another build folder, so the sum of ``build/channel/synth/synth.v``
-did not exist yet, and a new sum counts as a change. The floorplan and every later stage ran
-again (their results dated 20:45 to 20:47, synthesis 12:09). The top's stages
-listed their inputs directly and reran on any new date, a fresh checkout
-included.
+that path. The cached build had named the sums of its results after the path of
+another build folder. The sum of ``build/channel/synth/synth.v`` therefore did
+not exist yet, and a new sum counts as a change. The floorplan and all later
+stages ran again (their results dated 20:45 to 20:47, synthesis 12:09). The
+top's stages listed their inputs directly and reran on any new date, a fresh
+checkout included.
 
 Now a sum holds the hash alone, a result's sum is named relative to the build
 folder (``$(BUILD)/sums/build/...``), every stage of both levels lists sums
 (``flow/channel.mk``, ``flow/top.mk``), and results that pattern rules make are
-kept rather than deleted as intermediates. Each writer of a sum uses a
-temporary file of its own, since two makes may check one sum at once. On the
-cached build, a second ``make views gds-channel`` did nothing in 1.1 s. A
-partition rebuilt on unchanged sources, and both levels built from a clean
-checkout, gave the same ``final.def`` byte for byte (partition d5f84cc2, top
-e6a308df as sha256 prefixes). Their GDS files differ from one build to the
-next in the library and structure dates alone (984 bytes of 34 MB for the
-partition), so a GDS is compared by its DEF. The message of commit c954707
-says that the GDS came out byte for byte as well, which was read before the
-rebuilt GDS had been written.
+kept rather than deleted as intermediates. Each writer of a sum uses a separate
+temporary file, since two makes may check one sum at once. On the cached build,
+a second ``make views gds-channel`` did nothing in 1.1 s. A partition rebuilt
+on unchanged sources, and both levels built from a clean checkout, gave the
+same ``final.def`` byte for byte (partition d5f84cc2, top e6a308df as sha256
+prefixes). Their GDS files differ from one build to the next in the library and
+structure dates alone (984 bytes of 34 MB for the partition). A GDS is
+therefore compared by its DEF. The message of commit c954707 says that the GDS
+came out byte for byte as well, which was read before the rebuilt GDS had been
+written.
 
 Run time of make signoff
 ------------------------
@@ -58,23 +58,23 @@ partition's report, and then the own checks. From a clean checkout of commit
      - 02:16
      - 02:41
 
-The run ended inside one working session, started at its beginning: make
-reported 234 min 59 s of wall time (the make summary in the run record
-"Closing sign-off run"). The machine was shared with other runs for parts of it: two
-clean CI runs, the partition's release run, the own checks run once by hand,
-and from 02:19 a run of the top's audit checks with ``--record``.
+The run was started at the beginning of a working session and ended inside it.
+Make reported 234 min 59 s of wall time (the make summary in the run record
+"Closing sign-off run"). The machine was shared with other runs for parts of
+it: two clean CI runs, the partition's release run, the own checks run once by
+hand, and from 02:19 a run of the top's audit checks with ``--record``.
 
 Continuous integration
 ----------------------
 
 ``.ci/run`` from a clean clone with an empty ``HOME`` took 20 min 44 s at
-commit 0759183 and failed there: the top's early sign-off on its synthesized
+commit 0759183 and failed there. The top's early sign-off on its synthesized
 netlist found the scan inputs' bound and hold exception matching no path,
 because the synthesized top has no scan chains of its own and the partitions'
-scan pins are now timed only against tclk, which the functional mode holds
-low. ``make ci`` now runs the benches, coverage and mutants of both levels
-beside the layout half (the partition's flow, its equivalence proof, early
-sign-off and floorplan check, the floorplan check's self-test, and the top's
-early sign-off on its placed layout, where its chains carry the scan inputs'
-paths). No check was dropped. At commit 989c70b the same clean run passed in
-15 min 13 s, with the closing run's top sign-off on the machine beside it.
+scan pins are now timed only against tclk, which the functional mode holds low.
+``make ci`` now runs the benches, coverage and mutants of both levels beside
+the layout half (the partition's flow, its equivalence proof, early sign-off
+and floorplan check, the floorplan check's self-test, and the top's early
+sign-off on its placed layout, where its chains carry the scan inputs' paths).
+No check was dropped. At commit 989c70b the same clean run passed in 15 min
+13 s, with the closing run's top sign-off on the machine beside it.

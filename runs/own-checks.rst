@@ -1,14 +1,14 @@
 Own checks on the routed levels
 ===============================
 
-These checks cover what the sign-off command doesn't measure. Each runs from
+These checks cover what the sign-off command does not measure. Each runs from
 ``make`` on the routed databases or on the sign-off runs' netlists and
 parasitics, and each has a self-test target whose bad inputs must fail. The
 figures below are from the layouts of the closing run (commit 3d5df0a, run
 record "Closing sign-off run"), both rebuilt from a clean checkout byte for
 byte as the working tree's build, on which the checks ran first (flat timing
 and Gray spread with the parasitics of a sign-off extraction of the same
-layout); the closing run's own checks ran them again.
+layout). The own checks of the closing run ran them again.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,8 @@ layout); the closing run's own checks ran them again.
      - 2,572 cclk cycles, none unknown
    * - flat timing of the top with eight partitions, both modes, SS and FF
      - no negative slack
-     - func +31.56 ps setup at SS and +0.62 ps hold at FF; shift +179.48 ps
-       and +0.62 ps; no violating endpoint, none left to sign-off
+     - func +31.56 ps setup at SS and +0.62 ps hold at FF, shift +179.48 ps
+       and +0.62 ps, with no violating endpoint and none left to sign-off
    * - IR drop of the two levels added
      - 2.5%
      - 2.06% on VDD and 2.20% on VSS (partition 0.26% and 0.24%, top 1.80%
@@ -67,21 +67,22 @@ layout); the closing run's own checks ran them again.
 The clock tree script times both levels' netlists flat with their extracted
 parasitics (the partition's by ``read_spef -path`` for each copy) and takes
 each register midway between its early and late arrival, so its skew leaves
-out OCV and pessimism removal. The read pointers' two delay buffers (runs
-record channel-shift-timing) make most of the partition's cclk skew, and a
-skew figure without them is not computed.
+out OCV and pessimism removal. The read pointers' two delay buffers (run
+record "Channel partition: shift-mode timing without exceptions") make most of
+the partition's cclk skew, and a skew figure without them is not computed.
 
 Flat timing judges every path but those of the top's port budgets, whose
 reference is the mean arrival at the top's own registers in sign-off but takes
 in the partitions' registers when the same constraints are read flat. Such a
-path that misses is printed by its ends and left to sign-off; on the closing
-layout none missed. The first flat run on the routed top
-found the reset from ``cclk_rst_n`` 46 ps late at the far partition's lane
-reset synchronizers, which sign-off, timing the partition by its view, could
-not see; it led to the reset changes in runs/channel-shift-timing.rst and
-runs/top-routing.rst.
+path that misses is printed by its ends and left to sign-off. On the closing
+layout none missed. The first flat run on the routed top found the reset from
+``cclk_rst_n`` 46 ps late at the far partition's lane reset synchronizers,
+which sign-off, timing the partition by its view, could not see. It led to the
+reset changes in the run records "Channel partition: shift-mode timing without
+exceptions" and "Top level: routing to GDS".
 
-The self-tests: flat timing 8 cases and Gray spread 4, clock tree, SLVT,
-utilization, channel width and IR sum 19 cases, scan simulation 5 cases,
-bench 8 bad RTL copies, the notch check one injected square, and the hand-off
-check three bad views; all came out as required.
+The self-tests have 8 cases for flat timing and 4 for Gray spread, 19 for the
+clock tree, SLVT, utilization, channel width and IR sum together, and 5 for the
+scan simulation. The bench self-test has 8 bad RTL copies, the notch check one
+injected square and the hand-off check three bad views. All came out as
+required.

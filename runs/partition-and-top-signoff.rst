@@ -4,8 +4,8 @@ Partition and top: full sign-off runs of the routed levels
 ``signoff run`` ran in full on both routed levels in both modes, side by side
 on four cores each, the partition with ``--record``, which wrote its figures
 to ``runs/signoff.csv``. The layouts are those that ``make top-gds`` builds at
-the commit that added this record; the top's power grid was the one with M5
-and M6 every 5.4 um (runs/top-routing.rst).
+the commit that added this record. The top's power grid was the one with M5
+and M6 every 5.4 um (run record "Top level: routing to GDS").
 
 Partition
 ---------
@@ -22,7 +22,7 @@ Partition
    SIGNOFF PASS rra_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Setup slack is +106 ps at SS and hold +0.6 ps at FF, in both modes. The static
-drop is 0.26% with ideal supplies at the M6 pins, power 11.5 mW on the
+drop is 0.26% with ideal supplies at the M6 pins, and power is 11.5 mW on the
 workload. Every other check passed, and the record check was not applicable
 in a recording run. The mutant check caught 28 of 30 and 20 of 20.
 
@@ -49,11 +49,11 @@ coverage, the RTL comparison, crossings, gate-level runs, LVS, grid, power,
 parasitics, electrical, slack, corners, macros, mutants (28 of 30 and 16 of
 20), DRC, routing, levels and goals, and wrote its figures to
 ``runs/signoff.csv``. Worst slack with the partitions as their timing views is
-+15 ps of setup at SS and +9.9 ps of hold at FF; shift mode has +396 ps and
++15 ps of setup at SS and +9.9 ps of hold at FF. Shift mode has +396 ps and
 +9.9 ps. The routing check does not count the router's 170 markers at the
-notch. The IR check draws 407 mW on the workload, 343 mW of it in macros: the
-partitions at their own runs' power and the SRAMs at their Liberty power plus
-the 2.0 mW each that the specification adds.
+notch. The IR check draws 407 mW on the workload, 343 mW of it in macros,
+with the partitions at the power of their own runs and the SRAMs at their
+Liberty power plus the 2.0 mW each that the specification adds.
 
 .. code-block:: text
 
@@ -67,9 +67,9 @@ the 2.0 mW each that the specification adds.
 It is open on the synthesized size and fails the static drop, both listed
 among the open items. The clocks, sdc, constrained and exceptions checks share
 one timing audit session at SS, which had not finished after 60 minutes, three
-times its time-out, and was stopped, so those four checks have no result. The
-configuration now allows ten times the time-out, and those four checks are run
-again on their own.
+times its time-out, and was stopped. Those four checks therefore have no
+result. The configuration now allows ten times the time-out, and those four
+checks are run again separately.
 
 An earlier run on the layout before the last power grid change and the
 listed crossings failed on the crossings configuration (the partitions'
@@ -84,4 +84,5 @@ west end SRAM, 45 um from the nearest VSS bump. That layout is not the one
 signed off here.
 
 The full run on the layout that followed, with M7 to M9 every 5.4 um and the
-bump map a quarter pitch west, is in runs/top-signoff-dense-grid.rst.
+bump map a quarter pitch west, is in the run record "Top: full sign-off run on
+the dense M7 to M9 grid".

@@ -4,11 +4,10 @@ Both levels: slack of every clock after placement
 ``make clock-slack`` timed the placed DEF of each level in both modes at SS,
 with the SDC of the mode, the 5% derates, wires estimated from placement and
 ideal clocks (``scripts/clock_slack.tcl``, run by the place-and-route tool).
-The partition's DEF came from its placement stage (EB_DEPTH 10, chains paired by
-synchronizer stage) and the top's from its placement with the top's own scan
-chains, both up to date with the flow scripts of commit 2c5b6eb
-(make rebuilt neither). The top reads the
-partition through its slow-corner timing view.
+The partition's DEF came from its placement stage (EB_DEPTH 10, chains paired
+by synchronizer stage) and the top's from its placement with the top's own scan
+chains, both up to date with the flow scripts of commit 2c5b6eb (make rebuilt
+neither). The top reads the partition through its slow-corner timing view.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +53,8 @@ partition through its slow-corner timing view.
      - +1,332.1
      - +13.3
 
-Every clock meets setup with room at placement, against the targets of no worse
-than -47 ps on cclk and -50 ps on rclk. The hold figures rest on ideal clocks:
-after the trees, the top's PHY input pins miss hold by up to 170 ps at SS and
+All clocks meet setup with room at placement, against the targets of no worse
+than -47 ps on cclk and -50 ps on rclk. The hold figures rest on ideal clocks.
+After the trees, the top's PHY input pins miss hold by up to 170 ps at SS and
 the shift-mode ring-to-core handshake by up to 776 ps (run record "Top level:
 scan chains and clock trees"), which these figures cannot show.

@@ -221,7 +221,7 @@ Runs
      - 170 at the notch pins
      - 85,027
    * - top, reset trunk, M5 and M6 every 5.4 um (top-routing, partition-and-top-signoff)
-     - sign-off open (size), failed (ir 4.41% and 4.69%), routing, DRC and mutants not finished
+     - sign-off open (size), failed on ir (4.41% and 4.69%) and on clocks, sdc, constrained and exceptions, whose audit had not finished. Routing, DRC and mutants passed.
      - +15 (sign-off, views)
      - 0
      - +9.9 (FF)
@@ -229,7 +229,7 @@ Runs
      - 170 at the notch pins
      - 85,006
    * - top, M7 to M9 every 5.4 um, bumps a quarter pitch west (top-routing, top-signoff-dense-grid)
-     - sign-off open (size; clocks, sdc, constrained and exceptions without result), ir passed at 1.52% and 1.96%
+     - sign-off open (size, and clocks, sdc, constrained and exceptions without result), ir passed at 1.52% and 1.96%
      - +24.7 (sign-off, views)
      - 0
      - +9.9 (FF)
@@ -275,4 +275,4 @@ Runs
      - +9.9 (FF)
      - not read
      - 0 beyond stock (deck), 170 router markers at the notch pins, none in the deck
-     - 16,578
+     - 84,692 (16,578 cells, 68,114 SRAMs)

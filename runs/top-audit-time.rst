@@ -77,8 +77,8 @@ paths of the layout.
 Changes and their effect
 ------------------------
 
-All figures below are on the sign-off's own parasitics of the layout named,
-from a run of ``signoff run ... --only parasitics`` on it.
+All figures below are on the sign-off parasitics of the layout named, from a
+run of ``signoff run ... --only parasitics`` on it.
 
 .. list-table::
    :header-rows: 1
@@ -97,13 +97,13 @@ from a run of ``signoff run ... --only parasitics`` on it.
      - 0.82 to 1.19 s (func: 1.12 to 1.26 s)
 
 The views alone did not shorten the search on the layout that they were
-swapped into. The top rebuilt on them did: its shift repair now sees the
-partition pins, and it padded 263 hold misses there (worst -99.6 ps) that the
+swapped into. The top rebuilt on them did. Its shift repair now sees the
+partition pins and padded 263 hold misses there (worst -99.6 ps) that the
 landed layout kept. Which of the rebuilt layout's differences shortened the
 search was not found. Moving tclk beside cclk, done for the same reason,
 changed the search time no further, but it cut the top's hold buffers from
 19,062 to 17,403 and raised the functional setup slack of the flow's final
-report from +7.65 ps to +20.58 ps, so it stays. Its commit message gave the
+report from +7.65 ps to +20.58 ps, and it was kept. Its commit message gave the
 landed layout as the comparison, which credits it with the gain that the
 rebuild on the new views had already made.
 
@@ -116,5 +116,5 @@ about 01:59, side by side, about 2 h 5 min each, after the timed sessions of
 both modes. The clocks, sdc, constrained and exceptions checks passed, all
 four for the first time on the top, and the whole run took 3 h 1 min. The
 four audit rows left the open items before the run. The run's record check
-failed only because the audit's four figures had never been recorded (open
-item ``rra_top:record``).
+failed only because the audit's four figures had not been recorded before
+(open item ``rra_top:record``).

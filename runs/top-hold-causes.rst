@@ -44,12 +44,12 @@ The PHY inputs take four of every five hold buffers. The PHY's data may change
 at the rclk edge itself at the block's port (the budget's earliest arrival is
 0 ps), while the partition clocks its capture registers at the end of its rclk
 tree, 215 to 232 ps after its rclk pin at SS (partition clock report,
-``7_clock_report.log``). Every PHY input is delayed by about that much, on the
+``7_clock_report.log``). Each PHY input is delayed by about that much, on the
 top's side of the partition pin, in five to six buffers. The budget is the
 specification's and stays as it is.
 
 The L2 outputs lost nearly all of theirs when tclk moved beside cclk (run
-record "Top level: timing audit time"): their shift-mode hold counts from the
+record "Top level: timing audit time"). Their shift-mode hold counts from the
 mean tclk arrival, and the shorter common path brought the registers behind the
 ports nearer that mean. The scan inputs gained theirs when the partition views
 took the tclk arcs (run record "Top level: shift-mode paths through the
@@ -62,7 +62,7 @@ A shorter rclk insertion to the capture registers would save about one buffer
 on each of the 2,576 PHY inputs for every 40 to 45 ps. The partition's clock
 gates and muxes held to LVT lengthened it by 24 to 48 ps instead (run record
 "Channel partition: clock gates and muxes held to LVT"), so they stay SLVT. A
-branch of its own that clocks the capture registers ahead of the rest of the
+separate branch that clocks the capture registers ahead of the rest of the
 rclk domain would cut at most the domain's skew budget of 80 ps less the 10 to
 12 ps that the tree spends now, and would move the same hold need inside the
 partition, onto the paths from the capture registers to the delay stores and

@@ -41,7 +41,7 @@ Each group's SRAMs 0 and 2 are mirrored (MY), so each pair faces a logic gap
 with its pins, and neighbouring SRAMs stand back to back. The power grid has M1
 and M2 rails, M5 and M6 straps at 10.8 um in the strip and the band, and M7, M8
 and M9 straps at 10.8 um over the whole die, joined to the partitions' M6 pins
-and the SRAMs' M4 pins. ``check_power_grid`` found every shape of VDD and
+and the SRAMs' M4 pins. ``check_power_grid`` found all shapes of VDD and
 VSS connected on the placed layout, run by hand without terminals because the
 bump sources are not set yet.
 
@@ -94,8 +94,8 @@ the placement is legal and setup is met with room.
 The worst paths are inside the aligners (the head slot's hole state and the
 queue counters), from +76 ps. Before setup repair the worst path was the core
 reset into channel 7's partition, at -21 ps against its 941 ps bound, with two
-endpoints under the repair's 10 ps margin. The long hops across the band all meet in one cycle, so
-no channel needs a repeater stage at this stage:
+endpoints under the repair's 10 ps margin. The long hops across the band all
+meet in one cycle, and no channel needs a repeater stage at this stage:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ after the first routes). The busiest layers were M4 (19.0%) and M6 (18.6%),
 and the tightest spot was over channel 6's SRAM 2, at 121% of what detailed
 routing can fill, with 0.5% of the die above 100%.
 
-The router's own lines of this check are kept under tools/excerpts.
+The router's lines of this check are kept under tools/excerpts.
 
 Size
 ----
@@ -149,7 +149,7 @@ Early sign-off
 --------------
 
 ``signoff run signoff/rra_top.toml --early build/top/placed.def`` first failed
-in shift mode: the functional clock ports drive the partitions' clock pins
+in shift mode. The functional clock ports drive the partitions' clock pins
 straight, and the partitions' views tie their registers to those pins, so 18
 inputs had no delay and 32 partition clock pins no clock. Shift mode now holds
 the functional clocks at 0 by case analysis. The run then gave:
@@ -171,7 +171,7 @@ Floorplan check
 ---------------
 
 ``make top-check`` runs the project's floorplan and scan check
-(``scripts/check_floorplan.py``) on the placed top. Every floorplan target
+(``scripts/check_floorplan.py``) on the placed top. All floorplan targets
 passed: pin sides of all 5,086 pins, cclk in the middle third of the die, the
 partitions R0 in channel order 6.48 um above the south edge, channels of
 10.42 um, 16 SRAMs MY and 16 R0, and the keep-outs around the 40 macros. The
@@ -190,5 +190,6 @@ Not checked here
 The clock tree, routing, the SRAM clock offset, hold at the fast corner and the
 top's own scan chains (64 to 95, tied off in the RTL) are not built yet. Shift
 mode at the top holds the functional clock ports at 0, because the partitions'
-views relate their pins to the functional clocks only, so the partitions'
-shift-mode paths are not timed at the top until a view of that mode exists.
+views relate their pins to the functional clocks only. The partitions'
+shift-mode paths are therefore not timed at the top until a view of that mode
+exists.

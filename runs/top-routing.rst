@@ -6,8 +6,8 @@ repair on the global routes in the functional and then the shift mode,
 detailed routing on M2 to M7, fill, an ECO on the extracted routes in each
 mode, the final database and parasitics, and the KLayout merge with the
 partition's GDS. Each stage reads the last one's database. The runs below
-used eight threads. Slack is the flow's own final report, both corners,
-extracted wires.
+used eight threads. Slack is taken from the flow's final report at both
+corners, on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,8 @@ extracted wires.
      - +14
      - +10
      - 24,700
-     - the full sign-off run in ``runs/partition-and-top-signoff.rst``
+     - the full sign-off run in the run record "Partition and top: full
+       sign-off runs of the routed levels"
    * - M7, M8 and M9 every 5.4 um
      - +16
      - +10
@@ -57,7 +58,7 @@ the port and the ring's registers after 123 ps. The shift-mode hold repair then
 padded every ring-to-core path by up to 900 ps, and the same buffers broke
 the functional bound of those crossings (-1,656 ps). tclk now runs from its
 port buffer on the west edge to a root beside the cclk root, which feeds the
-top's clock mux, and along a trunk of its own beside the cclk trunk to the
+top's clock mux, and along a separate trunk beside the cclk trunk to the
 partitions' tclk pins. The ring mux takes tclk from partition 0's leaf through
 three BUFx4, because the ring's registers still came 70 ps (SS) to 90 ps (FF)
 before the core's. Shift-mode hold repair now adds 700 to 1,500 buffers.
@@ -73,13 +74,13 @@ nets. The partitions' pins come at 254 ps (SS, estimated) and the skew over the
 hierarchy is 72 ps.
 
 The partition's PHY inputs need about 100 ps of hold at SS at their pins,
-because its registers see rclk after its own tree while the top counts the
-PHY input delay from the rclk port. Hold repair pads them at the top with
+because its registers see rclk after its clock tree while the top counts
+the PHY input delay from the rclk port. Hold repair pads them at the top with
 the kit's hold buffers, most of the buffers above.
 
 ``cclk_rst_n`` crossed the die through about 40 repair buffers, 821 ps to the
-far partition's pin. It now has a repeated feed and a trunk of its own, so
-flat timing meets the 941 ps bound at every partition.
+far partition's pin. It now has a repeated feed and a separate trunk, and
+flat timing meets the 941 ps bound at all partitions.
 
 Routing
 -------
@@ -87,8 +88,8 @@ Routing
 Global routing ends with some overflow on the adjusted capacity (117 to 297
 tracks, none short of free tracks) and detailed routing converges to 170
 markers, all end-of-line spacing between the pins on the notch's two inner
-edges and the notch, which the router counts as an obstruction. The sign-off
-run's own routing check decides whether they count.
+edges and the notch, which the router counts as an obstruction. The routing
+check of sign-off decides whether they count.
 
 Power grid
 ----------
@@ -98,8 +99,8 @@ VDD and 10.0% on VSS against 2.0%, worst at the SRAMs (y = 137 um) and 7 to 9%
 at the cells of the SRAM row, with less than 2% next to the partitions. The
 SRAMs' M4 pins met one 0.12 um M5 strap each, at 0.463 ohm a square. M5 and M6
 now come every 5.4 um, M5 at 0.312 um, and each SRAM has its own M5 straps
-every 2.16 um. M5 and M6 carry 6% and 9% of their tracks in signal wire, so
-the denser grid costs little routing.
+every 2.16 um. M5 and M6 carry 6% and 9% of their tracks in signal wire, and
+the denser grid therefore costs little routing.
 
 The full sign-off run on that grid measured 4.41% on VDD and 4.69% on VSS,
 still worst at the SRAM row, whose band draws about 5 W/mm2. M7 now comes every
@@ -108,7 +109,8 @@ the grid generator, whose limit is 2 um there). The bump map moved a quarter
 pitch west, VDD columns at 12.5 um plus multiples of 50 um and VSS at 37.5 um,
 because the worst VSS drop sat at the west end SRAM, 45 um from the nearest VSS
 bump. A sign-off run of the ir check alone on that layout measured 1.52% on VDD
-and 1.96% on VSS against 2.0%, so with the partition's 0.26% and 0.24% the sum
-is 1.78% and 2.20% against 2.5%. The flow's final report gives +16 ps of setup
+and 1.96% on VSS against 2.0%. With the partition's 0.26% and 0.24%, the sum is
+1.78% and 2.20% against 2.5%. The flow's final report gives +16 ps of setup
 and +10 ps of hold. The full sign-off run on that layout confirmed the drop and
-passed DRC, routing and timing (runs/top-signoff-dense-grid.rst).
+passed DRC, routing and timing (run record "Top: full sign-off run on the dense
+M7 to M9 grid").

@@ -2,15 +2,16 @@ Top level: scan chains and clock trees
 ======================================
 
 ``make top-place top-check top-cts`` ran the top from a new synthesis through
-scan insertion, placement and the clock trees, with six threads. The
-partitions entered as the abstract and timing views of the routed partition
-(85.05 x 89.10 um, ``EB_DEPTH`` 10), whose SHA-256 sums begin with
-``d33ed752`` for the LEF and ``8e9cba03``, ``efeb0db3`` and ``207ac1cb`` for the
-SS, TT and FF views. The stages read them from a copy under ``build/top``
+scan insertion, placement and the clock trees, with six threads. The partitions
+entered as the abstract and timing views of the routed partition (85.05 x
+89.10 um, ``EB_DEPTH`` 10), whose SHA-256 sums begin with ``d33ed752`` for the
+LEF and ``8e9cba03``, ``efeb0db3`` and ``207ac1cb`` for the SS, TT and FF
+views. The stages read them from a copy under ``build/top``
 (``TOP_CHANNEL_VIEWS``), because the views are make targets of the partition's
 flow, and make rebuilds the partition's stages when their scripts are newer
-than its views. The SRAMs have a typical view only, so every figure on their
-paths is an estimate. Parasitics are estimated from placement throughout.
+than its views. The SRAMs have a typical view only, and all figures on their
+paths are therefore estimates. Parasitics are estimated from placement
+throughout.
 
 Scan
 ----
@@ -38,7 +39,7 @@ pin, and the tie-off of ``scan_out[95:64]`` with its 32 port buffers is removed.
      - 16,908, 545 or 546 a chain
 
 The two ``rra_sync`` stage pairs of the top's ring node are kept together on
-chain 64. ``make top-check`` passes every target:
+chain 64. ``make top-check`` passes all targets:
 
 .. code-block:: text
 
@@ -81,7 +82,7 @@ branches. One is a placed trunk to the eight partition pins, a balanced binary
 tree of BUFx12f along the bottom of the band with a BUFx6f leaf over each pin.
 The other passes the top's clock mux, which is moved beside the root, then a
 chain of five buffers, into the tree builder's tree of the 16,910 flops. The
-64 SRAM clock pins get their own tree from the mux output, with one buffer
+64 SRAM clock pins get a separate tree from the mux output, with one buffer
 ahead of it. ring_clk gets the tree builder's trees on the port net (the
 partitions' pins and the ring mux) and behind the ring mux.
 
@@ -125,7 +126,7 @@ therefore had the top's flops about 100 ps early:
      - 920
 
 A trunk of placed buffers, or taps on the upper levels of the register tree,
-could not reach the SRAM pins early: the placed trunk took about 370 ps at SS,
+could not reach the SRAM pins early. The placed trunk took about 370 ps at SS,
 and the upper nets of the register tree pass the SRAM gaps at a few arrivals
 only, while a tap with a 100 fF leaf slowed the flops below it. A separate tree
 of the tree builder reaches the 64 pins in 270 ps, against 310 to 325 ps for the
@@ -133,11 +134,11 @@ flops, and with the delay chain on the register side the offset lands in the
 plan's range. The tree builder drives each SRAM pin (25 fF) with a BUFx4, which
 gave 84 ps of slew at SS, so the SRAM leaves are swapped for BUFx12f. With the
 faster leaves the offset rose to 166 ps and hold repair took 3,458 buffers on
-the SRAMs' read data, so one buffer ahead of the SRAM tree brings it back near
+the SRAMs' read data. One buffer ahead of the SRAM tree brings it back near
 the planned 150 ps.
 
-Moving the clock mux to the root left ``tclk`` with an 828 ps slew at the mux
-(limit 320 ps), so electrical repair now runs once the trees stand.
+Because moving the clock mux to the root left ``tclk`` with an 828 ps slew at
+the mux (limit 320 ps), electrical repair now runs once the trees stand.
 
 Final figures of the trees, each register's clock pin midway between its early
 and late arrival, and the partitions' flops at their pin's arrival plus the
@@ -204,7 +205,7 @@ under tools/excerpts).
    max_delay/setup group cclk
    u_aligner_ch2.queue_count[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1376.72 1334.96   41.75 (MET)
 
-Worst slack over every endpoint but the partitions' PHY pins, each corner
+Worst slack over all endpoints but the partitions' PHY pins, each corner
 timed with both corners' views loaded:
 
 .. list-table::
@@ -256,7 +257,7 @@ The first runs padded these inputs with more than 20,000 hold buffers before
 the repair stopped at its limit. The nets of the 2,560 PHY inputs are now kept
 out of hold repair, and the miss stands until the budgets of the two levels
 agree on where the PHY input delay counts from. The same paths pass at the
-partition's own level, where its registers give the reference.
+partition level, where its registers give the reference.
 
 Early sign-off
 --------------
@@ -283,13 +284,13 @@ Shift mode after the trees
 
 A check of shift mode on the database after the trees, with both corners loaded
 and the partitions untimed there (their views have no tclk arcs), found setup
-met with 302 ps to spare and hold missed on the configuration handshake between
-the ring and core domains of the top's ring node: 85 ends at SS, worst -776 ps,
-and 138 at FF, worst -477 ps
-(``u_ring_node.g_top.u_link_core.answer_config[0]``). In this mode tclk reaches
+met with 302 ps to spare and hold missed on the configuration handshake
+between the ring and core domains of the top's ring node, at 85 ends at SS
+(worst -776 ps) and at 138 at FF (worst -477 ps,
+``u_ring_node.g_top.u_link_core.answer_config[0]``). In this mode tclk reaches
 the ring mux at the west edge in 40 ps, but the core mux beside the cclk root
-only after 300 ps of repair buffers across the band (FF), and the core tree with
-its delay chain is about 290 ps deeper than the ring tree. The plan allows
+only after 300 ps of repair buffers across the band (FF), and the core tree
+with its delay chain is about 290 ps deeper than the ring tree. The plan allows
 balancing the trees below the muxes or a named exception. Neither is in place,
 and no hold repair was run in shift mode.
 
@@ -299,6 +300,7 @@ Not run or not checked
 Routing, extraction and sign-off timing of the clock trees were not run, and
 the trees' figures rest on placement estimates (clock wires on M5). Setup was
 not repaired at FF, where it has 231 ps to spare. ``tclk`` reaches the clock
-muxes and the partitions' pins through electrical repair only. The early sign-off ran on the placed DEF, not on the DEF after the trees.
-No equivalence check was run on the top's netlists, and no scan shift
-simulation through the top's chains.
+muxes and the partitions' pins through electrical repair only. The early
+sign-off ran on the placed DEF, not on the DEF after the trees. No equivalence
+check was run on the top's netlists, and no scan shift simulation through the
+top's chains.

@@ -3,10 +3,10 @@ Top level: shift-mode paths through the partition pins
 
 The partition's timing views were written from its functional constraints
 alone, so they carried arcs for cclk, rclk0, rclk1 and ring_clk and none for
-tclk. The top's shift mode holds those four clocks low, so its sign-off saw no
-path through a partition pin there: the scan links between the top and the
-partitions, ``scan_en`` and the resets into the partitions were timed only by
-flat timing. On the landed layout (commit f86d0de) flat timing read these
+tclk. Because the top's shift mode holds those four clocks low, its sign-off
+saw no path through a partition pin there. The scan links between the top and
+the partitions, ``scan_en`` and the resets into the partitions were timed only
+by flat timing. On the landed layout (commit f86d0de) flat timing read these
 shift-mode hold misses, all on paths from a clocked input port, which it left
 to sign-off:
 
@@ -32,17 +32,17 @@ Fix
 ``make views`` now writes each corner's view in two sessions, one from each
 mode's constraints (without their port drivers), and
 ``flow/channel/merge_views.py`` adds the shift view's tclk arcs to the
-functional view, with the shift view's table templates under names of their
-own. Each view then holds 1,371 functional and 1,371 shift-mode timing groups.
-The top holds tclk low in its functional mode, as it holds the functional
-clocks low in shift mode, so the tclk arcs stay idle there.
+functional view, with the shift view's table templates under separate names.
+Each view then holds 1,371 functional and 1,371 shift-mode timing groups. The
+top holds tclk low in its functional mode, as it holds the functional clocks
+low in shift mode, so the tclk arcs stay idle there.
 
 With tclk arcs in the views, the top's shift repair on its global routes found
 263 hold misses at partition pins (worst -99.6 ps) and inserted 1,169 hold
-buffers; with tclk also moved beside cclk (run record "Top level: timing audit
-time"), 141 misses and 639 buffers. 166 hold buffers of the closing layout sit
-between the scan input ports and the partitions' scan pins (run record "Top
-level: hold buffers by cause").
+buffers. With tclk also moved beside cclk (run record "Top level: timing audit
+time"), it found 141 misses and inserted 639 buffers. In the closing layout,
+166 hold buffers sit between the scan input ports and the partitions' scan
+pins (run record "Top level: hold buffers by cause").
 
 Flat timing names every path that it leaves to sign-off, and the sign-off run
 of the same layout times those paths through the views.
@@ -52,7 +52,7 @@ After
 
 Flat timing of the closing layout (``make flat-timing LEVEL=top`` on the
 sign-off parasitics of that layout) met every path at both corners in both
-modes, with no violating endpoint and so nothing left to sign-off:
+modes, with no violating endpoint and therefore nothing left to sign-off:
 
 .. list-table::
    :header-rows: 1

@@ -3,10 +3,10 @@ Top: full sign-off run on the dense M7 to M9 grid
 
 ``signoff run signoff/rra_top.toml -j 6 --record`` ran in full on the top that
 ``make top-gds`` builds at commit f86d0de: M7, M8 and M9 every 5.4 um (M8 and
-M9 at 2 um) and the bump map a quarter pitch west (runs/top-routing.rst). The
-partition entered as the signed-off layout and views of
-runs/partition-and-top-signoff.rst. The run wrote its figures to
-``runs/signoff.csv``.
+M9 at 2 um) and the bump map a quarter pitch west (run record "Top level:
+routing to GDS"). The partition entered as the signed-off layout and views of
+the run record "Partition and top: full sign-off runs of the routed levels".
+The run wrote its figures to ``runs/signoff.csv``.
 
 .. code-block:: text
 
@@ -27,17 +27,18 @@ runs/partition-and-top-signoff.rst. The run wrote its figures to
    SIGNOFF FAIL rra_top (not signed off): 23 passed; failed: ir; open: size, clocks, sdc,
      constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
 
-The static drop now meets its limit: 1.52% on VDD at the SRAM of channel 0
-(41.7 um, 137.0 um) and 1.96% on VSS at the last SRAM of channel 7, against
+The static drop now meets its limit, with 1.52% on VDD at the SRAM of channel
+0 (41.7 um, 137.0 um) and 1.96% on VSS at the last SRAM of channel 7, against
 2.0%. The ir check failed only on its open row, which is removed. With the
 partition's 0.26% and 0.24%, ``make ir-sum`` gives 1.77% and 2.20% against
 2.5%. Power on the workload is 408 mW.
 
 With the partitions as their timing views, the worst setup slack is +24.7 ps at
-SS and the worst hold +9.9 ps at FF in the functional mode; shift mode has
+SS and the worst hold +9.9 ps at FF in the functional mode. Shift mode has
 +383 ps and +9.9 ps. DRC, LVS, routing, electrical, crossings, gate-level runs,
-mutants (28 of 30 and 16 of 20, the same survivors as runs/bench-mutants.rst)
-and levels passed, as did the rest but the four below.
+mutants (28 of 30 and 16 of 20, the same survivors as in the run record
+"Testbench against the surviving mutants") and levels passed, as did the rest
+but the four below.
 
 Timing audit
 ------------
@@ -54,20 +55,20 @@ A separate timing session on the same layout and shift constraints measured
 2.7 to 3.3 s for ``find_timing_paths -from`` on each of three PHY inputs, each
 with no path end, and under 10 ms for each L2 output. The audit session, on
 one thread, spent over 3 h on the 2,576 PHY inputs of its first pass without
-finishing them, so with both passes it needs an estimated 7 h.
+finishing them. With both passes it would need an estimated 7 h.
 
 The PHY inputs have no path end in shift mode because the partition's timing
-views are written from its functional constraints and carry arcs only for
-cclk, rclk0, rclk1 and ring_clk, which shift mode holds low. For the same
-reason, sign-off at the top sees no shift-mode path through a partition pin,
-the scan chains' links between the top and the partitions included. Flat
-timing (runs/own-checks.rst) times those paths from both netlists, but reads
-their port budgets against a mean clock arrival that takes in the partitions'
-registers, and leaves them unjudged. It shows hold misses from scan_in,
-scan_en and cclk_rst_n into partition registers, down to -29.2 ps at SS (23
-ends) and -18.7 ps at FF (56 ends), so those paths stay unchecked. Views with
-tclk arcs, written from the partition's shift constraints, would let sign-off
-time them.
+views are written from its functional constraints and carry arcs only for cclk,
+rclk0, rclk1 and ring_clk, which shift mode holds low. For the same reason,
+sign-off at the top sees no shift-mode path through a partition pin, the scan
+chains' links between the top and the partitions included. Flat timing (run
+record "Own checks on the routed levels") times those paths from both netlists,
+but reads their port budgets against a mean clock arrival that takes in the
+partitions' registers, and leaves them unjudged. It shows hold misses from
+scan_in, scan_en and cclk_rst_n into partition registers, down to -29.2 ps at
+SS (23 ends) and -18.7 ps at FF (56 ends). Those paths therefore stay
+unchecked. Views with tclk arcs, written from the partition's shift
+constraints, would let sign-off time them.
 
 Size
 ----
