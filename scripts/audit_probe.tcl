@@ -44,7 +44,7 @@ note "constraints: [seconds {
 note "cells: [llength [get_cells *]], pins: [llength [get_pins -hierarchical *]]"
 note "first full timing update: [seconds {sta::worst_slack_cmd max}] s"
 
-# one search from each sampled input, as a per-port census makes, and the ends it finds
+# one search from each sampled input, as the audit makes it, with the ends it finds
 proc from_port {port} {
   set ends {}
   set time [seconds {set ends [sta::find_timing_paths -path_delay min_max -from [get_ports $port]]}]
@@ -72,7 +72,7 @@ foreach {label pattern} $::env(PROBE_GROUPS) {
   }
 }
 
-# the search between each two clocks, with every end, as a clock census makes
+# searches between each pair of clocks, with all ends, as the audit makes them
 foreach from [all_clocks] {
   foreach to [all_clocks] {
     set ends {}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the plan's floorplan and scan targets."""
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import glob
@@ -389,7 +389,7 @@ def rotate(x, y, orient):
 
 
 def die_edges(points):
-    """Edges of a rectilinear outline with their side; edges off the bounding box belong to the notch."""
+    """Edges of a rectilinear outline with their side, where edges off the bounding box belong to the notch."""
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     left, right, bottom, top = min(xs), max(xs), min(ys), max(ys)
@@ -707,7 +707,7 @@ def check_pin_layers(level, design):
 
 
 def channel_rule(name, width):
-    """Side and x range that the plan gives a partition pin."""
+    """Side and x range allowed for a partition pin."""
     half = width / 2
     if re.match(r'phy_l0_|rclk0$', name):
         return 'south', (0, half), 'the west half (lane 0)'

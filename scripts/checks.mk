@@ -10,7 +10,7 @@ CHECK_TOP_LEFS = $(KIT_LEF_DIR)/fakeregfile_64x64.lef $(or $(TOP_CHANNEL_LEF),$(
 
 .PHONY: check-floorplan check-floorplan-selftest
 
-# a level that is not placed yet fails; LEVEL=channel or LEVEL=top asks for one level alone
+# a level that is not placed yet fails, and LEVEL=channel or LEVEL=top checks one level alone
 check-floorplan:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/check_floorplan.py --level $(LEVEL) \

@@ -14,8 +14,7 @@ if {$level eq "top"} {
   read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 }
 
-# estimated wires of a placed database, written out as a netlist and a parasitics file for the
-# timing session that follows
+# estimated wires of a placed database, written as a netlist and parasitics for the next session
 if {[info exists ::env(CLOCK_ESTIMATE_DB)]} {
   foreach lef $::env(CLOCK_LEFS) {
     read_lef $lef
@@ -45,8 +44,8 @@ if {![link_design -no_black_boxes $design]} {
   exit 1
 }
 
-# ::clock_tree_built stays unset, so the port budgets skip their search of every register, which
-# clock pin arrivals do not need
+# ::clock_tree_built is left unset to skip the port budgets' search of all registers, which clock
+# pin arrivals do not need
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
@@ -114,7 +113,7 @@ proc arrival {pin} {
   expr {($late + $early) / 2}
 }
 
-# register clock pins of a clock grouped by owner: top, a partition instance or sram
+# register clock pins by owner (top, partition instance or sram)
 proc sinks {clock} {
   set groups {}
   foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
@@ -203,7 +202,7 @@ foreach clock $domains {
     continue
   }
 
-  # partition level: cclk and ring_clk held to the partition budget, tclk shown
+  # partition level, cclk and ring_clk against the partition budget and tclk only reported
   if {$level ne "top"} {
     lassign [show "clock $clock" [dict get $groups top] $port_time] first last mean skew
     if {$clock ne "tclk"} {
@@ -212,7 +211,7 @@ foreach clock $domains {
     continue
   }
 
-  # top level: the top's registers, each partition's and all of them together
+  # top level, by owner and over the hierarchy
   set flops {}
   if {[dict exists $groups top]} {
     set flops [dict get $groups top]

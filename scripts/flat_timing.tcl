@@ -112,11 +112,10 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-# the block's own path exceptions, which its timing view leaves out, applied to each copy
-# The block file is read by a recording interpreter, so that only its exceptions and clock
-# definitions are taken. Its port constraints stay with the block, because the top's own
-# constraints and wires replace them. A constraint of another kind on the block's cells
-# would be lost here, so it stops the run.
+# block exceptions, which its timing view leaves out, applied to each copy
+# a recording interpreter reads the block's constraints and keeps only exceptions and clocks
+# port constraints are left out because the top's constraints and wires replace them, and any
+# other constraint on the block's cells stops the run because it would be lost here
 set block_clocks {}
 set block_exceptions {}
 proc record {command args} {
@@ -151,7 +150,7 @@ proc record {command args} {
   return ""
 }
 
-# files outside the project, such as the sign-off helper for port budgets, are not followed
+# files outside the project, such as the sign-off command's port budget procedures, are not followed
 proc follow {file} {
   if {[file pathtype $file] eq "relative" || [string match [pwd]/* $file]} {
     $::reader invokehidden source $file
@@ -324,8 +323,8 @@ if {[llength $open_drivers]} {
   fail "unannotated, [llength $open_drivers] driven nets without parasitics, first [lrange $open_drivers 0 4]"
 }
 
-# The report above misses a net that one file gives only in part, as a top net that runs into
-# a copy, so each wire of the top and of the block must also appear in its own file.
+# the report above misses a net that one file gives only in part (such as a top net that runs
+# into a copy), so each wire of the top and of the block must also appear in its own file
 proc spef_nets {file} {
   set names {}
   set map {}
@@ -382,10 +381,10 @@ if {[info exists ::flat_load_only]} {
 }
 
 # results
-# The top's port budgets count from the mean clock arrival at its own registers, which sign-off
-# measures with the partitions as views. Timed flat, the same constraints take the partitions'
-# registers into that mean, so a path from a clocked input port or to an output port is printed
-# here but judged by sign-off alone. Every other path is judged, the reset ports' bounds among them.
+# port budgets count from the mean clock arrival at the top's registers, as sign-off measures it
+# with the partitions as views, but timed flat that mean takes in the partitions' registers
+# a path from a clocked input port or to an output port is therefore printed here and left to
+# sign-off, and all other paths are judged, reset bounds included
 proc port_budget {path_end} {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]

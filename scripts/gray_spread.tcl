@@ -17,8 +17,8 @@ set prefixes [expr {[llength $copies] ? [lmap copy $copies { string cat $copy / 
 note "[expr {[llength $prefixes] * 4}] buses of $bits bits, late arrivals in ps from the launch clock edge at its port"
 
 # each bit from its pointer register's clock pin to the D pin of its first synchronizer stage
-# Arrivals are read off the late path, so the spread counts the launch clock's arrival at each
-# pointer register as well as its clock-to-output and wire.
+# arrivals are read off the late path, so the spread includes the launch clock's arrival at each
+# pointer register as well as its clock-to-output and wire
 set missed {}
 foreach prefix $prefixes {
   foreach lane {l0 l1} {

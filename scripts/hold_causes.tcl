@@ -24,7 +24,7 @@ proc input_net {inst} {
   return NULL
 }
 
-# a chain's source: the port or the cell output ahead of its first buffer
+# chain source, the port or cell output ahead of its first buffer
 proc source_of {inst} {
   set seen 0
   while {[incr seen] < 1000} {
@@ -52,7 +52,7 @@ proc source_of {inst} {
   return "loop"
 }
 
-# the chain's sinks: the first pins past its last buffer
+# chain sinks, the first pins past its last buffer
 proc sinks_of {inst} {
   set kinds {}
   set waiting [list $inst]

@@ -1,5 +1,4 @@
-# layout targets that sign-off does not measure: clock trees, threshold mix, utilization, channels and
-# the summed IR drop
+# layout targets that sign-off does not measure
 
 LAYOUT_DIR := $(BUILD)/own/layout
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -13,8 +12,8 @@ LAYOUT_TOP_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.def cts.
 
 .PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc notch-drc-selftest hold-causes layout-checks layout-checks-selftest
 
-# routed wires where the level is routed; the top's clock tree database is timed on estimated wires
-# until then, and its lines say so
+# routed wires where a level is routed, and the top's clock tree database on estimated wires
+# until then, as its log lines state
 clock-tree:
 	@mkdir -p $(LAYOUT_DIR)
 	@status=0; for level in $(LEVEL); do \

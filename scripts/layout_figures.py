@@ -19,7 +19,7 @@ class ReadError(Exception):
 
 
 def read_def(path, design):
-    """Units, rows and components of a DEF; the sections that are not needed are passed over."""
+    """Units, rows and components of a DEF, passing over the other sections."""
     units = None
     name = None
     rows = []

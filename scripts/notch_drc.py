@@ -50,7 +50,7 @@ def notch_edges(points):
 
 
 def windows(corner, edges):
-    """Per edge, in pieces of at most PIECE_UM, since the deck slows sharply on a long clip: (name, box)."""
+    """(name, box) pieces of each edge, at most PIECE_UM long because the deck slows sharply on a long clip."""
     found = []
     for start, end in edges:
         horizontal = start[1] == end[1]

@@ -1,5 +1,5 @@
-# flat timing across the hierarchy and the Gray pointer spread, on the sign-off runs' netlists
-# and parasitics; LEVEL=channel or LEVEL=top asks for one level alone
+# flat timing and Gray pointer spread on the sign-off runs' netlists and parasitics
+# LEVEL=channel or LEVEL=top runs one level alone
 
 TIMING_DIR := $(BUILD)/own/timing
 TIMING_THREADS ?= 4
@@ -19,9 +19,9 @@ GRAY_DELAY_LIMIT := 500
 .PHONY: flat-timing gray-spread timing-checks-selftest
 
 # libraries of one corner, all three Vt flavours
-# The clock gates' when conditions are deleted, because a gate whose enable is held high would
-# otherwise pass no edge and leave its registers untimed. Sign-off does the same to their timing
-# arcs, and the power arcs that lose theirs here are not read.
+# the clock gates' when conditions are deleted, because a gate whose enable is held high would
+# otherwise pass no edge and leave its registers untimed (sign-off does the same to their timing
+# arcs, and the power arcs that lose theirs here are not read)
 TIMING_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 timing_lib = $(firstword $(sort $(wildcard $(TIMING_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*)))
 timing_libs = $(foreach vt,RVT LVT SLVT,$(TIMING_DIR)/liberty/$(notdir $(call timing_lib,SEQ,$(vt),$(1))) \
@@ -31,7 +31,7 @@ $(TIMING_DIR)/liberty/%.lib: $(TIMING_LIB_DIR)/%.lib
 	@mkdir -p $(dir $@)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-# one level's design: the partition alone, or the top with every copy of the partition
+# design of one level, the partition alone or the top with all copies of the partition
 timing_top_channel := rra_channel
 timing_top_top := rra_top
 timing_netlists_channel = $(CHANNEL_SIGNOFF_DIR)/layout/final.v
