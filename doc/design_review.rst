@@ -99,7 +99,12 @@ First review
      - major
      - A slot can be released from the buffer from the second edge after its
        write.
-     - Pipeline model variants 0 and 1, ``credits``
+     - Pipeline model variants 0 and 1, ``credits`` (on every channel a lone
+       buffered read gets its one credit from 2 cycles before its record to 2
+       cycles after, or 10 after, and on channels 1 to 7 a reissue fills its
+       hole on the edge that releases the read ahead of it. Each read must
+       reach L2 with its own data in the expected cycle). A copy of the
+       aligner that reads a slot on the edge that writes it fails the run.
      - fixed, model and run pass
    * - DR-6
      - Software sets ``EDC_LATENCY`` to 6. A PHY reset puts the lane copies
@@ -224,7 +229,9 @@ First review
      - The port holds channel and tag until the scheduler accepts. The limit
        counts a read once, from its first issue until its release.
      - ``reissue_contention`` (ready held low up to 12 cycles, offers checked
-       stable and round robin), message model variants 0 and 6
+       stable and round robin, and at its end the oldest of 64 outstanding
+       reads fails and ready stays low for 20 cycles of its offer), message
+       model variants 0 and 6
      - fixed, model and run pass
    * - DR-16
      - During a long PHY reset the reissues fail again, and every read in
@@ -391,6 +398,9 @@ Findings since the reviews
      - Message model variant 4 trips on it. ``alignment`` measures it
        (``full_rate_fault_shifted_releases`` 2,980 at seed 3), and
        ``lone_faults`` shows each such fault detected on a read alone.
+       ``core_reset`` loses a reissue's burst on both lanes, and the read
+       must reach L2 with the next read's data, as the tracker pairs them by
+       time.
      - accepted, not detected
    * - VF-2
      - A tag that arrives during a fail phase is failed, but the PHY still
@@ -404,5 +414,6 @@ Findings since the reviews
        PHY must not deliver a burst later than 8 cycles after its window.
      - Message model variants 0 and 5, ``lone_faults`` (a failed tag's burst
        up to 7 cycles late beside the first read after the phase, and no
-       reissue offer of the channel during the drain)
+       reissue offer of the channel during the drain). A copy of the tracker
+       with a margin of 0 fails the run.
      - fixed, model and run pass

@@ -237,15 +237,17 @@ state:
 Bench cases
 -----------
 
-Each counterexample gives one bench case. Cycles are counted at the aligner's
-input port, where cycle 0 is the cycle in which the record is presented.
+Each counterexample gives one bench case, which is a phase of the testbench run
+named beside it. Cycles are counted at the aligner's input port, where cycle 0
+is the cycle in which the record is presented.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 58 20
 
    * - case
      - sequence and expected result
+     - run
    * - ``credit_after_buffered_write``
      - No credit is available. In cycle 0 a good record of read A is presented
        and L2 returns a credit in the same cycle. A is written to a slot in
@@ -253,40 +255,50 @@ input port, where cycle 0 is the cycle in which the record is presented.
        own data in cycle 4. The slot must have held another read's word
        before, and the credit should be swept from 2 cycles before to 2
        cycles after the record.
+     - ``credits``
    * - ``good_read_behind_head_hole``
      - Credits are available. Read A fails in cycle 0 and becomes the oldest
        slot, and a good record of read B follows in cycle 1. B is held, not
        sent, until A's reissue returns, and L2 then receives A and B in that
        order.
+     - ``edc_retry``
    * - ``buffered_word_waits_for_credit``
      - No credit is available. A good record is buffered, and no other record
        follows. A credit returned 10 cycles later releases the word.
+     - ``credits``
    * - ``release_needs_credit``
      - L2 withholds credits during a stream of records. ``l2_valid`` is never
        high more often than credits were returned.
+     - every run (``credits`` withholds them)
    * - ``late_burst_after_resync``
      - Read A arrives during a fail phase and is failed. Read B arrives in the
        first cycle after the fail phase ends, and A's burst comes 3 cycles
        after A's window closed, inside B's window. Without the lateness
        margin B was returned with A's data marked good. With it, A's burst is
        dropped and B is released with its own data.
+     - ``lone_faults``
    * - ``lost_burst_both_lanes``
      - Two reads fail in the fail phase after reset, and the first reissue's
        burst is lost on both lanes. The second reissue's burst arrives inside
        the first one's window and is returned as its data. The bench reference
        model predicts the pairing by time.
+     - ``core_reset``
    * - ``reissue_at_read_limit``
      - 64 reads are outstanding and the oldest fails. Ready is held low for 20
        cycles and then raised. Every read is released.
+     - ``reissue_contention``
    * - ``persistent_edc_failure``
      - Every burst of one read fails its EDC. The read is issued
        ``ATTEMPT_LIMIT`` times in all and released with ``l2_ch<n>_error``, and
        the reads behind it follow.
+     - ``edc_retry``, ``reissue_contention``
    * - ``slot_overflow``
      - A 65th read is issued while 64 are held. It is dropped and the holding
        buffer overflow bit of ``STATUS`` is set.
+     - ``overflow``
    * - ``credit_overflow``
      - L2 returns a 65th credit. The credit overflow bit of ``STATUS`` is set.
+     - ``ring_registers``
 
 What the models leave out
 -------------------------

@@ -7,7 +7,8 @@ package rra_ref_model;
   // the tracker pairs bursts with tags by time alone until the window shows the loss, and a burst
   // repeated on one lane in the next cycle carries the stamp that the next burst would have had.
   // Either way a lane's half of such a read may come from the burst sent just before or after its
-  // own (neighbors).
+  // own (neighbors). Where the bench knows which burst the tracker pairs with a read whose own
+  // burst was lost, the read must carry exactly that burst's data (paired).
   class read_record;
     logic [7:0] tag;
     logic [255:0] data;
@@ -21,6 +22,8 @@ package rra_ref_model;
     longint launch_ps;
     longint issue_ps;
     logic [255:0] neighbors[$];
+    bit paired;
+    logic [255:0] paired_data;
   endclass
 
   class channel_model;
@@ -29,6 +32,7 @@ package rra_ref_model;
     read_record reads[$];
     longint shifted_releases;
     longint relaxed_releases;
+    longint paired_releases;
     longint released;
     longint errors_released;
     longint worst_latency_ps;
@@ -43,6 +47,7 @@ package rra_ref_model;
       latency_from_ps = 0;
       shifted_releases = 0;
       relaxed_releases = 0;
+      paired_releases = 0;
     endfunction
 
     function int find(logic [7:0] tag);
@@ -74,6 +79,7 @@ package rra_ref_model;
       read.after_reset = 0;
       read.launch_ps = -1;
       read.issue_ps = now_ps;
+      read.paired = 0;
       reads.push_back(read);
     endfunction
 
@@ -160,7 +166,11 @@ package rra_ref_model;
       end else begin
         if (must_fail(0))
           return $sformatf("tag %0d released without error after %0d counted failures of %0d", tag, head.counted, attempt_limit);
-        if (data !== head.data) begin
+        if (head.paired) begin
+          if (data !== head.paired_data)
+            return $sformatf("tag %0d data %h, expected %h from the burst paired with it by time", tag, data, head.paired_data);
+          paired_releases++;
+        end else if (data !== head.data) begin
           if (!head.disturbed || !half_from_neighbors(head, data[127:0], 0) || !half_from_neighbors(head, data[255:128], 1))
             return $sformatf("tag %0d data %h, expected %h", tag, data, head.data);
           shifted_releases++;
@@ -183,6 +193,17 @@ package rra_ref_model;
       if (earlier < 0 || later < 0 || earlier == later) return;
       reads[earlier].neighbors.push_back(reads[later].data);
       reads[later].neighbors.push_back(reads[earlier].data);
+    endfunction
+
+    // the burst of a read lost on both lanes, and the next burst, which the tracker gives to that read
+    function void pair_by_time(logic [7:0] lost_tag, logic [7:0] next_tag);
+      int lost;
+      int next;
+      lost = find(lost_tag);
+      next = find(next_tag);
+      if (lost < 0 || next < 0 || lost == next) return;
+      reads[lost].paired = 1'b1;
+      reads[lost].paired_data = reads[next].data;
     endfunction
 
     function logic [255:0] data_of(logic [7:0] tag);

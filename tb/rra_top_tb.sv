@@ -269,6 +269,12 @@ module rra_top_tb;
   // first issues whose burst is lost on one lane only, counted down per lane
   int lane_losses [CHANNELS][LANES];
 
+  // a reissue whose burst is lost on both lanes, and the read whose burst comes next
+  bit lost_reissue_armed [CHANNELS];
+  logic [7:0] lost_reissue_tag [CHANNELS];
+  bit pairing_pending [CHANNELS];
+  logic [7:0] pairing_tag [CHANNELS];
+
   // phy lanes
   lane_burst_t lane_queue [CHANNELS][LANES][$];
   longint lane_edges [CHANNELS][LANES];
@@ -299,6 +305,14 @@ module rra_top_tb;
   longint releases [CHANNELS];
   longint error_releases [CHANNELS];
   longint issue_to_l2_min_ps [CHANNELS];
+  longint credit_first [CHANNELS];
+  longint credit_last [CHANNELS];
+  int peak_credits [CHANNELS];
+  longint starved_cycles [CHANNELS];
+  longint release_cycle [CHANNELS][256];
+  longint tag_launch_ps [CHANNELS][256];
+  longint rise_ps [64];
+  longint last_rise;
 
   // reissue port
   typedef struct {
@@ -471,6 +485,7 @@ module rra_top_tb;
     launches[n][l]++;
     last_launch_ps[n][l] = now;
     if (l == 0 && burst.attempt == 1) model[n].note_launch(burst.tag, now - RCLK_PS / 2);
+    if (l == 0) tag_launch_ps[n][burst.tag] = now - RCLK_PS / 2;
     if (first_launch_ps[n][l] < 0) first_launch_ps[n][l] = now - RCLK_PS / 2;
   endtask
 
@@ -539,6 +554,7 @@ module rra_top_tb;
     bit lost;
     burst.tag = tag;
     burst.data = model[n].data_of(tag);
+    tag_launch_ps[n][tag] = -1;
     burst.attempt = attempt;
     burst.lost = 1'b0;
     burst.duplicate = 1'b0;
@@ -554,6 +570,10 @@ module rra_top_tb;
         expected_reissues[n].push_back('{tag: tag, since_ps: now + read_delay_ps[n]});
     end
     lost = 1'b0;
+    if (pairing_pending[n]) begin
+      model[n].pair_by_time(pairing_tag[n], tag);
+      pairing_pending[n] = 1'b0;
+    end
     for (int l = 0; l < LANES; l++) begin
       lane_burst_t copy;
       copy = burst;
@@ -565,12 +585,18 @@ module rra_top_tb;
         copy.duplicate = fault_duplicate[n][l];
         copy.late_cycles = fault_late[n][l];
       end
+      if (attempt > 1 && lost_reissue_armed[n] && tag == lost_reissue_tag[n]) copy.lost = 1'b1;
       if (attempt == 1 && lane_losses[n][l] > 0) begin
         copy.lost = 1'b1;
         lane_losses[n][l]--;
         lost = 1'b1;
       end
       lane_queue[n][l].push_back(copy);
+    end
+    if (attempt > 1 && lost_reissue_armed[n] && tag == lost_reissue_tag[n]) begin
+      lost_reissue_armed[n] = 1'b0;
+      pairing_pending[n] = 1'b1;
+      pairing_tag[n] = tag;
     end
     if (attempt == 1 && fault_armed[n]) begin
       fault_armed[n] = 1'b0;
@@ -666,6 +692,7 @@ module rra_top_tb;
       if ($isunknown({l2_tag[n], l2_error[n]}) || (!l2_error[n] && $isunknown(l2_data[n])))
         error($sformatf("channel %0d l2 outputs unknown while valid", n));
       releases[n]++;
+      release_cycle[n][l2_tag[n]] = cclk_cycles;
       if (l2_error[n] === 1'b1) error_releases[n]++;
       index = model[n].find(l2_tag[n]);
       if (index >= 0 && model[n].reads[index].attempts == 1 && !model[n].reads[index].retried
@@ -690,6 +717,8 @@ module rra_top_tb;
       error($sformatf("channel %0d l2 valid unknown", n));
     end
     credit_count[n] -= (l2_valid[n] === 1'b1 ? 1 : 0);
+    if (credit_count[n] > peak_credits[n]) peak_credits[n] = credit_count[n];
+    if (credit_count[n] == 0 && model[n].outstanding() > 0) starved_cycles[n]++;
     while (credit_due[n].size() > 0 && credit_due[n][0] <= cclk_cycles) begin
       credits_owed[n]++;
       void'(credit_due[n].pop_front());
@@ -698,6 +727,10 @@ module rra_top_tb;
     credit_sent[n] = 1'b0;
     if (since_reset < 3) begin
       l2_credit[n] <= 1'b1;
+    end else if (cclk_cycles >= credit_first[n] && cclk_cycles <= credit_last[n] && credits_owed[n] > 0) begin
+      l2_credit[n] <= 1'b1;
+      credit_sent[n] = 1'b1;
+      credits_owed[n]--;
     end else if (credits_owed[n] > 0 && rng.chance(credit_percent[n])) begin
       l2_credit[n] <= 1'b1;
       credit_sent[n] = 1'b1;
@@ -800,6 +833,12 @@ module rra_top_tb;
     offer_channel = channel;
     offer_tag = tag;
   endtask
+
+  // rising cclk edges of the last 64 cycles, by cycle number
+  always @(posedge cclk) begin
+    rise_ps[cclk_cycles % 64] = now_ps();
+    last_rise = cclk_cycles;
+  end
 
   // everything on cclk is driven and sampled on the falling edge. What is sampled there is seen by
   // the design on the next rising edge, which is the time that the checks use.
@@ -939,6 +978,8 @@ module rra_top_tb;
       end
       bucket_ps[n] = 0;
       fault_armed[n] = 1'b0;
+      lost_reissue_armed[n] = 1'b0;
+      pairing_pending[n] = 1'b0;
       disturbed_mode[n] = 1'b0;
     end
   endtask
@@ -1069,6 +1110,8 @@ module rra_top_tb;
       next_tag[n] = 8'(17 * n);
       issued_reads[n] = 0;
       fault_armed[n] = 1'b0;
+      lost_reissue_armed[n] = 1'b0;
+      pairing_pending[n] = 1'b0;
       release_ps[n] = 0;
       phy_reset_from_ps[n] = 0;
       no_offer_from_ps[n] = 0;
@@ -1081,6 +1124,14 @@ module rra_top_tb;
       releases[n] = 0;
       error_releases[n] = 0;
       issue_to_l2_min_ps[n] = -1;
+      credit_first[n] = -1;
+      credit_last[n] = -1;
+      peak_credits[n] = 0;
+      starved_cycles[n] = 0;
+      for (int tag = 0; tag < 256; tag++) begin
+        release_cycle[n][tag] = -1;
+        tag_launch_ps[n][tag] = -1;
+      end
       accepted_reissues[n] = 0;
       rclk_stopped[n] = 1'b0;
       pair_start[n] = 1'b0;
@@ -1328,14 +1379,15 @@ module rra_top_tb;
   endtask
 
   // run 4: credits withheld and returned at every offset around buffered writes and filled holes
+  // The pools are set before power_on, because L2 hands out its pool only during the core reset.
   task automatic test_credits();
-    power_on();
     for (int n = 0; n < CHANNELS; n++) begin
       credit_pool[n] = 1 + n;
       drain_cycles[n] = 1 + n % 3;
       corrupt_percent[n] = 8;
       corrupt_most[n] = 2;
     end
+    power_on();
     start_traffic(8'hff);
     for (int step = 0; step < 12; step++) begin
       for (int n = 0; n < CHANNELS; n++) credit_percent[n] = (step + n) % 3 == 0 ? 0 : 20 + 40 * ((step + n) % 3);
@@ -1344,7 +1396,196 @@ module rra_top_tb;
     for (int n = 0; n < CHANNELS; n++) credit_percent[n] = 100;
     drain(4000, "credit sweep");
     expect_all_reissues("credit sweep");
+    for (int n = 0; n < CHANNELS; n++)
+      if (peak_credits[n] > credit_pool[n] || starved_cycles[n] == 0)
+        error($sformatf("channel %0d held up to %0d credits from a pool of %0d and was out of credits for %0d cycles", n,
+                        peak_credits[n], credit_pool[n], starved_cycles[n]));
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the credit sweep");
+    buffered_credit_offsets();
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the credit offsets");
+  endtask
+
+  // the first rising cclk edge after a time, as a cycle number, from the last 64 edges or ahead
+  // of them at the nominal period
+  function automatic longint first_edge_after(longint time_ps);
+    longint period;
+    period = cclk_low_ps + cclk_high_ps;
+    if (time_ps >= rise_ps[last_rise % 64]) return last_rise + (time_ps - rise_ps[last_rise % 64]) / period + 1;
+    for (longint cycle = last_rise - 63; cycle <= last_rise; cycle++)
+      if (cycle >= 0 && rise_ps[cycle % 64] > time_ps) return cycle;
+    return -1;
+  endfunction
+
+  function automatic bit credit_in_flight(int n);
+    return credit_count[n] != 0 || credit_sent[n] || credit_late1[n] || credit_late2[n];
+  endfunction
+
+  // stop returning credits and spend those that the design holds on reads that pass straight through
+  task automatic withhold_credits(int n);
+    credit_percent[n] = 0;
+    corrupt_percent[n] = 0;
+    wait_cycles(4);
+    issue_request[n] = credit_count[n];
+    for (int cycle = 0; cycle < 400 && (issue_request[n] > 0 || model[n].outstanding() > 0); cycle++) wait_cycles(1);
+    if (credit_in_flight(n) || model[n].outstanding() > 0)
+      error($sformatf("channel %0d still holds credits or reads after spending its credits", n));
+  endtask
+
+  // one new read or reissue, up to its launch on lane 0
+  // The returned time is that of the rclk edge on which the lanes write the burst into their
+  // elastic buffers, EDC_LATENCY + 2 rclk cycles after the edge that takes its data. This is the
+  // lane pipeline as built. A wrong value shows as a release one cycle off below.
+  task automatic wait_launch(int n, logic [7:0] tag, output longint write_ps);
+    for (int cycle = 0; cycle < 100 && tag_launch_ps[n][tag] < 0; cycle++) wait_cycles(1);
+    write_ps = (tag_launch_ps[n][tag] >= 0) ? tag_launch_ps[n][tag] + longint'(edc_latency[n] + 3) * RCLK_PS : -1;
+    wait_cycles(2);
+  endtask
+
+  task automatic issue_one(int n, output logic [7:0] tag, output longint write_ps);
+    issue_request[n] = 1;
+    while (issue_request[n] > 0) wait_cycles(1);
+    tag = model[n].reads[model[n].outstanding() - 1].tag;
+    wait_launch(n, tag, write_ps);
+  endtask
+
+  task automatic wait_released(int n, logic [7:0] tag, int limit);
+    for (int cycle = 0; cycle < limit && model[n].find(tag) >= 0; cycle++) wait_cycles(1);
+    if (model[n].find(tag) >= 0) error($sformatf("channel %0d tag %0d not released within %0d cycles", n, tag, limit));
+  endtask
+
+  // credit_after_buffered_write and buffered_word_waits_for_credit
+  // Edge r takes read A's record into the aligner's input register, and A is alone with no credit
+  // until one credit is sampled on edge r + offset. For offsets below 0 A goes straight through
+  // and l2_valid rises on edge r + 1. Otherwise A is written on edge r + 1 and read on edge
+  // r + 2, and l2_valid rises on edge r + 3 or on the second edge after the credit, whichever is
+  // later. A calibration read with a credit in hand gives r from its own l2_valid, counted from
+  // the first cclk edge after its lanes wrote it. Every slot held another read's word before,
+  // from 64 reads buffered first.
+  localparam int CREDIT_OFFSETS = 6;
+  int offset_trials;
+
+  task automatic credit_window(int n, longint first, longint last);
+    credit_first[n] = first;
+    credit_last[n] = last;
+  endtask
+
+  task automatic calibrate(int n, output longint delay);
+    logic [7:0] tag;
+    longint write_ps;
+    credit_window(n, cclk_cycles + 1, cclk_cycles + 1);
+    wait_cycles(4);
+    issue_one(n, tag, write_ps);
+    wait_released(n, tag, 200);
+    delay = release_cycle[n][tag] - 2 - first_edge_after(write_ps);
+  endtask
+
+  task automatic credit_offset_trial(int n, int offset);
+    logic [7:0] tag;
+    longint write_ps;
+    longint delay;
+    longint record;
+    longint expected;
+
+    calibrate(n, delay);
+
+    // read A
+    if (credit_in_flight(n)) error($sformatf("channel %0d has a credit before read A of offset %0d", n, offset));
+    issue_one(n, tag, write_ps);
+    record = first_edge_after(write_ps) + delay;
+    if (write_ps < 0 || record + offset <= cclk_cycles + 1) begin
+      error($sformatf("channel %0d read A of offset %0d came too early to place its credit", n, offset));
+      credit_window(n, cclk_cycles + 1, cclk_cycles + 1);
+    end else begin
+      credit_window(n, record + offset, record + offset);
+    end
+    wait_released(n, tag, 200);
+    expected = offset < 0 ? record + 2 : (offset < 2 ? record + 4 : record + offset + 3);
+    if (release_cycle[n][tag] != expected)
+      error($sformatf("channel %0d tag %0d with a credit %0d cycles from its record reached l2_valid in cycle %0d, expected %0d",
+                      n, tag, offset, release_cycle[n][tag] - record, expected - record));
+    else
+      offset_trials++;
+  endtask
+
+  task automatic credit_offset_channel(int n);
+    int offsets [CREDIT_OFFSETS] = '{-2, -1, 0, 1, 2, 10};
+    withhold_credits(n);
+
+    // 64 words buffered
+    issue_request[n] = 64;
+    while (issue_request[n] > 0) wait_cycles(1);
+    wait_cycles(60);
+    credit_percent[n] = 100;
+    for (int cycle = 0; cycle < 2000 && model[n].outstanding() > 0; cycle++) wait_cycles(1);
+    withhold_credits(n);
+
+    foreach (offsets[i]) credit_offset_trial(n, offsets[i]);
+    if (credit_pool[n] >= 2) hole_fill_trial(n);
+    credit_percent[n] = 100;
+  endtask
+
+  // Read X waits in the oldest slot for a credit with a hole of read A behind it. Credits sampled
+  // on the edge before the record of A's reissue and on the edge that takes it release X on
+  // edge r + 1, which writes A into its hole and makes it the oldest slot. A is read on edge
+  // r + 2, and l2_valid rises for it on edge r + 3. This needs two credits, more than the pool of
+  // channel 0.
+  int hole_trials;
+
+  task automatic hole_fill_trial(int n);
+    logic [7:0] first_tag;
+    logic [7:0] hole_tag;
+    longint write_ps;
+    longint delay;
+    longint record;
+    int index;
+    calibrate(n, delay);
+    issue_one(n, first_tag, write_ps);
+    forced_plan[n] = 1;
+    issue_one(n, hole_tag, write_ps);
+
+    // A's reissue
+    index = model[n].find(hole_tag);
+    for (int cycle = 0; cycle < 300 && index >= 0 && model[n].reads[index].attempts < 2; cycle++) begin
+      wait_cycles(1);
+      index = model[n].find(hole_tag);
+    end
+    wait_launch(n, hole_tag, write_ps);
+    record = first_edge_after(write_ps) + delay;
+    if (index < 0 || write_ps < 0 || record - 1 <= cclk_cycles + 1) begin
+      error($sformatf("channel %0d reissue of tag %0d came too early or not at all", n, hole_tag));
+      credit_window(n, cclk_cycles + 1, cclk_cycles + 2);
+    end else begin
+      credit_window(n, record - 1, record);
+    end
+    wait_released(n, hole_tag, 200);
+    if (release_cycle[n][first_tag] != record + 2 || release_cycle[n][hole_tag] != record + 4)
+      error($sformatf("channel %0d tags %0d and %0d reached l2_valid in cycles %0d and %0d of the reissue's record, expected 2 and 4",
+                      n, first_tag, hole_tag, release_cycle[n][first_tag] - record, release_cycle[n][hole_tag] - record));
+    else
+      hole_trials++;
+  endtask
+
+  task automatic buffered_credit_offsets();
+    offset_trials = 0;
+    hole_trials = 0;
+    channels_done = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      automatic int channel = n;
+      fork
+        begin
+          credit_offset_channel(channel);
+          channels_done++;
+        end
+      join_none
+    end
+    wait (channels_done == CHANNELS);
+    drain(2000, "credit offsets");
+    if (offset_trials != CHANNELS * CREDIT_OFFSETS || hole_trials != CHANNELS - 1)
+      error($sformatf("only %0d of %0d reads of the credit offsets and %0d of %0d filled holes were released on time",
+                      offset_trials, CHANNELS * CREDIT_OFFSETS, hole_trials, CHANNELS - 1));
+    else if (!finished)
+      $display("credit offsets: %0d lone reads released on time with a credit from 2 cycles before to 10 after their record, and %0d holes filled as they became the oldest slot",
+               offset_trials, hole_trials);
   endtask
 
   // run 5: reissues from many channels against a scheduler that holds ready low, then a sweep of
@@ -1396,6 +1637,36 @@ module rra_top_tb;
     end
     if (!finished) $display("reissue contention: %0d offers checked, longest wait %0d cycles", round_robin_checks, longest_offer_wait);
     slot_sweep();
+    reissue_at_read_limit();
+  endtask
+
+  // reissue_at_read_limit: channel 3 returns its bursts 64 cycles later than usual, with its window
+  // moved to match, so the scheduler has issued all 64 reads when the oldest fails. Ready stays low
+  // for the first 20 cycles of the offer.
+  localparam int LIMIT_CHANNEL = 3;
+
+  task automatic reissue_at_read_limit();
+    int n;
+    int cycle;
+    n = LIMIT_CHANNEL;
+    set_window(n, 80, 112);
+    read_delay_ps[n] += int'(64 * period_ns * 1000.0);
+    longest_offer_wait = 0;
+    ready_percent = 0;
+    forced_plan[n] = 1;
+    issue_request[n] = 64;
+    for (cycle = 0; cycle < 400 && !(sched_reissue_valid === 1'b1 && sched_reissue_channel == 3'(n)); cycle++) wait_cycles(1);
+    if (cycle == 400) error($sformatf("channel %0d offered no reissue at its read limit", n));
+    else if (model[n].outstanding() != 64)
+      error($sformatf("channel %0d had %0d reads outstanding when its oldest failed, not 64", n, model[n].outstanding()));
+    else if (!finished)
+      $display("reissue at the read limit: channel %0d offered its oldest read with 64 outstanding", n);
+    wait_cycles(20);
+    ready_percent = 100;
+    drain(3000, "reissue at the read limit");
+    expect_all_reissues("reissue at the read limit");
+    if (longest_offer_wait < 20) error($sformatf("the reissue at the read limit waited %0d cycles, not 20", longest_offer_wait));
+    expect_status(n, 16'h0000, 16'h0038, "timeout, window and tracker overflow bits after the reissue at the read limit");
   endtask
 
   // Every read of the sweep fails at least once, so each takes the next slot of its channel. A read
@@ -1496,6 +1767,44 @@ module rra_top_tb;
     ring_expect(6, REG_WINDOW_END, 16'd40, 16'h00ff, "channel 5 WINDOW_END after the core reset");
     for (int n = 0; n < CHANNELS; n += 2) expect_status(n, 16'h0000, 16'h0023, "overflow bits after the core reset");
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the core reset");
+    lost_reissue_burst();
+  endtask
+
+  // lost_burst_both_lanes: reads A and B of channels 0 to 3 are failed in the fail phase after a
+  // core reset, and the burst of A's reissue is lost on both lanes. B's reissue follows A's by a
+  // few cycles, so its burst comes while A's tag is the oldest and inside its window, and the
+  // tracker gives it to A, which reaches L2 with B's data marked good. B's tag then times out and
+  // B is reissued once more and returns its own data.
+  localparam int PAIRED_CHANNELS = 4;
+
+  task automatic lost_reissue_burst();
+    longint reissues_before [CHANNELS];
+    longint errors_before [CHANNELS];
+    stop_traffic();
+    for (int n = 0; n < CHANNELS; n++) corrupt_percent[n] = 0;
+    core_reset(40);
+    for (int n = 0; n < CHANNELS; n++) enter_disturbed(n);
+    for (int n = 0; n < PAIRED_CHANNELS; n++) begin
+      reissues_before[n] = accepted_reissues[n];
+      errors_before[n] = error_releases[n];
+      issue_request[n] = 2;
+    end
+    wait_cycles(8);
+    for (int n = 0; n < PAIRED_CHANNELS; n++) begin
+      if (model[n].outstanding() != 2) begin
+        error($sformatf("channel %0d has %0d reads open after the core reset, not 2", n, model[n].outstanding()));
+        continue;
+      end
+      lost_reissue_tag[n] = model[n].reads[0].tag;
+      lost_reissue_armed[n] = 1'b1;
+    end
+    drain(3000, "a reissue lost on both lanes");
+    for (int n = 0; n < PAIRED_CHANNELS; n++) begin
+      if (model[n].paired_releases != 1 || accepted_reissues[n] - reissues_before[n] != 3 || error_releases[n] != errors_before[n])
+        error($sformatf("channel %0d: %0d reads released with the data paired by time, %0d reissues (expected 1 and 3), %0d errors",
+                        n, model[n].paired_releases, accepted_reissues[n] - reissues_before[n], error_releases[n] - errors_before[n]));
+    end
+    if (!finished) $display("lost reissue: on %0d channels the next burst was taken by the read whose burst was lost", PAIRED_CHANNELS);
   endtask
 
   // run 7: PHY reset of channel 3 alone, its rclk stopped, phase and release swept
@@ -1908,6 +2217,54 @@ module rra_top_tb;
     #200;
     drain(2000, "clean traffic after the overflows");
     ring_expect(0, REG_STATUS, 16'h0000, 16'h00ff, "top STATUS after clean traffic");
+    slot_overflow();
+  endtask
+
+  // slot_overflow: every channel holds 64 buffered reads for want of credits, and a 65th read must
+  // be dropped with the holding buffer overflow bit set. The 64 are then released intact, the 65th
+  // never, and traffic afterwards shows that the dropped read left no slot taken.
+  logic [7:0] extra_tag [CHANNELS];
+
+  task automatic slot_overflow_channel(int n);
+    logic [7:0] tag;
+    longint write_ps;
+    withhold_credits(n);
+    issue_request[n] = 64;
+    while (issue_request[n] > 0) wait_cycles(1);
+    read_limit[n] = 65;
+    issue_one(n, tag, write_ps);
+    read_limit[n] = 64;
+    extra_tag[n] = tag;
+    wait_cycles(30);
+  endtask
+
+  task automatic slot_overflow();
+    channels_done = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      automatic int channel = n;
+      fork
+        begin
+          slot_overflow_channel(channel);
+          channels_done++;
+        end
+      join_none
+    end
+    wait (channels_done == CHANNELS);
+    ring_expect(0, REG_STATUS, 16'h00ff, 16'h00ff, "top STATUS after a 65th read on every channel");
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (model[n].outstanding() != 65) error($sformatf("channel %0d has %0d reads open, not 65", n, model[n].outstanding()));
+      if (model[n].find(extra_tag[n]) == 64) model[n].reads.delete(64);
+      else error($sformatf("channel %0d lost track of its 65th read, tag %0d", n, extra_tag[n]));
+      credit_percent[n] = 100;
+    end
+    drain(3000, "64 held reads after a 65th");
+    start_traffic(8'hff);
+    #150;
+    drain(2000, "traffic after a 65th read");
+    for (int n = 0; n < CHANNELS; n++) expect_status(n, 16'h0000, 16'h0038, "timeout, window and tracker overflow bits after a 65th read");
+    ring_write(0, REG_STATUS, 16'h00ff, 16'h0000);
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after clearing the holding buffer overflows");
+    if (!finished) $display("slot overflow: a 65th read dropped on every channel, and the 64 held reads released intact");
   endtask
 
   // run 11: lane skews of 0, 0.5 and 1.0 ns with the cclk phase swept under sustained traffic
