@@ -89,7 +89,9 @@ First review
        pointers, has crossed into cclk. After any reset the tracker drops
        bursts until the first new tag's window opens.
      - ``core_reset``, ``phy_reset`` (11 PHY resets in traffic with rclk
-       stopped)
+       stopped, and 16 in which both lane clocks stop before the reset, so
+       that the write side's flag is left high). A copy whose read side takes
+       that stale flag fails the run.
      - fixed, runs pass
    * - DR-5
      - With no credit, burst B is written to slot 5 on edge m+1 while a credit
@@ -117,8 +119,10 @@ First review
        destination in reset completes with the stored value.
      - ``core_reset`` (``EDC_LATENCY`` 6 and a changed window kept across the
        reset), ``ring_reset`` (``EDC_LATENCY`` 5 across a PHY reset, and a
-       write of 6 during one). ``phy_reset`` keeps the reset values and does
-       not test the refresh.
+       write of 6 during one). ``phy_reset`` keeps the reset values, and its
+       lanes held after a reset must still be refreshed when their clocks
+       return, which a copy whose link completes without the acknowledge
+       fails.
      - fixed, runs pass
    * - DR-7
      - rclk1 runs 0.6 ns behind rclk0 and the PHY reset is released at 0.1 ns.
@@ -312,13 +316,14 @@ configuration to the plan, and these changes were reviewed in the same way.
      - The join opens only after both lanes are out of reset, configured and
        empty together for 8 cclk cycles.
      - ``phy_reset`` sends bursts from 8 to 12 rclk cycles after each release,
-       and ends with a PHY reset on every channel in traffic whose one lane
-       clock restarts 20 to 95 ns after the other's, so that lane is
-       configured that much later. Bursts start on both lanes at the later
-       lane's first edge, and every word after is checked strictly. The run
-       ends with no lane error or overflow allowed in any channel's STATUS.
-       The order in which the lanes are configured is not observed at the
-       ports.
+       and ends with three PHY resets on every channel in traffic, in each of
+       which one lane clock restarts 20 to 110 ns after the other's, so that
+       lane is configured that much later. In the last two both clocks stop
+       before the reset, and each lane is held once. Bursts start on both
+       lanes at the later lane's first edge, and every word after is checked
+       strictly. The run ends with no lane error or overflow allowed in any
+       channel's STATUS. The order in which the lanes are configured is not
+       observed at the ports.
      - fixed, run passes. A copy whose join opens on lane 0 alone fails it
        with mixed lane halves.
    * - SR-3

@@ -1403,6 +1403,7 @@ module rra_top_tb;
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the credit sweep");
     buffered_credit_offsets();
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the credit offsets");
+    stale_head_slot();
   endtask
 
   // the first rising cclk edge after a time, as a cycle number, from the last 64 edges or ahead
@@ -1586,6 +1587,65 @@ module rra_top_tb;
     else if (!finished)
       $display("credit offsets: %0d lone reads released on time with a credit from 2 cycles before to 10 after their record, and %0d holes filled as they became the oldest slot",
                offset_trials, hole_trials);
+  endtask
+
+  // stale_head_slot: read A fails once and then passes, which leaves its tag and one counted
+  // failure in its slot. After 63 more reads buffered behind it and the release of all 64, the
+  // table is empty and its oldest slot is A's again. A's tag is issued once more and fails once
+  // at an attempt limit of 2, so it must be reissued and reach L2 with its data.
+  task automatic stale_head_channel(int n);
+    logic [7:0] tag;
+    logic [7:0] again;
+    longint write_ps;
+    longint reissues_before;
+    longint errors_before;
+    withhold_credits(n);
+    reissues_before = accepted_reissues[n];
+    errors_before = error_releases[n];
+    forced_plan[n] = 1;
+    issue_one(n, tag, write_ps);
+    issue_request[n] = 63;
+    while (issue_request[n] > 0) wait_cycles(1);
+    wait_cycles(60);
+    if (model[n].outstanding() != 64) error($sformatf("channel %0d holds %0d reads without credits, not 64", n, model[n].outstanding()));
+    credit_percent[n] = 100;
+    for (int cycle = 0; cycle < 2000 && model[n].outstanding() > 0; cycle++) wait_cycles(1);
+    if (model[n].outstanding() > 0) begin
+      error($sformatf("channel %0d did not release the 64 reads behind the stale slot", n));
+      return;
+    end
+
+    next_tag[n] = tag;
+    forced_plan[n] = 1;
+    issue_one(n, again, write_ps);
+    if (again != tag) error($sformatf("channel %0d issued tag %0d, not %0d, into the stale slot", n, again, tag));
+    wait_released(n, again, 300);
+    if (accepted_reissues[n] - reissues_before == 2 && error_releases[n] == errors_before) stale_trials++;
+  endtask
+
+  int stale_trials;
+
+  task automatic stale_head_slot();
+    set_attempt_limit(2);
+    stale_trials = 0;
+    channels_done = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      automatic int channel = n;
+      fork
+        begin
+          stale_head_channel(channel);
+          channels_done++;
+        end
+      join_none
+    end
+    wait (channels_done == CHANNELS);
+    drain(2000, "stale oldest slot");
+    expect_all_reissues("stale oldest slot");
+    set_attempt_limit(4);
+    if (stale_trials != CHANNELS)
+      error($sformatf("only %0d of %0d channels released the read in the stale oldest slot without error", stale_trials, CHANNELS));
+    else if (!finished)
+      $display("stale oldest slot: %0d reads issued again into their old slot failed once and were reissued", stale_trials);
   endtask
 
   // run 5: reissues from many channels against a scheduler that holds ready low, then a sweep of
@@ -1935,13 +1995,24 @@ module rra_top_tb;
   // second review SR-2: one lane clock held after the PHY reset while the other runs, so the
   // lane that runs first is configured long before the other. Bursts start on both lanes at the
   // first edge of the later lane, and every word after the reset is checked strictly.
-  task automatic late_lane_reset(int n, int late_lane, int late_ns);
+  // With clocks_first both lane clocks stop two cycles before the reset instead of after it, so
+  // neither write side sees the reset until its clock returns and each keeps its open flag high.
+  // The held lane's configuration refresh then waits for its clock, and its read side must not
+  // take the stale flag.
+  task automatic late_lane_reset(int n, int late_lane, int late_ns, bit clocks_first);
     longint restart;
     wait_streaming(n);
-    phy_rst_n[n] = 1'b0;
-    enter_disturbed(n);
-    #2;
-    rclk_stopped[n] = 1'b1;
+    if (clocks_first) begin
+      enter_disturbed(n);
+      rclk_stopped[n] = 1'b1;
+      #2;
+      phy_rst_n[n] = 1'b0;
+    end else begin
+      phy_rst_n[n] = 1'b0;
+      enter_disturbed(n);
+      #2;
+      rclk_stopped[n] = 1'b1;
+    end
     #30;
     pair_start[n] = 1'b1;
     rclk_lane_held[n][late_lane] = 1'b1;
@@ -1959,21 +2030,27 @@ module rra_top_tb;
                         restart / 1000.0, first_launch_ps[n][l] / 1000.0));
   endtask
 
+  // Round 0 stops the clocks after the reset. Rounds 1 and 2 stop them before it and hold each
+  // lane of every channel once, for 40 to 110 ns, which is longer than the refresh takes to start.
   task automatic late_lane_resets();
-    start_traffic(8'hff);
-    channels_done = 0;
-    for (int n = 0; n < CHANNELS; n++) begin
-      automatic int channel = n;
-      fork
-        begin
-          late_lane_reset(channel, channel < 4 ? 1 : 0, 20 + 25 * (channel % 4));
-          channels_done++;
-        end
-      join_none
+    for (int round = 0; round < 3; round++) begin
+      start_traffic(8'hff);
+      channels_done = 0;
+      for (int n = 0; n < CHANNELS; n++) begin
+        automatic int channel = n;
+        automatic int lane = round == 0 ? (n < 4 ? 1 : 0) : (n + round) % 2;
+        automatic int late_ns = round == 0 ? 20 + 25 * (n % 4) : 40 + 10 * n;
+        fork
+          begin
+            late_lane_reset(channel, lane, late_ns, round > 0);
+            channels_done++;
+          end
+        join_none
+      end
+      wait (channels_done == CHANNELS);
+      #100;
+      drain(4000, round == 0 ? "after PHY resets with one lane clock held" : "after lane clocks lost before a PHY reset");
     end
-    wait (channels_done == CHANNELS);
-    #100;
-    drain(4000, "after PHY resets with one lane clock held");
     for (int n = 0; n < CHANNELS; n++)
       if (error_releases[n] != 0) error($sformatf("channel %0d released %0d reads with error after a lane started late", n, error_releases[n]));
   endtask
@@ -2169,6 +2246,17 @@ module rra_top_tb;
     ring_expect(0, REG_STATUS, 16'h2000, 16'hffff, "top STATUS after 72 credits on channel 5 and 64 on channel 6");
     ring_write(0, REG_STATUS, 16'h2000, 16'h0000);
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after clearing the credit overflow");
+
+    // a write changes its own register only
+    // The windows get low bits that differ from every EDC_LATENCY, and EDC_LATENCY then gets a
+    // value that differs from both windows.
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_window(n, 17, 51);
+      ring_expect(1 + n, REG_EDC_LATENCY, 16'(edc_latency[n]), 16'hffff, "EDC_LATENCY after writes to both windows");
+      set_edc_latency(n, 2);
+      ring_expect(1 + n, REG_WINDOW_START, 16'd17, 16'hffff, "WINDOW_START after a write to EDC_LATENCY");
+      ring_expect(1 + n, REG_WINDOW_END, 16'd51, 16'hffff, "WINDOW_END after a write to EDC_LATENCY");
+    end
   endtask
 
   // run 10: holding buffer and tag tracker overflow, with the scheduler breaking its limit
