@@ -113,8 +113,10 @@ changed.
   was asserted, because the write side clears it on its own clock, and the
   bench stopped clocks only 2 ns after the reset. ``phy_reset`` now ends with
   two more rounds of its late-lane resets, in which both lane clocks stop 2 ns
-  before the reset. Each lane of every channel is held once, 40 + 10n ns after
-  the release on channel n. On a copy limited to channel 1, lane 1, the held
+  before the reset. The integration notes let a lane clock stop while the
+  PHY reset is held, so a clock lost before the reset lies beyond that rule,
+  and these rounds check that the design recovers from it. Each lane of every
+  channel is held once, 40 + 10n ns after the release on channel n. On a copy limited to channel 1, lane 1, the held
   lane's read side opens at once on the stale flag and pointer, and the join
   opens beside it. When the clock returns and the write pointer is cleared,
   the read side pops 14 stale words into the open join, which raises a lane
