@@ -147,11 +147,43 @@ and ``make handoff-selftest`` failed each of its three bad views (a Liberty
 view without a pin, an abstract without a pin, a view without shift-mode
 arcs), as it must.
 
+Record of the audit's figures
+-----------------------------
+
+``signoff run signoff/rra_top.toml --only exceptions,constrained,sdc,clocks
+--record`` then ran in the working tree of commit d9f6257, on the closing
+layouts (the same ``final.def``), and took 126 minutes. All four checks passed
+again, and the run wrote their figures to ``runs/signoff.csv`` (commit
+154d4f6)::
+
+    PASS  exceptions   3 of 3 items passed, 7541 s
+    PASS  clocks       13 of 13 items passed, 7542 s
+    PASS  sdc          38 of 38 items passed, 7558 s
+    PASS  constrained  19 of 19 items passed, 7561 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rra_top:record: remove the row
+    figures: timed_endpoints=1.0102e+05 exceptions=17 excepted_endpoints=506 max_delays_ns=0.941
+
+The record check of that run failed only because the row ``rra_top:record``
+still stood among the open items. The same commit removed it.
+
 Release
 -------
 
-The partition's release run, ``signoff run signoff/rra_channel.toml
---release``, ran in the working tree on the same layout (its ``final.def``
-byte for byte as the closing run's) and ended in SIGNOFF PASS, 28 checks
-passed, the lock among them. The top's release run has not been made, since
-its record item is open.
+The release runs of both levels, ``signoff run signoff/NAME.toml --release``,
+ran side by side in the working tree of commit 505b9b8 on the closing layouts
+(``final.def`` byte for byte the closing run's). That commit also fixed the
+testbench's credit sweep and added the protocol models' missing cases (run
+record "Testbench: credit pools, credit offsets and the read limit"), so both
+runs judged the bench, coverage, mutants and gate-level runs with the new
+bench::
+
+    SIGNOFF PASS rra_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rra_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's run took 29 min 40 s at four cores and the top's 168 min 26 s at
+eight. Their figures are those of the tables above, since the layouts are the
+same, and the top's record check now compared all 21 of its figures
+(``record 21 of 21 items passed``), the audit's four among them. A release run of
+the partition at commit d9f6257, with the bench before the fix, had also ended
+in SIGNOFF PASS.

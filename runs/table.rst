@@ -276,3 +276,27 @@ Runs
      - not read
      - 0 beyond stock (deck), 170 router markers at the notch pins, none in the deck
      - 84,692 (16,578 cells, 68,114 SRAMs)
+   * - top, audit checks with ``--record`` on the closing layout (closing-signoff)
+     - exceptions, clocks, sdc and constrained passed, figures recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+   * - channel, release run at commit 505b9b8 on the closing layout (closing-signoff)
+     - release PASS
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,144
+   * - top, release run at commit 505b9b8 on the closing layout (closing-signoff)
+     - release PASS, 30 checks passed, 168 min
+     - +32.6 (sign-off, views)
+     - 0
+     - +9.9 (FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 84,692 (16,578 cells, 68,114 SRAMs)

@@ -22,7 +22,8 @@ scheduler's notch at the north-east corner.*
 
 Every figure below comes from the closing run, one `make signoff` from a clean
 checkout of commit 3d5df0a (run record "Closing sign-off run"), on the RTL
-frozen at commit 3bbb4fe.
+frozen at commit 3bbb4fe. The release runs of both levels at commit 505b9b8,
+on the same layouts, gave the same figures and ended in SIGNOFF PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,38 +43,44 @@ frozen at commit 3bbb4fe.
 | static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26% on VDD and 0.24% on VSS; top 1.80% and 1.96%; sum 2.06% and 2.20% | closing run, `make ir-sum` |
 | DRC, LVS, routing | clean, no class of DRC error beyond a stock block's | both levels clean; at the notch's pins the kit's deck finds no marker | closing run, runs/top-notch-pins.rst |
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | own check |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16 | closing run |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 16; top 28 and 20 with the bench of commit 9ccf732 | closing run; mutant check alone at 9ccf732 |
 | coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | closing run |
 | cell count | partition 66,000, top 225,000 (1.5 times the plan's) | 15,513 and 74,431 synthesized cells, buffers and ties aside | closing run |
 | power on the sustained workload | none set | 407 mW for the block, at TT | closing run |
 
 ## Status
 
-The partition is signed off. The top is not yet: in the closing run, one
-`make signoff` from a clean checkout of commit 3d5df0a, the partition's sign-off
-ended in SIGNOFF PASS and the top's passed 28 checks, its timing audit's four
-checks among them for the first time, and failed only the check "record". That
-check wants the audit's four figures in `runs/signoff.csv`, which only a run
-with `--record` writes and which no earlier run had measured. The item stands
-in `signoff/pending` with its figures, and a run of the audit's checks with
-`--record` (about 2.5 h) closes it. Every own check passed. The make summary of
-the closing run also printed the partition's line as FAIL, because its test
-took only a bare SIGNOFF PASS line for a pass; commit 989c70b reads the line
-with its summary. Later commits change documents, CI, and checks and records
-of the project's own, not the design, its constraints or its flow.
+Both levels pass their sign-off. The release runs at commit 505b9b8
+(`signoff run signoff/NAME.toml --release`, every check with the release bars)
+ended in SIGNOFF PASS for the partition and the top, on the layouts that the
+closing run built from a clean checkout, and every own check passed in that
+run. The closing run's own verdict for the top was FAIL on the check "record"
+alone, because no earlier run had measured the timing audit's four figures. A
+run of the audit's checks with `--record` wrote them (commit 154d4f6), and the
+open items are now empty. One `make signoff` from a clean checkout that gives
+SIGNOFF PASS at both levels in a single run has not been made since (it takes
+about 4 h), so the design is not yet signed off in that sense.
 
 Closed in the closing work (run records in runs/):
 
 - The partition's timing views carry the shift-mode tclk arcs as well as the
   functional ones, so the top's sign-off times the scan links, `scan_en` and
-  the resets at the partition pins in shift mode (top-shift-views.rst).
+  the resets at the partition pins in shift mode (run record "Top level:
+  shift-mode paths through the partition pins").
 - The top's timing audit ends inside the run: its search from each input took
   4 to 7 s in shift mode on the landed layout and about 1 s on the top rebuilt
-  on the new views (top-audit-time.rst).
+  on the new views (run record "Top level: timing audit time").
 - tclk enters beside cclk, which cut 1,659 hold buffers.
 - The router's 170 markers at the notch's pins break no rule of the kit's deck
-  (top-notch-pins.rst).
-- A stage reruns only on a change of its inputs' content (make-and-runtime.rst).
+  (run record "Top level: router markers at the notch's pins").
+- A stage reruns only on a change of its inputs' content (run record "Make:
+  reruns and run time").
+- The testbench's credit run now uses its small credit pools, and directed
+  phases cover every bench case of the protocol models (commit 505b9b8). After
+  the release, checks for the four control mutants that survived at the top
+  raised the control mutants caught there from 16 to 20 of 20 (commit
+  9ccf732). Its bench, coverage, gate-level and mutant checks passed at both
+  levels with `--only`, and the full sign-off has not run on it.
 
 Known limits, none of them a sign-off item: the top's hold buffers on the PHY
 inputs (14,016 of 17,403, run record "Top level: hold buffers by cause"), the
@@ -81,8 +88,6 @@ M8 and M9 straps' wide-metal spacing that the router reports and the deck
 counts among stock-block rules, traffic outside the PHY rules that is not
 detected (design review VF-1), and the stale-pop guard that the testbench
 cannot tell apart from the join's own close (design review SR-3).
-
-Open items are listed in `signoff/pending`, with their figures.
 
 ## Building and testing
 
@@ -117,14 +122,19 @@ fail.
 
 ## Release
 
-Release 1.0 is the design of commit 3d5df0a, with the figures of the table
-above. The partition's release run (`signoff run signoff/rra_channel.toml
---release`, every check with the release bars, on the same layout in the
-working tree) ended in SIGNOFF PASS with 28 checks passed. The top's release
-run has not been made: a release allows no open item, and the top's record
-item stays open until a run with `--record` has written the audit's figures.
-Until then release 1.0 covers the partition, and the top stands at the
-closing run's figures with that one item open.
+Release 1.0 is the design of commit 505b9b8, with the figures of the table
+above.
+
+| level | release run | result |
+|---|---|---|
+| `rra_channel` | `signoff run signoff/rra_channel.toml --release`, commit 505b9b8 | SIGNOFF PASS, 28 checks passed |
+| `rra_top` | `signoff run signoff/rra_top.toml --release`, commit 505b9b8 | SIGNOFF PASS, 30 checks passed |
+
+Both ran on the layouts of the closing run (run record "Closing sign-off run",
+section Release). No item is open in sign-off. The known limits above stay
+with the release, and the integration notes list them with their figures.
+Commits after 505b9b8 change the testbench and documents, not the design, its
+constraints or its flow.
 
 ## Documents
 
