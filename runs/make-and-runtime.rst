@@ -64,6 +64,13 @@ Make reported 234 min 59 s of wall time (the make summary in the run record
 it: two clean CI runs, the partition's release run, the own checks run once by
 hand, and from 02:19 a run of the top's audit checks with ``--record``.
 
+At commit 331c8ce, which gives the top's sign-off eight cores instead of six,
+the same command from a clean checkout took 211 min 55 s with no other run on
+the machine: the partition to its views and GDS in 1 min 36 s, its sign-off in
+24 min 28 s beside the top's build of 4 min 27 s, the top's sign-off in
+173 min 24 s and the own checks in 12 min 23 s (run record "Closing sign-off
+run").
+
 Continuous integration
 ----------------------
 

@@ -4,11 +4,14 @@ Own checks on the routed levels
 These checks cover what the sign-off command does not measure. Each runs from
 ``make`` on the routed databases or on the sign-off runs' netlists and
 parasitics, and each has a self-test target whose bad inputs must fail. The
-figures below are from the layouts of the closing run (commit 3d5df0a, run
-record "Closing sign-off run"), both rebuilt from a clean checkout byte for
+figures below are from the layouts of the first clean-checkout run (commit
+3d5df0a, run record "Closing sign-off run"), both rebuilt from a clean checkout byte for
 byte as the working tree's build, on which the checks ran first (flat timing
 and Gray spread with the parasitics of a sign-off extraction of the same
-layout). The own checks of the closing run ran them again.
+layout). The own checks of that run ran them again, and those of the closing
+run at commit 331c8ce, on the same layouts, gave the same figures; the
+four-state check then ran the longer bench of commit 505b9b8 (2,755 cycles),
+and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +57,8 @@ layout). The own checks of the closing run ran them again.
      - 8 of 8 partition chains, 96 of 96 top chains
    * - four-state check after reset
      - no unknown control output
-     - 2,572 cclk cycles, none unknown
+     - 2,572 cclk cycles, none unknown (2,755 in the closing run at commit
+       331c8ce)
    * - flat timing of the top with eight partitions, both modes, SS and FF
      - no negative slack
      - func +31.56 ps setup at SS and +0.62 ps hold at FF, shift +179.48 ps

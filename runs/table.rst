@@ -20,7 +20,7 @@ Runs
      - n/a
      - n/a
      - 2,996
-   * - channel, ``EB_DEPTH`` 12 (channel-first-synthesis)
+   * - channel, ``EB_DEPTH`` 12 (run record "Channel partition: first synthesis and elastic buffer depth")
      - failed at scan stitching, 8,526 flops
      - n/a
      - n/a
@@ -44,7 +44,7 @@ Runs
      - 0.10
      - not routed
      - 3,894
-   * - channel, ``EB_DEPTH`` 10, 85.05 x 89.10 um (channel-placement)
+   * - channel, ``EB_DEPTH`` 10, 85.05 x 89.10 um (run record "Channel partition: placement at depth 10")
      - detailed placement, 53% utilization
      - +108
      - 0
@@ -68,7 +68,7 @@ Runs
      - n/a
      - n/a
      - 49,071 (with macros)
-   * - top, scan ports timed against cclk (top-placement)
+   * - top, scan ports timed against cclk (run record "Top level: floorplan and placement")
      - stopped in setup repair
      - -774
      - -40,639
@@ -76,7 +76,7 @@ Runs
      - 0.10
      - n/a
      - n/a
-   * - top, 775.0 x 157.7 um L (top-placement)
+   * - top, 775.0 x 157.7 um L (run record "Top level: floorplan and placement")
      - detailed placement, 68% utilization with macros
      - +76
      - 0
@@ -84,7 +84,7 @@ Runs
      - 0.10
      - not routed
      - 12,684 (cells), 81,144 (with macros)
-   * - channel, synchronizer stage pairs kept on the chains (channel-scan-order)
+   * - channel, synchronizer stage pairs kept on the chains (run record "Channel partition: synchronizer stages on the scan chains")
      - detailed placement, 53% utilization
      - +139
      - 0
@@ -92,7 +92,7 @@ Runs
      - 0.10
      - not routed
      - 3,936
-   * - channel, equivalence, synthesized, resets named (channel-equivalence)
+   * - channel, equivalence, synthesized, resets named (run record "Channel partition: equivalence with the RTL")
      - no answer after 600 s (exit 2), counted as failed
      - n/a
      - n/a
@@ -100,7 +100,7 @@ Runs
      - n/a
      - n/a
      - n/a
-   * - channel, equivalence, synthesized and after global and detailed placement (channel-equivalence)
+   * - channel, equivalence, synthesized and after global and detailed placement (run record "Channel partition: equivalence with the RTL")
      - proved (exit 0), 15 to 16 s each
      - n/a
      - n/a
@@ -108,7 +108,7 @@ Runs
      - n/a
      - n/a
      - n/a
-   * - channel, equivalence of a placed netlist with one gate changed (channel-equivalence)
+   * - channel, equivalence of a placed netlist with one gate changed (run record "Channel partition: equivalence with the RTL")
      - not equivalent (exit 1), as intended
      - n/a
      - n/a
@@ -116,7 +116,7 @@ Runs
      - n/a
      - n/a
      - n/a
-   * - channel, ``make ci-channel`` from an empty folder (channel-signoff-setup)
+   * - channel, ``make ci-channel`` from an empty folder (run record "Channel partition: crossings, early sign-off and the CI flow")
      - early sign-off PARTIAL, 5 passed, 2 min 50 s
      - +139
      - 0
@@ -124,7 +124,7 @@ Runs
      - 0.10
      - not routed
      - 3,936
-   * - channel, clock trees, clock gates copied (channel-clock-tree)
+   * - channel, clock trees, clock gates copied (run record "Channel partition: clock trees")
      - clock trees and repair, 56% utilization
      - +118
      - 0
@@ -132,7 +132,7 @@ Runs
      - 0.10
      - not routed
      - 4,111
-   * - channel, clock trees, no copies, hold at SS (channel-clock-tree)
+   * - channel, clock trees, no copies, hold at SS (run record "Channel partition: clock trees")
      - clock trees and repair, 55% utilization
      - +105
      - 0
@@ -140,7 +140,7 @@ Runs
      - 0.10
      - not routed
      - 4,080
-   * - channel, clock trees, hold at SS and FF (channel-clock-tree)
+   * - channel, clock trees, hold at SS and FF (run record "Channel partition: clock trees")
      - clock trees and repair, 56% utilization
      - +104
      - 0
@@ -148,7 +148,7 @@ Runs
      - 0.10
      - not routed
      - 4,110
-   * - top, scan flops, 32 chains stitched (top-scan-and-clock-tree)
+   * - top, scan flops, 32 chains stitched (run record "Top level: scan chains and clock trees")
      - detailed placement, 69% utilization with macros
      - +70
      - 0
@@ -156,7 +156,7 @@ Runs
      - not routed
      - not routed
      - 82,973 (with macros)
-   * - top, clock trees, trunk and SRAM trunk of placed buffers (top-scan-and-clock-tree)
+   * - top, clock trees, trunk and SRAM trunk of placed buffers (run record "Top level: scan chains and clock trees")
      - clock trees and repair, hold repair stopped at its buffer limit
      - -17
      - -17
@@ -164,7 +164,7 @@ Runs
      - not routed
      - not routed
      - n/a
-   * - top, clock trees, five delay buffers, SRAM tree from the mux (top-scan-and-clock-tree)
+   * - top, clock trees, five delay buffers, SRAM tree from the mux (run record "Top level: scan chains and clock trees")
      - clock trees and repair, 69% utilization with macros
      - +42
      - 0
@@ -172,7 +172,7 @@ Runs
      - not routed
      - not routed
      - 83,103 (with macros)
-   * - channel, routed, first full sign-off (channel-signoff-routed)
+   * - channel, routed, first full sign-off (run record "Channel partition: first full sign-off of the routed layout")
      - routed and filled, sign-off FAIL (scan inputs and tclk unbuffered, shift hold)
      - +117
      - 0
@@ -188,7 +188,7 @@ Runs
      - 0 (global route)
      - 0 (router), 0 beyond stock (deck)
      - 4,214
-   * - channel, read pointers launched later, no shift exceptions (channel-shift-timing)
+   * - channel, read pointers launched later, no shift exceptions (run record "Channel partition: shift-mode timing without exceptions")
      - routed, flow report
      - +109
      - 0
@@ -204,7 +204,7 @@ Runs
      - 0 (global route)
      - 0 (router), 0 beyond stock (deck)
      - 4,144
-   * - top, first route (top-routing)
+   * - top, first route (run record "Top level: routing to GDS")
      - routed, flow report
      - -1,656
      - -34,996
@@ -212,7 +212,7 @@ Runs
      - 8 tracks, none short
      - 170 at the notch pins
      - 85,099
-   * - top, tclk trunk, ECO stages (top-routing)
+   * - top, tclk trunk, ECO stages (run record "Top level: routing to GDS")
      - routed, flow report
      - +15
      - 0
@@ -236,7 +236,7 @@ Runs
      - 258 tracks, none short
      - 0 (sign-off DRC, 250 of 1,248 windows)
      - 85,136
-   * - top, views with tclk arcs, tclk held low in func mode (top-shift-views)
+   * - top, views with tclk arcs, tclk held low in func mode (run record "Top level: shift-mode paths through the partition pins")
      - routed, flow report
      - +7.7
      - 0
@@ -244,7 +244,7 @@ Runs
      - not read
      - 170 at the notch pins
      - not read
-   * - top, tclk beside cclk (top-audit-time)
+   * - top, tclk beside cclk (run record "Top level: timing audit time")
      - routed, flow report
      - +20.6
      - 0
@@ -252,7 +252,7 @@ Runs
      - not read
      - 170 at the notch pins
      - not read
-   * - channel, clock gates and muxes held to LVT (channel-clock-gate-threshold)
+   * - channel, clock gates and muxes held to LVT (run record "Channel partition: clock gates and muxes held to LVT")
      - GDS, judged at the clock tree: rclk insertion 24 to 48 ps longer, not taken
      - not read
      - not read
@@ -260,7 +260,7 @@ Runs
      - not read
      - not checked
      - not read
-   * - channel, closing run from a clean checkout (closing-signoff)
+   * - channel, first clean-checkout run at commit 3d5df0a (run record "Closing sign-off run")
      - sign-off PASS, release PASS
      - +106
      - 0
@@ -268,7 +268,7 @@ Runs
      - not read
      - 0 beyond stock (deck)
      - 4,144
-   * - top, closing run from a clean checkout (closing-signoff)
+   * - top, first clean-checkout run at commit 3d5df0a (run record "Closing sign-off run")
      - sign-off failed on the record of the audit's four figures alone, every other check passed
      - +32.6 (sign-off, views)
      - 0
@@ -276,7 +276,7 @@ Runs
      - not read
      - 0 beyond stock (deck), 170 router markers at the notch pins, none in the deck
      - 84,692 (16,578 cells, 68,114 SRAMs)
-   * - top, audit checks with ``--record`` on the closing layout (closing-signoff)
+   * - top, audit checks with ``--record`` on the closing layout (run record "Closing sign-off run")
      - exceptions, clocks, sdc and constrained passed, figures recorded
      - not read
      - not read
@@ -284,7 +284,7 @@ Runs
      - not read
      - not read
      - n/a
-   * - channel, release run at commit 505b9b8 on the closing layout (closing-signoff)
+   * - channel, release run at commit 505b9b8 on the closing layout (run record "Closing sign-off run")
      - release PASS
      - +106
      - 0
@@ -292,11 +292,27 @@ Runs
      - not read
      - 0 beyond stock (deck)
      - 4,144
-   * - top, release run at commit 505b9b8 on the closing layout (closing-signoff)
+   * - top, release run at commit 505b9b8 on the closing layout (run record "Closing sign-off run")
      - release PASS, 30 checks passed, 168 min
      - +32.6 (sign-off, views)
      - 0
      - +9.9 (FF)
      - not read
      - 0 beyond stock (deck)
+     - 84,692 (16,578 cells, 68,114 SRAMs)
+   * - channel, closing run, ``make signoff`` from a clean checkout of commit 331c8ce (run record "Closing sign-off run")
+     - sign-off PASS, 27 checks passed, 24 min
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,144
+   * - top, closing run, ``make signoff`` from a clean checkout of commit 331c8ce (run record "Closing sign-off run")
+     - sign-off PASS, 29 checks passed, 173 min; every own check passed
+     - +32.6 (sign-off, views)
+     - 0
+     - +9.9 (FF)
+     - not read
+     - 0 beyond stock (deck), none at the notch pins in the deck
      - 84,692 (16,578 cells, 68,114 SRAMs)
