@@ -26,8 +26,10 @@ $(SUMS)/%.sum: FORCE
 
 FORCE:
 
-# results and sums are kept, those that pattern rules make included
-.SECONDARY:
+# no file is intermediate: results and sums are kept, and each stage is judged by its sums alone;
+# .SECONDARY without prerequisites made every file intermediate, and make then judged a stage by the
+# dates of the files behind its sums (a top build after the partition's reran the partition's synthesis)
+.NOTINTERMEDIATE:
 
 -include tools/tools.mk
 -include model/model.mk
