@@ -231,7 +231,8 @@ Survivors 16 and 23 of the all draw remain, with the arguments above. The
 partition's mutant check, its bench, coverage, the four-state runs in the
 simulator and ``make xcheck`` were not run again with the new bench at that
 time. The closing sign-off run at commit 331c8ce then ran every check of both
-levels on this bench: 28 of 30 and 20 of 20 caught at each level, with
+levels on this bench, and the sign-off runs at commit 2c167c6 gave the same
+mutant figures: 28 of 30 and 20 of 20 caught at each level, with
 survivors 16 and 23 at the top and 3 and 15 in the partition, and
 ``make xcheck`` checked 2,755 cclk cycles with no unknown control output (run
 record "Closing sign-off run").

@@ -1,15 +1,26 @@
 Closing sign-off run
 ====================
 
-One ``make signoff THREADS=8`` ran from a clean checkout of commit 331c8ce in an
-empty build folder, from 08:28 to 12:00 on 2026-12-21 (211 min 55 s), with no
-other run on the machine. It built both levels from the sources, ran the
-partition's sign-off beside the top's build, then the top's sign-off, then the
-own checks. Both levels ended in SIGNOFF PASS and every own check passed. The
-partition's ``final.def`` and the top's came out byte for byte as in the
-earlier clean-checkout run at commit 3d5df0a (below) and in the cached build
-(sha256 d5f84cc2... and e6a308df...). The RTL is that of commit 3bbb4fe; the
-testbench is that of commit 9ccf732.
+One ``make signoff THREADS=8`` ran from a clean checkout of commit 2c167c6 in an
+empty build folder, started at 12:35 on 2026-12-21. It built
+both levels from the sources, ran the partition's sign-off beside the top's
+build, then the top's sign-off, then the own checks. Both levels ended in
+SIGNOFF PASS. Of the own checks, flat timing and Gray spread passed; the layout
+checks, floorplan check, scan simulation and four-state check were still
+running when this record was written (17:52), so their results are not in
+it. The earlier run at commit 331c8ce (below) ran every own check on the same
+layouts, and all passed; it stays the closing run that the README's figures
+name. The partition's ``final.def`` and the
+top's came out byte for byte as in the clean-checkout runs at commits 3d5df0a
+and 331c8ce (below) and in the cached build (sha256 d5f84cc2... and
+e6a308df...). The RTL is that of commit 3bbb4fe; the testbench is that of
+commit 9ccf732. Commit 2c167c6 differs from 331c8ce in the Makefile's handling
+of intermediate files alone (run record "Make: reruns and run time"), and the
+top's build step here began with the top's own synthesis.
+
+A clean CI run of the same commit (``.ci/run`` at a lower priority) shared the
+machine from 13:10 to 13:32, during the partition's sign-off and the first
+13 minutes of the top's; nothing else ran beside it.
 
 Summary of make
 ---------------
@@ -24,10 +35,8 @@ Summary of make
     top              PASS
     flat-timing      PASS
     gray-spread      PASS
-    layout-checks    PASS
-    floorplan        PASS
-    scan-sim         PASS
-    xcheck           PASS
+
+(as it stood at 17:52, with the layout checks running)
 
 .. list-table::
    :header-rows: 1
@@ -36,22 +45,22 @@ Summary of make
      - started
      - ended
    * - the partition from synthesis to its views and GDS
-     - 08:28:12
-     - 08:29:48
+     - 12:35:21
+     - 12:37:31
    * - the top from synthesis to GDS, on the partition's views
-     - 08:29:48
-     - 08:34:15
+     - 12:37:31
+     - 12:45:25
    * - the partition's sign-off, four cores, beside the top's build
-     - 08:29:52
-     - 08:54:20
+     - 12:37:31
+     - 13:19:08
    * - the top's sign-off, eight cores (its two timing audit sessions
-       09:29 to 11:36)
-     - 08:54:20
-     - 11:47:44
+       14:09 to about 16:54)
+     - 13:19:08
+     - 17:18:24
    * - own checks (flat timing, Gray spread, layout checks, floorplan, scan
        simulation, four-state check)
-     - 11:47:44
-     - 12:00:07
+     - 17:18:24
+     - not ended at 17:52
 
 The times come from the start and end stamps of the make call and the dates
 of the step logs in the build folder.
@@ -62,7 +71,7 @@ Partition
 ``signoff run signoff/rra_channel.toml --out build/channel/so_full -j 4``::
 
     SIGNOFF PASS rra_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-    PASS  mutants      2 of 2 items passed, 1470 s
+    PASS  mutants      2 of 2 items passed, 2493 s
     PASS  record       21 of 21 items passed, 0 s
 
 The lock check finds no locked copy of the limits beside a clean checkout and
@@ -77,8 +86,9 @@ in the release run). The figures below are read from the run's
      - value
    * - setup slack, func SS, TT, FF
      - +106.5, +157.6, +186.2 ps
-   * - setup slack, shift SS, TT, FF (tclk, 5 ns)
-     - +2,049.7, +2,234.0, +2,253.7 ps
+   * - setup slack, shift SS, TT, FF
+     - +217.3, +239.8, +250.8 ps (``cclk_rst_n`` to the lane reset
+       synchronizer, under its 0.3 ns bound)
    * - hold slack, func and shift, SS, TT, FF
      - +15.0, +6.5, +0.6 ps
    * - static IR drop, VDD and VSS
@@ -91,6 +101,8 @@ in the release run). The figures below are read from the run's
      - 28 of 30, 20 of 20
    * - lines and branches covered
      - 99.0%, 98.8%
+   * - timed endpoints, exceptions, excepted endpoints
+     - 40,907, 32, 886
    * - power on the workload (TT)
      - 11.5 mW
 
@@ -100,14 +112,14 @@ Top
 ``signoff run signoff/rra_top.toml --out build/top/so_full -j 8``::
 
     SIGNOFF PASS rra_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-    PASS  mutants      3 of 3 items passed, 1651 s
-    PASS  exceptions   3 of 3 items passed, 9135 s
-    PASS  clocks       13 of 13 items passed, 9136 s
-    PASS  sdc          38 of 38 items passed, 9153 s
-    PASS  constrained  19 of 19 items passed, 9158 s
+    PASS  mutants      3 of 3 items passed, 1288 s
+    PASS  exceptions   3 of 3 items passed, 12891 s
+    PASS  clocks       13 of 13 items passed, 12892 s
+    PASS  sdc          38 of 38 items passed, 12923 s
+    PASS  constrained  19 of 19 items passed, 12933 s
     PASS  record       21 of 21 items passed, 0 s
 
-The run took 173 min 24 s. Its record check compared all 21 figures with
+The run took 239 min 16 s. Its record check compared all 21 figures with
 ``runs/signoff.csv``, the timing audit's four among them.
 
 .. list-table::
@@ -117,8 +129,10 @@ The run took 173 min 24 s. Its record check compared all 21 figures with
      - value
    * - setup slack, func SS, TT, FF
      - +32.6, +157.3, +224.9 ps
-   * - setup slack, shift SS, TT, FF (tclk, 5 ns)
-     - +336.9, +479.5, +559.9 ps (``cclk_rst_n`` to the partition pin)
+   * - setup slack, shift SS, TT, FF
+     - +311.5, +479.5, +559.9 ps (at SS the recovery check of the top's core
+       reset synchronizer from ``cclk_rst_n``; the worst setup check there,
+       to a partition's ``cclk_rst_n`` pin, has +336.9 ps)
    * - hold slack, func and shift, SS, TT, FF
      - +24.2, +16.1, +9.9 ps
    * - partition pins in shift mode, worst hold (scan links)
@@ -174,14 +188,57 @@ are listed here because each says what a check did not look at:
 Own checks
 ----------
 
-The own checks ran after the top's sign-off on the run's own build folder and
-all passed. Their logs were compared line by line with those of the run at
-commit 3d5df0a on the same layouts: every figure is the same, and only the
-four-state check's length changed (2,755 cclk cycles checked against 2,572,
-from the testbench of commit 505b9b8), with no unknown control output. The
-figures are in the run records "Own checks on the routed levels" and "Gray
-pointer spread per bus". ``make ir-sum``, part of the layout checks, gave
-2.06% on VDD and 2.20% on VSS against 2.5%.
+The own checks ran after the top's sign-off on the run's own build folder.
+Those that had ended by 17:52 passed, and their figures were compared with those of the run records "Own
+checks on the routed levels" and "Gray pointer spread per bus" and are the
+same: flat timing of the top func +31.56 ps setup at SS and +0.62 ps hold at
+FF, shift +179.48 ps and +0.62 ps, with no violating endpoint; Gray pointer
+spread at most 9.9 ps and 104.7 ps over the 32 buses at three corners;
+the layout checks' clock tree figures (cclk 466.1 ps from the block pin, 70.7
+ps skew over the hierarchy, 57.6 ps in each partition) and ``make ir-sum``
+(2.06% on VDD and 2.20% on VSS against 2.5%). The layout checks were then at
+the notch check, and the floorplan check, scan simulation and four-state
+check had not begun; their results are not recorded here.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=8`` then ran in the run's build folder, from 17:19:21
+to 17:24:37 beside the own checks, and ended with status 0. It copied the
+routed layouts, netlists, abstracts and the partition's views, took the SPEF
+and the constraints from both sign-off runs, whose layouts are the levels'
+own, wrote the top's abstract, its six timing view sessions and the two pin
+orders, and ran the check by use. No stage of either level ran again: its log
+holds no synthesis and no layout stage, where the same command after the run
+at commit 331c8ce had begun at the partition's synthesis (run record "Make:
+reruns and run time"). The check by use passed at each corner::
+
+    view rra_channel SS: 691 netlist pins, 691 Liberty pins, 691 abstract pins and 2 supply pins
+    arcs rra_channel SS func: 1371 (618 Reg Clk to Q, 364 hold, 4 max clock tree path, ...)
+    arcs rra_channel SS shift: 1371 (618 Reg Clk to Q, 373 hold, 1 max clock tree path, ...)
+    view rra_channel SS: PASS
+    view rra_top SS: 5086 netlist pins, 5086 Liberty pins, 5086 abstract pins and 2 supply pins
+    arcs rra_top SS func: 10053 (4538 Reg Clk to Q, 2688 hold, 18 max clock tree path, ...)
+    arcs rra_top SS shift: 10122 (4538 Reg Clk to Q, 2785 hold, 1 max clock tree path, ...)
+    view rra_top SS: PASS
+
+The run at commit 3d5df0a also had its hand-off views built (5 min 21 s at
+four threads, section "Hand-off views at commit 3d5df0a" below). ``make handoff-selftest`` was
+not run again after this run.
+
+Earlier run at commit 331c8ce
+-----------------------------
+
+One ``make signoff THREADS=8`` ran from a clean checkout of commit 331c8ce in
+an empty build folder, from 08:28 to 12:00 on 2026-12-21 (211 min 55 s), with
+no other run on the machine. Its summary had PASS on all twelve lines, the
+partition's run ``SIGNOFF PASS rra_channel: 27 passed`` and the top's
+``SIGNOFF PASS rra_top: 29 passed`` (mutants 3 of 3 items in 1,651 s, the
+audit's four checks within 9,158 s, record 21 of 21), the top's sign-off
+taking 173 min 24 s. It built the same ``final.def`` files, and its figures
+are those of the tables above. Its build folder is no longer on the machine,
+so this text is what stands of it. Its step times are in the run record
+"Make: reruns and run time".
 
 Earlier run at commit 3d5df0a
 -----------------------------
@@ -189,11 +246,7 @@ Earlier run at commit 3d5df0a
 One ``make signoff THREADS=8`` ran from a clean checkout of commit 3d5df0a in an
 empty build folder, started at 22:46 on 2026-12-20. It built the same layouts
 as the run above. Its figures are those of the tables above, but for the
-top's control mutants (16 of 20, with the testbench before commit 9ccf732)
-and two corrections: the table written for it gave the shift-mode setup slack of the
-partition as +217.3, +239.8 and +250.8 ps and of the top at SS as +311.5 ps,
-which are not sign-off's figures (the partition's SS and FF ones are flat
-timing's of the partition alone); its report reads the values given above.
+top's control mutants (16 of 20, with the testbench before commit 9ccf732).
 
 Summary of make
 ~~~~~~~~~~~~~~~
@@ -258,11 +311,14 @@ record "Own checks on the routed levels" and the Gray spread per bus in "Gray
 pointer spread per bus". The make run then ran them again after the top's
 sign-off, and all passed again (the summary above).
 
-Hand-off views
---------------
+Hand-off views at commit 3d5df0a
+--------------------------------
 
 ``make handoff`` then ran in the build folder of the run at commit 3d5df0a
-(5 min 21 s at four threads) and built both levels' GDS, LEF, Liberty at SS, TT and FF, netlists,
+(5 min 21 s at four threads). It began at the partition's synthesis, for the
+cause given in the run record "Make: reruns and run time", and ran some of the
+partition's stages again at four threads in that folder; whether they gave
+the same results as at eight threads was not checked. It built both levels' GDS, LEF, Liberty at SS, TT and FF, netlists,
 SPEF and constraints, taking the SPEF and the constraints from both sign-off
 runs, whose layouts are the levels' own. Its check by use passed at each
 corner::

@@ -30,6 +30,32 @@ therefore compared by its DEF. The message of commit c954707 says that the GDS
 came out byte for byte as well, which was read before the rebuilt GDS had been
 written.
 
+That was not the whole cause. After the closing run at commit 331c8ce,
+``make handoff`` in its build folder began again at the partition's synthesis,
+then its floorplan, shift repair, final database and views, and went on to the
+top's early stages before it was stopped. On a fresh build folder of the same
+commit, ``make views gds-channel`` followed by ``make top-gds`` did the same:
+the top's build began with the partition's synthesis. Make's ``--debug=why``
+gave the reason as "unknown reasons", every prerequisite of the synthesis
+being older than its netlist, and make's database (``make -p``) listed the
+sums and the results as intermediate files. The Makefile had marked its
+results with ``.SECONDARY:`` and no prerequisites, so that make would keep
+them; GNU make 4.4.1 then treats every file as intermediate, and handles an
+intermediate prerequisite otherwise than a plain one, so that a stage could
+be remade though none of its sums had changed. That the marking alone made
+the difference is what the test below shows; the path inside make that
+leads to the rerun was not traced further.
+
+Since commit 2c167c6 the Makefile says ``.NOTINTERMEDIATE:`` instead, which
+keeps every file and leaves none intermediate. Two copies of that cached
+state, the partition built and the top not yet, were each given ``make
+top-gds``: with the old Makefile it began again with the partition's
+synthesis, and with the new one it began with the top's own synthesis. A second ``make
+views gds-channel`` on the new one ran nothing, in 2.6 s. In the run
+at commit 2c167c6 the top's build step began with the top's synthesis (its
+log ``build/signoff_top-build.log``), and ``make handoff`` after the run
+started from the hand-off views (run record "Closing sign-off run").
+
 Run time of make signoff
 ------------------------
 
@@ -70,6 +96,17 @@ the machine: the partition to its views and GDS in 1 min 36 s, its sign-off in
 24 min 28 s beside the top's build of 4 min 27 s, the top's sign-off in
 173 min 24 s and the own checks in 12 min 23 s (run record "Closing sign-off
 run").
+
+At commit 2c167c6 the same command from a clean checkout
+took 4 h 43 min up to the end of the top's sign-off: the partition to its
+views and GDS in 2 min 10 s, its sign-off in 41 min 37 s beside the top's
+build of 7 min 54 s, and the top's sign-off in 239 min 16 s. The own checks
+that followed had not ended at 17:52, 34 minutes later. A clean CI run at
+a lower priority shared the machine from 13:10 to 13:32. The top's two audit
+sessions ran from 14:09 to about 16:54, against 09:29 to 11:36 at commit
+331c8ce: single-threaded searches on the same layouts took about 30%
+longer, while the top's mutant check took 1,288 s against 1,651 s. Nothing in
+the logs says why; the machine had been restarted between the two runs.
 
 Continuous integration
 ----------------------

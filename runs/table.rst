@@ -316,3 +316,19 @@ Runs
      - not read
      - 0 beyond stock (deck), none at the notch pins in the deck
      - 84,692 (16,578 cells, 68,114 SRAMs)
+   * - channel, ``make signoff`` from a clean checkout of commit 2c167c6 (run record "Closing sign-off run")
+     - sign-off PASS, 27 checks passed, 42 min beside the top's build and a CI run
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,144
+   * - top, ``make signoff`` from a clean checkout of commit 2c167c6 (run record "Closing sign-off run")
+     - sign-off PASS, 29 checks passed, 239 min; flat timing and Gray spread passed, the other own checks not ended when recorded
+     - +32.6 (sign-off, views)
+     - 0
+     - +9.9 (FF)
+     - not read
+     - 0 beyond stock (deck), none at the notch pins in the deck
+     - 84,692 (16,578 cells, 68,114 SRAMs)

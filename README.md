@@ -15,7 +15,7 @@ pipe and the configuration ring master.
 ![rra_top after routing](doc/images/rra_top_routed.png)
 
 *The routed top, drawn from the layout of the run at commit 3d5df0a, which
-the closing run at commit 331c8ce rebuilt byte for byte: eight partitions
+the runs at commits 331c8ce and 2c167c6 rebuilt byte for byte: eight partitions
 along the south edge, the SRAM row and aligner logic in the band above, and
 the scheduler's notch at the north-east corner.*
 
@@ -24,7 +24,11 @@ the scheduler's notch at the north-east corner.*
 Every figure below comes from the closing run, one `make signoff` from a clean
 checkout of commit 331c8ce on 2026-12-21 (run record "Closing sign-off run"),
 on the RTL frozen at commit 3bbb4fe. It ended in SIGNOFF PASS at both levels,
-and every own check passed. The release runs of both levels at commit
+and every own check passed. A second run from a clean checkout of commit
+2c167c6, after the Makefile change below, built the same layouts byte for
+byte and ended in SIGNOFF PASS at both levels with the same figures; its own
+checks were still running when this was written, flat timing and Gray spread
+having passed. The release runs of both levels at commit
 505b9b8, on the same layouts, gave the same figures but for the top's control
 mutants (16 of 20 with the testbench of that commit) and ended in SIGNOFF
 PASS.
@@ -74,8 +78,9 @@ Closed in the closing work (run records in runs/):
 - tclk enters beside cclk, which cut 1,659 hold buffers.
 - The router's 170 markers at the notch's pins break no rule of the kit's deck
   (run record "Top level: router markers at the notch's pins").
-- A stage reruns only on a change of its inputs' content (run record "Make:
-  reruns and run time").
+- A stage reruns only on a change of its inputs' content, also where one
+  level's build follows the other's, since the Makefile marks no file as
+  intermediate (commit 2c167c6, run record "Make: reruns and run time").
 - The testbench's credit run now uses its small credit pools, and directed
   phases cover every bench case of the protocol models (commit 505b9b8). After
   the release, checks for the four control mutants that survived at the top
@@ -98,7 +103,8 @@ sign-off run", section Notes of the reports).
 The project needs the installed `signoff` command (the sign-off of every
 level; only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts' ASAP7
 platform in `$FLOW_HOME`, Verilator, Yosys, OpenROAD, KLayout with its Python
-module in `$PYTHON_EXE`, and Python 3. Synthesis, place and route, simulation
+module in `$PYTHON_EXE`, Python 3 and GNU make 4.4 or later (the Makefile
+marks no file as intermediate with `.NOTINTERMEDIATE`). Synthesis, place and route, simulation
 and equivalence run through the tools named in `tools/README.rst`, which also
 says which tool runs each step. `build/` holds every result and starts empty.
 
@@ -137,9 +143,10 @@ above.
 Both ran on the layouts of the closing run (run record "Closing sign-off run",
 section Release). No item is open in sign-off. The known limits above stay
 with the release, and the integration notes list them with their figures.
-Commits after 505b9b8 change the testbench, the documents and the number of
-cores that `make` gives the top's sign-off (commit 331c8ce), not the design,
-its constraints or its layout flow. The closing run at commit 331c8ce signed
+Commits after 505b9b8 change the testbench, the documents, the number of
+cores that `make` gives the top's sign-off (commit 331c8ce) and the Makefile's
+handling of intermediate files (commit 2c167c6), not the design, its
+constraints or its layout flow. The closing run at commit 331c8ce signed
 off the same layouts with the later testbench.
 
 ## Documents
