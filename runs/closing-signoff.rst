@@ -2,15 +2,13 @@ Closing sign-off run
 ====================
 
 One ``make signoff THREADS=8`` ran from a clean checkout of commit 2c167c6 in an
-empty build folder, started at 12:35 on 2026-12-21. It built
+empty build folder, from 12:35 to 17:58 on 2026-12-21 (5 h 23 min), and
+ended with status 0. It built
 both levels from the sources, ran the partition's sign-off beside the top's
 build, then the top's sign-off, then the own checks. Both levels ended in
-SIGNOFF PASS. Of the own checks, flat timing and Gray spread passed; the layout
-checks, floorplan check, scan simulation and four-state check were still
-running when this record was written (17:52), so their results are not in
-it. The earlier run at commit 331c8ce (below) ran every own check on the same
-layouts, and all passed; it stays the closing run that the README's figures
-name. The partition's ``final.def`` and the
+SIGNOFF PASS and every own check passed. The earlier run at commit 331c8ce
+(below) gave the same verdicts and figures and is the closing run that the
+README's figures name. The partition's ``final.def`` and the
 top's came out byte for byte as in the clean-checkout runs at commits 3d5df0a
 and 331c8ce (below) and in the cached build (sha256 d5f84cc2... and
 e6a308df...). The RTL is that of commit 3bbb4fe; the testbench is that of
@@ -35,8 +33,10 @@ Summary of make
     top              PASS
     flat-timing      PASS
     gray-spread      PASS
-
-(as it stood at 17:52, with the layout checks running)
+    layout-checks    PASS
+    floorplan        PASS
+    scan-sim         PASS
+    xcheck           PASS
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ Summary of make
    * - own checks (flat timing, Gray spread, layout checks, floorplan, scan
        simulation, four-state check)
      - 17:18:24
-     - not ended at 17:52
+     - 17:58:23
 
 The times come from the start and end stamps of the make call and the dates
 of the step logs in the build folder.
@@ -188,17 +188,17 @@ are listed here because each says what a check did not look at:
 Own checks
 ----------
 
-The own checks ran after the top's sign-off on the run's own build folder.
-Those that had ended by 17:52 passed, and their figures were compared with those of the run records "Own
+The own checks ran after the top's sign-off on the run's own build folder and
+all passed. Their figures were compared with those of the run records "Own
 checks on the routed levels" and "Gray pointer spread per bus" and are the
 same: flat timing of the top func +31.56 ps setup at SS and +0.62 ps hold at
 FF, shift +179.48 ps and +0.62 ps, with no violating endpoint; Gray pointer
 spread at most 9.9 ps and 104.7 ps over the 32 buses at three corners;
 the layout checks' clock tree figures (cclk 466.1 ps from the block pin, 70.7
 ps skew over the hierarchy, 57.6 ps in each partition) and ``make ir-sum``
-(2.06% on VDD and 2.20% on VSS against 2.5%). The layout checks were then at
-the notch check, and the floorplan check, scan simulation and four-state
-check had not begun; their results are not recorded here.
+(2.06% on VDD and 2.20% on VSS against 2.5%); the notch check with no rule
+at the notch's pins; 96 of 96 top chains flushed in simulation; and the
+four-state check over 2,755 cclk cycles with no unknown control output.
 
 Hand-off views
 --------------

@@ -100,8 +100,8 @@ run").
 At commit 2c167c6 the same command from a clean checkout
 took 4 h 43 min up to the end of the top's sign-off: the partition to its
 views and GDS in 2 min 10 s, its sign-off in 41 min 37 s beside the top's
-build of 7 min 54 s, and the top's sign-off in 239 min 16 s. The own checks
-that followed had not ended at 17:52, 34 minutes later. A clean CI run at
+build of 7 min 54 s, and the top's sign-off in 239 min 16 s; the own checks
+then took 39 min 59 s, and the whole 5 h 23 min. A clean CI run at
 a lower priority shared the machine from 13:10 to 13:32. The top's two audit
 sessions ran from 14:09 to about 16:54, against 09:29 to 11:36 at commit
 331c8ce: single-threaded searches on the same layouts took about 30%

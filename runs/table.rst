@@ -325,7 +325,7 @@ Runs
      - 0 beyond stock (deck)
      - 4,144
    * - top, ``make signoff`` from a clean checkout of commit 2c167c6 (run record "Closing sign-off run")
-     - sign-off PASS, 29 checks passed, 239 min; flat timing and Gray spread passed, the other own checks not ended when recorded
+     - sign-off PASS, 29 checks passed, 239 min; every own check passed
      - +32.6 (sign-off, views)
      - 0
      - +9.9 (FF)

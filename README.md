@@ -26,9 +26,9 @@ checkout of commit 331c8ce on 2026-12-21 (run record "Closing sign-off run"),
 on the RTL frozen at commit 3bbb4fe. It ended in SIGNOFF PASS at both levels,
 and every own check passed. A second run from a clean checkout of commit
 2c167c6, after the Makefile change below, built the same layouts byte for
-byte and ended in SIGNOFF PASS at both levels with the same figures; its own
-checks were still running when this was written, flat timing and Gray spread
-having passed. The release runs of both levels at commit
+byte and ended in SIGNOFF PASS at both levels with the same figures, and
+every own check passed again (5 h 23 min on a slower-running machine). The
+release runs of both levels at commit
 505b9b8, on the same layouts, gave the same figures but for the top's control
 mutants (16 of 20 with the testbench of that commit) and ended in SIGNOFF
 PASS.
