@@ -8,6 +8,7 @@ CHANNEL_CLOCKS := cclk rclk0 rclk1 ring_clk tclk
 
 # modules that only the top instantiates
 TOP_ONLY_RTL := rtl/rra_top.sv rtl/rra_retry_aligner.sv rtl/rra_holding_buffer.sv rtl/rra_sram_64x64.sv \
+  rtl/rra_sram_clock_gate.sv \
   rtl/rra_reissue_arbiter.sv rtl/rra_tag_pipe.sv rtl/rra_ring_master.sv
 CHANNEL_RTL := $(filter-out $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
 

@@ -1,5 +1,8 @@
 module rra_holding_buffer (
   input  logic         cclk,
+  input  logic         scan_en,
+  input  logic         write_clock_enable,
+  input  logic         read_clock_enable,
   input  logic         buf_write,
   input  logic [5:0]   buf_write_slot,
   input  logic [255:0] buf_write_data,
@@ -8,8 +11,27 @@ module rra_holding_buffer (
   output logic [255:0] buf_read_data
 );
 
+  // sram clock gates
+  logic write_clk;
+  logic read_clk;
+
+  rra_sram_clock_gate u_write_gate (
+    .clk       (cclk),
+    .enable    (write_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  rra_sram_clock_gate u_read_gate (
+    .clk       (cclk),
+    .enable    (read_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   rra_sram_64x64 u_sram0 (
-    .clk           (cclk),
+    .read_clk      (read_clk),
+    .write_clk     (write_clk),
     .write         (buf_write),
     .write_address (buf_write_slot),
     .write_data    (buf_write_data[63:0]),
@@ -19,7 +41,8 @@ module rra_holding_buffer (
   );
 
   rra_sram_64x64 u_sram1 (
-    .clk           (cclk),
+    .read_clk      (read_clk),
+    .write_clk     (write_clk),
     .write         (buf_write),
     .write_address (buf_write_slot),
     .write_data    (buf_write_data[127:64]),
@@ -29,7 +52,8 @@ module rra_holding_buffer (
   );
 
   rra_sram_64x64 u_sram2 (
-    .clk           (cclk),
+    .read_clk      (read_clk),
+    .write_clk     (write_clk),
     .write         (buf_write),
     .write_address (buf_write_slot),
     .write_data    (buf_write_data[191:128]),
@@ -39,7 +63,8 @@ module rra_holding_buffer (
   );
 
   rra_sram_64x64 u_sram3 (
-    .clk           (cclk),
+    .read_clk      (read_clk),
+    .write_clk     (write_clk),
     .write         (buf_write),
     .write_address (buf_write_slot),
     .write_data    (buf_write_data[255:192]),

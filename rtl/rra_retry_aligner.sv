@@ -24,6 +24,8 @@ module rra_retry_aligner (
   input  logic         reissue_accept,
 
   // holding buffer
+  output logic         buf_write_clock_enable,
+  output logic         buf_read_clock_enable,
   output logic         buf_write,
   output logic [5:0]   buf_write_slot,
   output logic [255:0] buf_write_data,
@@ -295,6 +297,13 @@ module rra_retry_aligner (
   assign buf_write = record_good & ~bypass & (hole_hit | ~full);
   assign buf_write_slot = hole_hit ? hole_slot : tail;
   assign buf_write_data = in_data;
+
+  // sram clock enables
+  // supersets of the write and the read from registers alone, since both accesses hang on the
+  // release decision; a good record is written only if it was not bypassed, and with a credit and
+  // an empty buffer it is always bypassed
+  assign buf_write_clock_enable = record_good & (~credit_ready | ~empty);
+  assign buf_read_clock_enable = slot_held[head] | next_held;
 
   // l2 output register
   always_ff @(posedge cclk) begin

@@ -1,5 +1,6 @@
 module rra_sram_64x64 (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        write,
   input  logic [5:0]  write_address,
   input  logic [63:0] write_data,
@@ -9,11 +10,11 @@ module rra_sram_64x64 (
 );
 
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

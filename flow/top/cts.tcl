@@ -153,24 +153,25 @@ for {set stage 0} {$stage < $register_delay_stages} {incr stage} {
   set tree_root $feed
 }
 
-# sram clock pins
-# They get a tree of their own from the mux output, ahead of the delay chain. The chain and the
-# deeper tree of the 16,910 flops against the 64 SRAM pins make the SRAMs' early offset.
-set sram_pins {}
+# sram clock gates
+# Each holding buffer's write and read gates drive their four SRAM clock pins straight, and take
+# their own clock from a tree of their own off the mux output, ahead of the delay chain. The chain,
+# the gate and the deeper tree of the top's flops make the SRAMs' early offset.
+set sram_gates {}
 foreach iterm [$tree_root getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64"} {
-    lappend sram_pins $iterm
+  if {[[[$iterm getInst] getMaster] getName] eq "ICGx8DC_ASAP7_75t_L"} {
+    lappend sram_gates $iterm
   }
 }
-# One buffer ahead of the tree's root holds the offset near the planned 150 ps at the slow corner,
-# since the SRAMs' read data reaches the flops earlier by as much and needs hold buffers beyond it.
-set sram_feed [drive BUFx4_ASAP7_75t_L sram_clock_delay [expr {$mux_x - 2.0}] [expr {$mux_y - 2.0}] $core_clock_net]
-set sram_net [drive BUFx12f_ASAP7_75t_L sram_clock_root [expr {$mux_x - 1.0}] [expr {$mux_y - 2.0}] $sram_feed]
-foreach iterm $sram_pins {
+if {[llength $sram_gates] != 16} {
+  error "cclk reaches [llength $sram_gates] sram clock gates, 16 planned"
+}
+set sram_net [drive BUFx12f_ASAP7_75t_L sram_clock_root [expr {$mux_x - 1.0}] [expr {$mux_y - 2.0}] $core_clock_net]
+foreach iterm $sram_gates {
   $iterm disconnect
   $iterm connect $sram_net
 }
-puts "cts: [llength $sram_pins] sram clock pins on a tree of their own"
+puts "cts: [llength $sram_gates] sram clock gates on a tree of their own"
 
 # trees of the top's flops and SRAMs behind the clock muxes, and of the ring clock
 # The router's own tree options come from its hooks.
@@ -185,15 +186,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -clk_nets [list [$tree_root getName] [$sram_net getName] [$ring_net getName] [$ring_port_net getName]] \
   {*}$top_cts_tool_options
 
-# each SRAM clock pin is 25 fF, which the tree's smallest leaf buffer drives with about 85 ps of slew
-# at the slow corner, so the SRAM leaves are swapped for the strongest buffer
-set sram_leaf [$db findMaster BUFx12f_ASAP7_75t_L]
-foreach iterm $sram_pins {
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} {
-      [$driver getInst] swapMaster $sram_leaf
-    }
-  }
+# the sram gates and the four clock pins behind each are kept as they are
+foreach iterm $sram_gates {
+  set gate [$iterm getInst]
+  set_dont_touch [get_cells [$gate getName]]
+  set_dont_touch [get_nets [[$gate findITerm GCLK] getNet]]
 }
 
 # partition trunk
