@@ -173,6 +173,23 @@ foreach iterm $sram_gates {
 }
 puts "cts: [llength $sram_gates] sram clock gates on a tree of their own"
 
+# Placement leaves a gate near its enable logic, up to 50 um from its farthest SRAM pin, which gave
+# 460 ps of clock slew there at the slow corner. Each gate goes to the middle of its four pins, in
+# the rows above the SRAM row, so that no pin is more than about 30 um away.
+foreach iterm $sram_gates {
+  set gate [$iterm getInst]
+  set xs {}
+  set top 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [pin_centre $load] x
+    lappend xs $x
+    set top [expr {max($top, [microns [[[$load getInst] getBBox] yMax]])}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round(($top + 0.54) * $dbu)}]
+}
+
 # trees of the top's flops and SRAMs behind the clock muxes, and of the ring clock
 # The router's own tree options come from its hooks.
 source $::env(PNR_HOOKS)
