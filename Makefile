@@ -43,8 +43,8 @@ FORCE:
 -include scripts/timing_checks.mk
 
 # continuous integration: the locked limits, design descriptions, benches, coverage and
-# mutants of both levels, the partition through placement with its equivalence proof,
-# early sign-off and floorplan check, and the top's early sign-off on its placed layout
+# mutants of both levels, the SRAM clock gate proof, the partition through placement with its
+# equivalence proof, early sign-off and floorplan check, and the top's early sign-off on its placed layout
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
@@ -53,7 +53,7 @@ ci:
 	test $$layout -eq 0 && test $$bench_status -eq 0
 
 # the layout half of continuous integration, beside the benches, which share no result with it
-ci-layout: ci-channel check-floorplan-selftest ci-top
+ci-layout: sram-gate-proof sram-gate-proof-selftest ci-channel check-floorplan-selftest ci-top
 
 # seven cores for the benches and mutants, eight threads for the layout half beside them
 SIGNOFF_CORES ?= 7
@@ -104,4 +104,6 @@ signoff:
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run scan-sim $(MAKE) --no-print-directory scan-sim; \
 	run xcheck $(MAKE) --no-print-directory xcheck; \
+	run sram-gate $(MAKE) --no-print-directory sram-gate-proof; \
+	run sram-gate-self $(MAKE) --no-print-directory sram-gate-proof-selftest; \
 	exit $$status
