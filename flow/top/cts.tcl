@@ -166,7 +166,9 @@ foreach iterm [$tree_root getITerms] {
 if {[llength $sram_gates] != 16} {
   error "cclk reaches [llength $sram_gates] sram clock gates, 16 planned"
 }
-set sram_net [drive BUFx12f_ASAP7_75t_L sram_clock_root [expr {$mux_x - 1.0}] [expr {$mux_y - 2.0}] $core_clock_net]
+# The root is as small as the delay chain's first stage, since a larger input on the mux output slowed
+# it by 7 ps and moved every top register 12 ps later, which cost about 5,000 more hold buffers.
+set sram_net [drive BUFx4_ASAP7_75t_L sram_clock_root [expr {$mux_x - 1.0}] [expr {$mux_y - 2.0}] $core_clock_net]
 foreach iterm $sram_gates {
   $iterm disconnect
   $iterm connect $sram_net
