@@ -10,7 +10,8 @@ LAYOUT_TOP_LEFS := $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(LAYOUT_CHANNEL
 # the top's latest layout: routed, else after its clock tree, else placed
 LAYOUT_TOP_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.def cts.def placed.def)) $(BUILD)/top/final.def)
 
-.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc notch-drc-selftest hold-causes layout-checks layout-checks-selftest
+.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc notch-drc-selftest hold-causes sram-clock-path layout-checks \
+  layout-checks-selftest
 
 # routed wires where a level is routed, and the top's clock tree database on estimated wires
 # until then, as its log lines state
@@ -66,9 +67,20 @@ hold-causes:
 	  $(PNR_TOOL) $(PNR_FLAGS) scripts/hold_causes.tcl > $(LAYOUT_DIR)/hold_causes.out 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/hold_causes.log; exit $$status
 
+# the routed top's clock path from the block pin to an SRAM, stage by stage, at the slow and fast corners
+sram-clock-path:
+	@mkdir -p $(LAYOUT_DIR)
+	@status=0; for corner in SS FF; do \
+	  PLATFORM_DIR=$(LAYOUT_PLATFORM) PATH_CORNER=$$corner PATH_CHANNEL_LIB=$(BUILD)/channel/views/rra_channel_$$corner.lib \
+	    PATH_TOP_NETLIST=$(BUILD)/top/final.v PATH_TOP_SPEF=$(BUILD)/top/final.spef PATH_SDC=constraints/rra_top/func.sdc \
+	    $(PNR_TOOL) $(PNR_FLAGS) -log $(LAYOUT_DIR)/sram_clock_path_$$corner.out scripts/sram_clock_path.tcl > /dev/null 2>&1 \
+	    || status=1; \
+	  grep -E '^(sram clock|  |SRAM CLOCK PATH FAIL)' $(LAYOUT_DIR)/sram_clock_path_$$corner.out || status=1; \
+	done; exit $$status
+
 # every target runs, and any failure fails the whole
 layout-checks:
-	@status=0; for target in clock-tree slvt-share layout-figures ir-sum notch-drc; do \
+	@status=0; for target in clock-tree slvt-share layout-figures ir-sum notch-drc sram-clock-path; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 
