@@ -154,9 +154,9 @@ for {set stage 0} {$stage < $register_delay_stages} {incr stage} {
 }
 
 # sram clock gates
-# Each holding buffer's write and read gates drive their four SRAM clock pins straight, and take
-# their own clock from a tree of their own off the mux output, ahead of the delay chain. The chain,
-# the gate and the deeper tree of the top's flops make the SRAMs' early offset.
+# Each holding buffer's write and read gates drive their four SRAM clock pins through a leaf buffer,
+# and take their own clock from a tree of their own off the mux output, ahead of the delay chain. The
+# chain, the gate and the deeper tree of the top's flops make the SRAMs' early offset.
 set sram_gates {}
 foreach iterm [$tree_root getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq "ICGx8DC_ASAP7_75t_L"} {
@@ -192,6 +192,28 @@ foreach iterm $sram_gates {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round(($top + 0.54) * $dbu)}]
 }
 
+# A clock gate may drive 92 fF, less than four SRAM clock pins with their wire (108 fF at sign-off),
+# so a BUFx12f beside each gate drives the pins.
+foreach iterm $sram_gates {
+  set gate [$iterm getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  lassign [$gate getLocation] x y
+  set leaf [place_cell BUFx12f_ASAP7_75t_L [string map {. _} [$gate getName]]_leaf [expr {[microns $x] + 2.0}] [microns $y]]
+  set leaf_net [odb::dbNet_create $block [$leaf getName]_out]
+  foreach load $loads {
+    $load disconnect
+    $load connect $leaf_net
+  }
+  [$leaf findITerm A] connect $gated_net
+  [$leaf findITerm Y] connect $leaf_net
+}
+
 # trees of the top's flops and SRAMs behind the clock muxes, and of the ring clock
 # The router's own tree options come from its hooks.
 source $::env(PNR_HOOKS)
@@ -205,7 +227,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -clk_nets [list [$tree_root getName] [$sram_net getName] [$ring_net getName] [$ring_port_net getName]] \
   {*}$top_cts_tool_options
 
-# the sram gates and the four clock pins behind each are kept as they are
+# the sram gates and their nets are kept as they are, the leaves with the trunks below
 foreach iterm $sram_gates {
   set gate [$iterm getInst]
   set_dont_touch [get_cells [$gate getName]]
