@@ -75,6 +75,10 @@ clean:
 # signed off only when its run ends in SIGNOFF PASS
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
+# SIGNOFF_RELEASE=--release makes both sign-off runs release runs, with the lock check and no open
+# item allowed
+SIGNOFF_RELEASE ?=
+
 signoff:
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_LOG)
