@@ -64,6 +64,7 @@
       "rtl/rra_retry_aligner.sv",
       "rtl/rra_holding_buffer.sv",
       "rtl/rra_sram_64x64.sv",
+      "rtl/rra_sram_clock_gate.sv",
       "rtl/rra_reissue_arbiter.sv",
       "rtl/rra_tag_pipe.sv",
       "rtl/rra_ring_master.sv",
