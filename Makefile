@@ -75,9 +75,10 @@ clean:
 # signed off only when its run ends in SIGNOFF PASS
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-# SIGNOFF_RELEASE=--release makes both sign-off runs release runs, with the lock check and no open
-# item allowed
-SIGNOFF_RELEASE ?=
+# options for both sign-off runs: SIGNOFF_ARGS=--record renews the record of figures in
+# runs/signoff.csv in place of comparing with it; SIGNOFF_ARGS=--release makes both runs release
+# runs, with the lock check, no open item allowed and the record compared
+SIGNOFF_ARGS ?=
 
 signoff:
 	@mkdir -p $(BUILD)

@@ -151,7 +151,7 @@ early-channel: $(CHANNEL_DIR)/placed.def
 # full sign-off of the routed partition in both modes, alone on the machine
 # Four cores keep its memory within reach of the machine.
 signoff-channel: $(CHANNEL_DIR)/final.def $(CHANNEL_DIR)/final.gds
-	signoff run signoff/rra_channel.toml --out $(CHANNEL_DIR)/so_full -j 4 $(SIGNOFF_RELEASE)
+	signoff run signoff/rra_channel.toml --out $(CHANNEL_DIR)/so_full -j 4 $(SIGNOFF_ARGS)
 
 # what continuous integration runs for the partition: synthesis, the checked flow through global
 # placement and the proof of its netlist, then detailed placement for the early sign-off and the

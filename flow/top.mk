@@ -124,7 +124,7 @@ $(TOP_DIR)/final.gds: $(call sum,$(TOP_DIR)/final.def $(BUILD)/channel/final.gds
 # full sign-off of the routed top in both modes, after the partition's own run; eight cores, since it runs
 # alone (the release run took 168 min at eight against 181 min at six)
 top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
-	signoff run signoff/rra_top.toml --out $(TOP_DIR)/so_full -j 8 $(SIGNOFF_RELEASE)
+	signoff run signoff/rra_top.toml --out $(TOP_DIR)/so_full -j 8 $(SIGNOFF_ARGS)
 
 # the bumps' feed points for sign-off's IR check, from the straps of the routed top
 top-bumps: $(TOP_DIR)/final.def scripts/bump_sources.py

@@ -10,7 +10,7 @@ LAYOUT_TOP_LEFS := $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef $(LAYOUT_CHANNEL
 # the top's latest layout: routed, else after its clock tree, else placed
 LAYOUT_TOP_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/top/,final.def cts.def placed.def)) $(BUILD)/top/final.def)
 
-.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc notch-drc-selftest hold-causes sram-clock-path layout-checks \
+.PHONY: clock-tree slvt-share layout-figures ir-sum notch-drc notch-drc-selftest hold-causes sram-clock-path power-split layout-checks \
   layout-checks-selftest
 
 # routed wires where a level is routed, and the top's clock tree database on estimated wires
@@ -66,6 +66,15 @@ hold-causes:
 	@HOLD_ODB=$(BUILD)/top/final.odb HOLD_REPORT=$(LAYOUT_DIR)/hold_causes.log \
 	  $(PNR_TOOL) $(PNR_FLAGS) scripts/hold_causes.tcl > $(LAYOUT_DIR)/hold_causes.out 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/hold_causes.log; exit $$status
+
+# the top's power on the workload by group, from the instance table of the top's sign-off power check
+POWER_RUN ?= $(BUILD)/top/so_full
+POWER_PARTITION_RUN ?= $(BUILD)/channel/so_full
+power-split:
+	@mkdir -p $(LAYOUT_DIR)
+	@python3 scripts/power_split.py --instances $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	  --partition-report $(POWER_PARTITION_RUN)/report.json > $(LAYOUT_DIR)/power_split.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/power_split.log; exit $$status
 
 # the routed top's clock path from the block pin to an SRAM, stage by stage, at the slow and fast corners
 sram-clock-path:
