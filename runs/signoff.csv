@@ -24,16 +24,16 @@ rra_top,bench_l2_gbytes_per_s,256.064
 rra_top,bench_retry_free_latency_cclk,15.502
 rra_top,bench_steady_end_ns,2550.32
 rra_top,bench_steady_start_ns,550.317
-rra_top,cell_area_um2,16676.4
+rra_top,cell_area_um2,16993
 rra_top,core_area_um2,120193
 rra_top,die_area_um2,122203
 rra_top,excepted_endpoints,506
 rra_top,exceptions,17
-rra_top,hold_slack_ns,0.009939
+rra_top,hold_slack_ns,0.009482
 rra_top,max_delays_ns,0.941
 rra_top,period_ns,0.941
-rra_top,power_mw,407.943
-rra_top,setup_slack_ns,0.024726
-rra_top,synth_cells,74763
+rra_top,power_mw,223.88
+rra_top,setup_slack_ns,0.016854
+rra_top,synth_cells,74827
 rra_top,timed_endpoints,101017
-rra_top,wire_length_um,961670
+rra_top,wire_length_um,932079
