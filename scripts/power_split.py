@@ -29,6 +29,7 @@ CLOCK_TREE = re.compile(
     r"|tclk_ring_delay\d+$|rclk_ch\d_l\d_buffer\d+$|u_cclk_mux\.|u_ring_clk_mux\.)")
 SRAM_GATE = re.compile(r"^u_buffer_ch\d(\.u_(write|read)_gate\.u_icg|_u_(write|read)_gate_u_icg_leaf)$")
 REGISTER_CELL = re.compile(r"^(DFF|SDF)")
+FILL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 def fail(message):
@@ -95,6 +96,8 @@ def main():
                     add("SRAM clock gates and their leaf buffers", watts)
                 elif CLOCK_TREE.match(name):
                     add("top clock tree (tree buffers, trunks, roots, delay chains, clock muxes)", watts)
+                elif FILL_CELL.match(cell):
+                    add("fill, tap and decap cells", watts)
                 elif REGISTER_CELL.match(cell):
                     for group, pattern in ARRAYS:
                         if pattern.match(name):
@@ -125,7 +128,8 @@ def main():
     order = ["SRAMs, Liberty power"] + [group for group, _ in ARRAYS] + [
         "other aligner registers", "other top registers",
         "top clock tree (tree buffers, trunks, roots, delay chains, clock muxes)",
-        "SRAM clock gates and their leaf buffers", "top logic, repair and hold buffers", "partitions' rows"]
+        "SRAM clock gates and their leaf buffers", "top logic, repair and hold buffers", "fill, tap and decap cells",
+        "partitions' rows"]
     for group in order:
         if group in groups:
             print(f"  {group:<72} {counts[group]:8d} {groups[group]:8.1f} mW")
