@@ -422,3 +422,171 @@ Findings since the reviews
        reissue offer of the channel during the drain). A copy of the tracker
        with a margin of 0 fails the run.
      - fixed, model and run pass
+
+Release 1.1 review
+------------------
+
+Release 1.1 gates clocks at the top to save power. The gating of the aligners'
+arrays was reviewed first, and the gating of the SRAM clocks after the 1.0
+sign-off power report had shown that the SRAMs' clock pins take 187 mW of the
+block's 407 mW. Release 1.1 carries the SRAM gates. The array gates were tried
+in a trial build and not taken (run record "Release 1.1: clock gating at the
+top").
+
+Clock gating of the SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 24 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SC-1
+     - A write enable built from "a held or hole slot present, or no credit
+       left" misses a slot that is failed only. With the attempt limit at 1
+       and a credit available, a failed burst F takes slot t and is released
+       in the next cycle. The good burst G behind it is not bypassed, because
+       the buffer is not empty, so G is written to slot t+1 with the gate
+       closed, and G's tag leaves with the slot's old word and no error.
+     - blocker
+     - The write enable is ``in_valid & (in_status == good) & (~credit_ready
+       | ~empty)``, and the read enable ``slot_held[head] | slot_held[head +
+       1]``, both from registers.
+     - The SRAM clock gate proof (``make sram-gate-proof``) shows for every
+       register value of the aligner that a write has its write gate open and
+       a read its read gate, so the case is covered with any attempt limit.
+       Its self-test fails a write enable without the empty term. No run of
+       the locked testbench drives the case: over all twelve runs no buffer
+       write happens while the attempt limit is 1, and the 73 writes behind a
+       failed-only head (``edc_retry``) come at higher limits.
+     - fixed, proved. The testbench case stays open for the next bench change.
+   * - SC-2
+     - A term "the incoming tag is not the head's" is true on about 99.6% of
+       clean-traffic cycles, because ``head_tag`` changes only on an
+       allocation or release. It would keep every write clock running, lose
+       about 92 mW of the saving, and be X at a four-state start.
+     - major
+     - No such term.
+     - The enables hold no tag term. On ``workload`` neither enable is high
+       in any cycle, and the power check of the closing run counts the gated
+       activity. The four-state check runs on the gated netlist.
+     - fixed
+   * - SC-3
+     - The clock gate wrapper is an ICGx1, which gives about 290 ps of slew
+       into one 25 fF SRAM clock pin at SS against the SRAM view's 227 ps,
+       and repair may not resize clock gates.
+     - major
+     - The SRAM gates are ICGx8DC, in a wrapper of their own
+       (``rra_sram_clock_gate``), kept from resizing and placed in the middle
+       of their four pins. The fix as reviewed failed sign-off's electrical
+       check, since a clock gate may drive 92.16 fF and the four pins with
+       their wire came to 108 fF, so a BUFx12f beside each gate drives the
+       pins.
+     - Sign-off's electrical and clock checks at the top. The routed top gives
+       at most 115 ps of slew at an SRAM clock pin at SS
+       (``make sram-clock-path``).
+     - fixed
+   * - SC-4
+     - The gate's delay comes off the SRAM clock offset. With the 1.0 leaves
+       and nothing removed, 315 of the 2,496 SRAM inputs fail hold at FF.
+       Removing the delay buffer ahead of the SRAM tree with a weak gate
+       leaves the FF offset at 47 to 61 ps against the 74 ps floor.
+     - major
+     - ICGx8DC, and the delay buffer ahead of the SRAM tree removed. The
+       plan's clock section gives the SRAM clock path stage by stage.
+     - The project's clock-tree check (SRAM offset at FF) and sign-off hold
+       at FF.
+     - fixed. The offset is 75.8 ps at FF on the top registers' mean and
+       67.4 ps at the earliest pin, and sign-off's hold at FF passes.
+   * - SC-5
+     - The testbench is built without assertion support, so an assertion that
+       every access has its gate open would never be evaluated, and a mutant
+       dropping an enable term would survive.
+     - minor
+     - The property is proved instead.
+     - The proof's self-test fails four bad copies (a write enable without
+       the empty term, a read enable on the head alone, an SRAM read clock
+       taken past its gate, and a channel's buffer on another channel's read
+       enable).
+     - fixed, self-test passes. The locked bench's mutant run leaves one
+       gate mutant alive, a write enable stuck at 1, which changes power
+       alone (run record "Release 1.1: clock gating at the top").
+
+Clock gating of the aligners' arrays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These findings were made on the plan's array gating, which release 1.1 does
+not carry. A row's state says what the trial build showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 24 22 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - CG-1
+     - The slot hole, held and failed flags clear by synchronous reset. Gated
+       by their load decode, their gates stay closed through a core reset,
+       and after a reset in mid-traffic ``slot_held[0]`` is still 1. At a
+       four-state start the flags stay X.
+     - blocker
+     - Only registers without a reset are gated. The flags stay ungated.
+     - Core reset in mid-traffic (``core_reset``) and the four-state check.
+     - not built. The trial gated the three arrays alone, and its RTL passed
+       all twelve testbench runs in Verilator. The four-state check was not
+       run on it.
+   * - CG-2
+     - The tag arrays' load condition is not a pointer decode and a valid.
+       With a full buffer, a reissue that fills another slot's hole would
+       overwrite ``slot_tag[head]``, and the channel would stall for good.
+     - blocker
+     - The exact conditions are stated. A gate driven by a superset keeps the
+       enable multiplexer with the exact condition.
+     - Testbench runs with a full buffer and a reissue filling a hole other
+       than the head, and the mutants of the gate enables.
+     - not built. The trial's coarse gates kept the multiplexers with the
+       exact conditions. No mutant run was made on the trial.
+   * - CG-3
+     - The enables lie on the release decision. Judged at placement with
+       ideal clocks, an enable that just meets the placed margin ends near
+       -20 ps after routing.
+     - major
+     - Exact gating is judged after the clock tree with propagated clocks and
+       extracted wires, against the routed 1.0 margin of +32.6 ps at SS.
+     - Top timing after the clock tree and the full sign-off.
+     - not built. The coarse trial's setup after the clock tree was +39.4 ps
+       at SS on estimated wires, not extracted ones. Exact gating was not
+       built into a layout, since the trial's skew (CG-4) had ruled the array
+       gates out first.
+   * - CG-4
+     - Balancing the ungated registers to the gated ones moves every top
+       register about 40 ps later, and skew over the hierarchy grows to about
+       103 ps against 100 ps.
+     - major
+     - One fixed delay stage ahead of the register tree is removed instead.
+     - The project's clock-tree check and sign-off timing at SS and FF.
+     - open, and the reason the array gates were not taken. The trial
+       removed the stage. A first tree gave the gated nets no tree of their
+       own, with up to 228 ps of slew at a register. With a tree behind each
+       gate, the top registers spread over 449.1 to 530.7 ps at SS and the
+       skew over the hierarchy came to 114.4 ps against 100 ps, on the tree's
+       estimate.
+   * - CG-5
+     - The plan's counts were off. 12,580 registers have enable multiplexers,
+       the three arrays hold 10,240 of them, and 1,024 to 1,536 gates are
+       needed.
+     - minor
+     - Counts and expected results restated.
+     - Trial synthesis: 1,536 gates, 57,630 cells with exact gating of all
+       three arrays and 79,570 with coarse gating, against 74,867 for release
+       1.1.
+     - counts confirmed, not built

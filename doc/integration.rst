@@ -101,7 +101,8 @@ Clocks and resets
      - chip clock generator
      - 1,062.5 MHz
      - North edge near the middle. Insertion to any flop is at most 595 ps, about
-       550 ps planned.
+       550 ps planned. From release 1.1 the SRAM clocks are gated inside the
+       block, which changes nothing at the port.
    * - ``rclk_ch<n>_l<l>``
      - PHY byte lane
      - 1,000 MHz
@@ -198,6 +199,9 @@ to one clock domain or has a lockup latch where it changes. Because ASAP7's scan
 flop has only an inverted output, the data of a chain is inverted at each flop,
 and the expected values at ``scan_out`` must count the inversions in the chain's
 order. The SRAMs are not in the chains, and the block has no memory test.
+From release 1.1, ``scan_en`` also opens the 16 SRAM clock gates, so in shift
+mode the SRAMs take ``tclk`` on every edge; in capture their gates follow
+their functional enables.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +366,13 @@ straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
 in the package and bumps is the chip's share and comes on top. The power
-check of sign-off puts the block at 407 mW on the sustained workload (closing
-run, TT), with the SRAMs at their Liberty power plus 2.0 mW each. The bump map
+check of sign-off puts the block at 224 mW on the sustained workload (closing
+run of release 1.1, TT), with the SRAMs at their Liberty power plus 2.0 mW
+each; release 1.0 drew 407 mW. The difference is the SRAMs' clock pins, which
+release 1.1 gates: on the workload no holding buffer is written or read, and
+its gates stay closed. Traffic that fails and is reissued opens them, and a
+workload that accessed every buffer on every cycle would bring the SRAMs'
+clock power back to about release 1.0's 187 mW. The bump map
 that sign-off models has the VDD columns at x = 12.5 um plus multiples of
 50 um and the VSS columns 25 um east of them, on rows at y = 25, 75 and
 125 um.
@@ -516,7 +525,7 @@ reason in the run records.
        interval, is not detected (design review VF-1). The PHY must return
        exactly one burst per read.
    * - Hold buffers on the PHY inputs
-     - About 14,000 of the top's 17,403 hold buffers delay the PHY inputs by
+     - About 14,000 of the top's 21,871 hold buffers delay the PHY inputs by
        about the partition's rclk insertion (215 to 232 ps at SS), because the
        PHY's data may change at the rclk edge itself at the port.
    * - M8 and M9 straps

@@ -645,7 +645,7 @@ tclk reaches every clock mux of both levels.
      - 60 ps
    * - SRAM clock pins, early against the top's flops
      -
-     - 150 ps at the slow corner (132 to 200)
+     - 150 ps at the slow corner (132 to 200), at least 74 ps at the fast one
 
 Because the top's flops and the partitions' flops share the 100 ps skew budget,
 the partitions are held to 50 ps inside and the trunk to 20 ps between them.
@@ -658,6 +658,71 @@ ring_clk 143 to 144 ps. On the closing layout at SS, cclk reaches every
 register of the block 466.1 ps after the block pin with 70.7 ps of skew over
 the hierarchy, and the SRAM clock pins come 141.6 ps before the top registers'
 mean (run record "Own checks on the routed levels").
+
+Release 1.1 gates the SRAM clocks. Each holding buffer has one write gate on
+its four SRAM ``wclk`` pins and one read gate on its four ``rclk`` pins, an
+ICGx8DC each with ``scan_en`` as its test enable, so ``scan_en`` opens every
+gate in shift mode. The write gate is enabled by ``in_valid & (in_status ==
+good) & (~credit_ready | ~empty)`` and the read gate by ``slot_held[head] |
+slot_held[head + 1]``. Both come from registers and cover every write and read
+of the buffer, because the release decision that drives ``buf_write`` and
+``buf_read`` is the top's worst path. A good record with a credit and an empty
+buffer is always bypassed, and a read is always of the head or the slot after
+it. The project proves both covers for every register value of the aligner.
+On the sustained workload neither gate opens.
+
+The 16 gates take their clock from a tree of their own, which starts at a
+BUFx4 on the clock mux output beside the top's delay chain. The BUFx4 has the
+input of the chain's first stage, since a larger root slowed the mux output
+and moved every top register later. Each gate is placed above the SRAM row in
+the middle of its four pins, which lie up to 56 um apart in the group's two
+logic gaps, and drives them through a BUFx12f beside it, because a clock gate
+may drive 92 fF and the four pins with their wire come to about 108 fF. The
+gate's delay takes the place of the delay buffer that stood ahead of the SRAM
+tree in release 1.0. The path to one SRAM on the routed top is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - stage, arrival at its output
+     - cell
+     - SS, ps
+     - FF, ps
+   * - ``cclk_root``, beside the block pin
+     - BUFx12f
+     - 32.6
+     - 17.5
+   * - ``u_cclk_mux``
+     - AO22x2
+     - 63.4
+     - 34.4
+   * - ``sram_clock_root``
+     - BUFx4
+     - 102.6
+     - 55.4
+   * - four tree levels to the leaf
+     - BUFx12f
+     - 244.4
+     - 144.4
+   * - read gate
+     - ICGx8DC
+     - 276.4
+     - 167.8
+   * - gate's leaf buffer
+     - BUFx12f
+     - 330.6
+     - 189.7
+   * - SRAM clock pin, after the leaf's wire
+     - fakeregfile_64x64
+     - 357.1
+     - 215.7
+
+Over all 64 SRAM clock pins the arrival is 339.5 to 358.0 ps at SS and 197.2
+to 216.4 ps at FF, with at most 115 ps of slew at SS against the SRAM view's
+227 ps. The offset against the top registers' mean is 134.8 ps at SS and
+75.8 ps at FF (67.4 ps at the earliest pin), against 141.6 ps and 76.5 ps in
+release 1.0. ``make sram-clock-path`` prints the path from the routed layout.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -819,8 +884,8 @@ Threshold voltages and layers
      - threshold voltage
    * - flops, lockup latches, clock buffers
      - LVT
-   * - the top's two clock muxes
-     - LVT
+   * - the top's two clock muxes and 16 SRAM clock gates
+     - LVT, kept from resizing
    * - the partition's clock gates and clock muxes
      - LVT from the RTL, sized by repair to LVT or SLVT
    * - logic, repair and hold buffers
@@ -829,7 +894,15 @@ Threshold voltages and layers
      - at most 35% of cells
 
 SLVT cells that have slack to spare after closure are swapped back to LVT to
-save leakage.
+save leakage. In release 1.1 the top ends with 16,263 SLVT cells of 133,081
+(12.2%) against 4,714 of 127,836 (3.7%) in release 1.0. The difference comes
+from the setup repair after global routing, which took the SLVT cells from
+8,433 to 16,265 in release 1.1 and from 6,253 to 4,715 in release 1.0: in 1.0
+its buffer pass removed 1,053 buffers and its later passes met the target,
+while in 1.1 that pass was taken back and the repair ended
+by resizing 9,213 cells, 4,784 of them in threshold. The worst setup
+slack at SS fell from +32.6 ps to +16.9 ps. The 1.1 share stays well within
+the 35% bound (run record "Release 1.1: clock gating at the top").
 
 The partition's repair sizes its 100 clock gates and four clock muxes like any
 other cell, and leaves 77 of the gates and all four muxes in SLVT. Each sits
@@ -839,8 +912,8 @@ partition: clock gates and muxes held to LVT") lengthened the insertion by
 14 ps on cclk, 24 ps on rclk0 and 48 ps on rclk1. The top pays every
 picosecond of rclk insertion in hold buffers on the PHY inputs, whose budget
 counts from the rclk port. The partition therefore keeps the SLVT gates and
-muxes. The top has no clock gates, and its two clock muxes are kept from
-resizing and stay LVT.
+muxes. The top's two clock muxes and, from release 1.1, its 16 SRAM clock
+gates (ICGx8DC) and their leaf buffers are kept from resizing and stay LVT.
 
 .. list-table::
    :header-rows: 1
