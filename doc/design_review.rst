@@ -490,7 +490,7 @@ Clock gating of the SRAM clocks
      - Sign-off's electrical and clock checks at the top. The routed top gives
        at most 115 ps of slew at an SRAM clock pin at SS
        (``make sram-clock-path``).
-     - fixed
+     - fixed; both checks pass in the closing run of release 1.1
    * - SC-4
      - The gate's delay comes off the SRAM clock offset. With the 1.0 leaves
        and nothing removed, 315 of the 2,496 SRAM inputs fail hold at FF.

@@ -332,3 +332,59 @@ Runs
      - not read
      - 0 beyond stock (deck), none at the notch pins in the deck
      - 84,692 (16,578 cells, 68,114 SRAMs)
+   * - top, release 1.1, SRAM clock gates, BUFx4 tree root, no leaf buffers (run record "Release 1.1: clock gating at the top")
+     - sign-off with ``--only``: size, placement, slack and power passed, electrical failed on all 16 gates' clock outputs
+     - not read
+     - 0
+     - +9.0 (FF)
+     - not read
+     - not checked
+     - not read
+   * - top, release 1.1 trial: array gates, coarse, one delay stage removed (run record "Release 1.1: clock gating at the top")
+     - clock tree, skew over the hierarchy 114.4 ps against 100 ps, not taken
+     - +39.4 (estimated wires)
+     - 0
+     - not read
+     - not read
+     - not checked
+     - not read
+   * - top, release 1.1, leaf buffer beside each SRAM clock gate, commit 81f9521 (run record "Release 1.1: clock gating at the top")
+     - sign-off with ``--only``: size, placement, slack and routing passed; structure, equiv, rtl, crossings, gatesim, lvs, grid, parasitics, electrical, corners and macros passed in a second run, stopped before its timing audit
+     - +16.9 (sign-off, views)
+     - 0
+     - +9.5 (FF)
+     - not read
+     - not checked
+     - 16,993 in cells
+   * - top, release 1.1, layout of commit cb3067b, sign-off ``--only`` size, placement, slack, routing, then power, with ``--record`` (run record "Release 1.1: clock gating at the top")
+     - all five passed, figures recorded (commit f8c1c4e)
+     - +16.9 (sign-off, views)
+     - 0
+     - +9.5 (FF)
+     - not read
+     - not checked
+     - 85,107 (16,993 cells, 68,114 SRAMs)
+   * - channel, closing run of release 1.1, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit cb3067b (run record "Release 1.1: clock gating at the top")
+     - sign-off PASS, 27 checks passed, 16 min; figures as recorded
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,144
+   * - top, closing run of release 1.1, the same ``make signoff`` (run record "Release 1.1: clock gating at the top")
+     - sign-off PASS, 29 checks passed, 133 min; every own check passed; record renewed
+     - +16.9 (sign-off, views)
+     - 0
+     - +9.5 (FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 85,107 (16,993 cells, 68,114 SRAMs)
+   * - channel, release run of release 1.1 at commit 3814fb9 on the closing layout (run record "Release 1.1: clock gating at the top")
+     - release PASS, 28 checks passed, 18 min
+     - +106
+     - 0
+     - +0.6 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,144
