@@ -35,5 +35,5 @@ rra_top,period_ns,0.941
 rra_top,power_mw,223.88
 rra_top,setup_slack_ns,0.016854
 rra_top,synth_cells,74827
-rra_top,timed_endpoints,101017
+rra_top,timed_endpoints,101065
 rra_top,wire_length_um,932079
