@@ -172,6 +172,10 @@ The trial ran at four threads in a folder of its own and was not committed.
      -
      - 74,867
 
+The cell counts are synthesis' own, which counts 74,867 for release 1.1
+where sign-off's size check counts 74,827 synthesized cells (74,600 with buffers and ties
+aside).
+
 The coarse trial passed all twelve testbench runs in Verilator and was built
 through the clock tree. Each gated net's own tree added about 37 ps behind its
 gate, on top of the gate's delay, and the top's registers spread over 449 to
@@ -297,6 +301,19 @@ What failed on the way
   and power, ``--record``) found no partition report for its power check on a
   new build folder; the partition's power check was run first, and the top's
   power check again.
+- A first closing run, from a clean checkout of commit cb3067b, was lost when
+  the machine was replaced during the top's sign-off. Its partition sign-off
+  had passed and rewritten the partition's record with no change.
+- A release run of the top, started beside the closing run's top sign-off
+  and a run of the test command, was ended by the kernel's out-of-memory
+  killer after 15 minutes, with its main process at 16 GB of the machine's
+  47 GB. It was started again at four cores once the closing run had reached
+  its timing audit, with nothing else beside them.
+- The power check of the 1.0 layouts rebuilt at commit 505b9b8 counted the
+  partitions at 0, since the partition report beside it came from commit
+  cb3067b, whose design description lists one more bench file. The power
+  split failed on that report as it must, and ran again with
+  ``--partitions 0``.
 
 The locked bench's mutant run at the top leaves one mutant alive that release
 1.0 did not have: the write gate's enable of channel 1 stuck at 1
@@ -307,6 +324,153 @@ the write clocks of one holding buffer. It is listed here and in the design
 review rather than in the testbench's open items: sign-off asks that a row
 under which nothing fails be removed, and the mutant check passes (27 of 30
 and 20 of 20 caught in the test command's run at commit 81f9521, against 85% and 70%).
+
+Closing run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of
+commit cb3067b, beside the locked limits, on 2026-12-22 from 01:00:32 to
+03:47:59 (2 h 47 min). It rebuilt both levels from their sources: the
+partition's ``final.def`` came out byte for byte as in release 1.0 (sha256
+d5f84cc2...) and the top's as in the build that the record runs measured
+(fe2084c6...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - started
+     - ended
+   * - the partition from synthesis to its views and GDS
+     - 01:00:32
+     - 01:01:27
+   * - the top from synthesis to GDS, on the partition's views
+     - 01:01:27
+     - 01:04:17
+   * - the partition's sign-off, four cores, beside the top's build
+     - 01:01:27
+     - 01:17:42
+   * - the top's sign-off, eight cores
+     - 01:17:42
+     - 03:30:37
+   * - own checks
+     - 03:30:37
+     - 03:47:59
+
+::
+
+    SIGNOFF PASS rra_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  mutants      3 of 3 items passed, 1220 s
+    PASS  ir           2 of 2 items passed, 7000 s
+    PASS  exceptions   3 of 3 items passed, 7425 s
+    PASS  clocks       13 of 13 items passed, 7427 s
+    PASS  sdc          38 of 38 items passed, 7442 s
+    PASS  constrained  19 of 19 items passed, 7447 s
+    PASS  routing      6 of 6 items passed, 7967 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+With ``--record`` the record check writes the figures instead of comparing
+them. The partition's figures came out as committed. The top's came out as
+the record runs on the same layout had written them (commit f8c1c4e), but
+for the timed endpoints, 101,065 against the 101,017 of release 1.0, which
+no record run had renewed; the record now holds the closing run's figures.
+Every own check of ``make signoff`` passed: flat timing, Gray spread, the
+layout checks (clock tree, SLVT share, utilization and channel width, summed
+IR drop, the notch's deck windows, the SRAM clock path), the floorplan and
+scan rules, scan shift simulation (8 of 8 and 96 of 96 chains), the
+four-state check (2,755 cycles, no unknown control output), and the SRAM
+clock gate proof with its self-test.
+
+Figures of the closing run, from the runs' ``report.json`` and the own
+checks' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup slack, func SS, TT, FF
+     - +106.5, +157.6, +186.2 ps
+     - +16.9, +137.7, +199.2 ps
+   * - setup slack, shift SS, TT, FF
+     - +217.3, +239.8, +250.8 ps
+     - +262.7, +425.3, +517.0 ps
+   * - hold slack, func and shift, SS, TT, FF
+     - +15.0, +6.5, +0.6 ps
+     - +25.1, +15.3, +9.5 ps
+   * - static IR drop, VDD and VSS
+     - 0.255% and 0.243%
+     - 1.203% and 1.393% (sum with the partition 1.458% and 1.636%)
+   * - mutants caught, control mutants
+     - 28 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - lines and branches covered
+     - 99.0%, 98.8%
+     - 99.4%, 99.2%
+   * - synthesized cells, buffers and ties aside; placed cells
+     - 15,513; 20,053
+     - 74,600; 133,081
+   * - timed endpoints, exceptions, excepted endpoints
+     - 40,907, 32, 886
+     - 101,065, 17, 506
+   * - power on the workload (TT)
+     - 11.5 mW
+     - 223.9 mW for the block
+   * - flat timing over the hierarchy
+     - 
+     - func SS: two output paths of the reissue port at -19.7 and -10.2 ps
+       against their port budget, left to sign-off by the check; no other
+       path below zero. Hold +0.6 ps at FF in both modes; shift setup
+       +105.3 ps at SS.
+
+The mutant check's survivors at the top are those of release 1.0 and the
+write gate mutant above (survivor 14: ``u_buffer_ch1.u_write_gate.enable``
+stuck at 1). Flat timing counts an output's budget from the mean clock
+arrival over all registers, the partitions' included, while sign-off counts
+it from the top registers' mean, so the check prints such paths and leaves
+them to sign-off, whose slack check passes them. In release 1.0 flat timing
+left no path at all. In release 1.1 the worst of them runs from the arbiter's
+register through eleven buffers to the port (359 ps from the register's
+output, at SS); the 1.0 path was not compared, and why it moved below zero
+was not traced further. ``make hold-causes`` on the closing
+layout counts 21,871 hold buffers: 14,078 on the PHY inputs, 3,888 from the
+partitions' burst data to top registers, 2,057 on scan paths between top
+registers and 1,087 from top logic to top registers.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The README's table "Release 1.1 against release 1.0" gives the figures of
+both releases side by side, from the 1.0 closing run at commit 331c8ce, the
+1.0 layouts rebuilt at commit 505b9b8 where it says so, and this closing run.
+
+Release runs
+------------
+
+Both levels' release runs ran in the working tree of main on the closing
+layouts (the same ``final.def`` files), after the record of figures had been
+renewed:
+
+::
+
+    signoff run signoff/rra_channel.toml --release   (commit 3814fb9)
+    SIGNOFF PASS rra_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/rra_top.toml --release   (commit e82a6ad)
+    SIGNOFF PASS rra_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       21 of 21 items passed, 0 s
+
+The partition's run took 18 min at four cores, and the top's 139 min at four
+cores beside the closing run's timing audit and own checks. The top's record
+check compared all 21 figures with the record of commit f8c1c4e, whose timed
+endpoints (101,017) the closing run then renewed to 101,065. Both runs read
+the list of open items with the gate mutant's row under the project's own
+key, which the release bars accept. ``make handoff`` in the closing run's checkout then rebuilt the
+hand-off views from the closing run's reports in 84 s: each level's Liberty
+at SS, TT and FF has every netlist and abstract pin (691 and 5,086), and the
+GDS check passed.
 
 SLVT share by stage
 -------------------

@@ -388,3 +388,11 @@ Runs
      - not read
      - 0 beyond stock (deck)
      - 4,144
+   * - top, release run of release 1.1 at commit e82a6ad on the closing layout (run record "Release 1.1: clock gating at the top")
+     - release PASS, 30 checks passed, 139 min; record 21 of 21
+     - +16.9 (sign-off, views)
+     - 0
+     - +9.5 (FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 85,107 (16,993 cells, 68,114 SRAMs)

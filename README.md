@@ -14,81 +14,147 @@ pipe and the configuration ring master.
 
 ![rra_top after routing](doc/images/rra_top_routed.png)
 
-*The routed top, drawn from the layout of the run at commit 3d5df0a, which
-the runs at commits 331c8ce and 2c167c6 rebuilt byte for byte: eight partitions
-along the south edge, the SRAM row and aligner logic in the band above, and
-the scheduler's notch at the north-east corner.*
+*The routed top of release 1.1, drawn by `make top-picture-routed` from the
+layout that the closing run at commit cb3067b built (the same `final.def`):
+eight partitions along the south edge, the SRAM row and aligner logic in the
+band above, and the scheduler's notch at the north-east corner.*
+
+Release 1.1 gates the SRAMs' clocks at the top: each holding buffer's four
+write clocks and four read clocks go through one clock gate each, opened only
+when the aligner may write or read the buffer. On the sustained workload the
+block draws 224 mW against release 1.0's 407 mW.
 
 ## Results
 
-Every figure below comes from the closing run, one `make signoff` from a clean
-checkout of commit 331c8ce on 2026-12-21 (run record "Closing sign-off run"),
-on the RTL frozen at commit 3bbb4fe. It ended in SIGNOFF PASS at both levels,
-and every own check passed. A second run from a clean checkout of commit
-2c167c6, after the Makefile change below, built the same layouts byte for
-byte and ended in SIGNOFF PASS at both levels with the same figures, and
-every own check passed again (5 h 23 min on a slower-running machine). The
-release runs of both levels at commit
-505b9b8, on the same layouts, gave the same figures but for the top's control
-mutants (16 of 20 with the testbench of that commit) and ended in SIGNOFF
-PASS.
+Every figure below comes from the closing run of release 1.1, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cb3067b
+on 2026-12-22 (run record "Release 1.1: clock gating at the top"), unless the
+row names another run. It ended in SIGNOFF PASS at both levels, renewed the
+record of figures, and every own check passed. The partition's layout is
+byte for byte that of release 1.0.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | L2 throughput, sustained workload | at least 255 GB/s (256 GB/s) | 256.06 GB/s | bench `test=workload`, both levels' sign-off |
 | retry-free latency | at most 18 cclk | 15.5 cclk | bench `test=workload` |
-| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +106.5 ps (func SS), hold +0.6 ps (FF); top, partitions as timing views with both modes' arcs: setup +32.6 ps (func SS), hold +9.9 ps (FF) | closing run |
-| flat timing over the hierarchy, both modes, SS and FF | no negative slack | func setup +31.6 ps at SS, hold +0.6 ps at FF; shift +179.5 ps and +0.6 ps; no path left to sign-off | own check, run record "Own checks on the routed levels" |
-| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 466.1 ps and 70.7 ps at SS | own check |
+| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +106.5 ps (func SS), hold +0.6 ps (FF); top, partitions as timing views with both modes' arcs: setup +16.9 ps (func SS), hold +9.5 ps (FF) | closing run |
+| flat timing over the hierarchy, both modes, SS and FF | no negative slack | hold +0.6 ps at FF in both modes; shift setup +105.3 ps at SS; func setup at SS: no register, SRAM or input path below zero, and two output paths below their port budget (`sched_reissue_channel[2]` -19.7 ps, `sched_reissue_tag[2]` -10.2 ps), which the check leaves to sign-off, since flat timing counts the budget from a clock mean that takes in the partitions' registers; sign-off, which counts it from the top registers' mean, passes them | own check (`make flat-timing`) |
+| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 470.8 ps and 80.2 ps at SS | own check |
 | rclk insertion from the partition pin, skew in each domain | 350 ps, 80 ps | at most 223.5 ps and 14.2 ps at SS | own check |
 | cclk skew in each partition | 80 ps | 57.6 ps at SS, the read pointers' two delay buffers included | own check |
-| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 141.6 ps at SS, 76.5 ps at FF | own check |
-| Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | at most 9.9 ps and 104.7 ps over all 32 buses, at SS, TT and FF | own check, run record "Gray pointer spread per bus" |
-| SLVT share | at most 35% of cells | partition 3.7%, top 3.7%, block 3.7% | own check |
+| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 134.8 ps at SS, 75.8 ps at FF (67.4 ps at the earliest pin) | own check |
+| Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | at most 9.9 ps and 104.7 ps over all 32 buses, at SS, TT and FF | own check |
+| SLVT share | at most 35% of cells | partition 3.7%, top 12.2%, block 7.6% | own check |
 | partition utilization | at most 58% | 56.5% routed | own check |
 | channels between partitions | at most 12 um | 10.42 um | own check |
 | die area | partition at most 7,600 um2, top at most 122,300 um2 | 7,578 um2 and 122,203 um2 | closing run |
-| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26% on VDD and 0.24% on VSS; top 1.80% and 1.96%; sum 2.06% and 2.20% | closing run, `make ir-sum` |
-| DRC, LVS, routing | clean, no class of DRC error beyond a stock block's | both levels clean; at the notch's pins the kit's deck finds no marker | closing run, run record "Top level: router markers at the notch's pins" |
+| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26% on VDD and 0.24% on VSS; top 1.20% and 1.39%; sum 1.46% and 1.64% | closing run, `make ir-sum` |
+| DRC, LVS, routing | clean, no class of DRC error beyond a stock block's | both levels clean | closing run |
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | own check |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 28 and 20 | closing run |
+| every SRAM access with its clock gate open | every write and read | proved for every register value of the aligner; the proof fails each of four bad copies | own check (`make sram-gate-proof`) |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 27 and 20 | closing run |
 | coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | closing run |
-| cell count | partition 66,000, top 225,000 (1.5 times the plan's) | 15,513 and 74,431 synthesized cells, buffers and ties aside | closing run |
-| power on the sustained workload | none set | 407 mW for the block, at TT | closing run |
+| cell count | partition 66,000, top 225,000 (1.5 times the plan's) | 15,513 and 74,600 synthesized cells, buffers and ties aside | closing run |
+| power on the sustained workload | none set | 224 mW for the block, at TT (release 1.0: 407 mW) | closing run |
+
+The closing run took 2 h 47 min: the partition's build 1 min, the top's
+3 min beside the partition's sign-off (16 min), the top's sign-off 2 h 13 min
+and the own checks 17 min. Its record of figures came out as committed (commit
+f8c1c4e, from sign-off runs with `--only` and `--record` on the same layout)
+but for the top's timed endpoints, 101,065 against 101,017, which the record
+now holds.
+
+## Release 1.1 against release 1.0
+
+Release 1.0 figures come from its closing run at commit 331c8ce and, where
+marked, from its layouts rebuilt from commit 505b9b8 (the same `final.def`
+files) and measured by the same scripts. Release 1.1 figures come from its
+closing run at commit cb3067b.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| block power on the workload, TT | 406.9 mW | 223.9 mW |
+| of it: partitions | 91.9 mW | 91.9 mW |
+| SRAMs' Liberty power (their clock pins, and leakage) | 187.1 mW | 4.1 mW (leakage alone) |
+| SRAMs' fixed power, 2.0 mW each | 64.0 mW | 64.0 mW |
+| the aligners' arrays (slot tags, queue tags, attempt counts) | 13.7 mW | 13.7 mW |
+| other top registers (slot flags, aligner, tag pipe, arbiter, ring) | 12.4 mW | 12.5 mW |
+| top clock tree | 12.6 mW (1,912 cells) | 10.7 mW (1,649 cells) |
+| SRAM clock gates and their leaf buffers | none | 0.0 mW (32 cells) |
+| top logic, repair and hold buffers | 25.2 mW | 27.0 mW |
+| top's synthesized cells, buffers and ties aside (all) | 74,431 (74,695) | 74,600 (74,827) |
+| top's placed cells, routed | 127,836 | 133,081 |
+| clock gates at the top | none | 16 ICGx8DC, each with a BUFx12f leaf |
+| top's hold buffers (`make hold-causes`) | 17,403 | 21,871 |
+| setup slack, func, SS and FF | +32.6 ps, +224.9 ps | +16.9 ps, +199.2 ps |
+| setup slack, shift, SS and FF | +311.5 ps, +559.9 ps | +262.7 ps, +517.0 ps |
+| hold slack, both modes, SS and FF | +24.2 ps, +9.9 ps | +25.1 ps, +9.5 ps |
+| cclk insertion from the block pin, skew over the hierarchy, SS | 466.1 ps, 70.7 ps | 470.8 ps, 80.2 ps |
+| SRAM clock early offset, SS and FF | 141.6 ps, 76.5 ps | 134.8 ps, 75.8 ps |
+| static IR drop at the top, VDD and VSS | 1.80%, 1.96% | 1.20%, 1.39% |
+| static IR drop in sum with the partition, VDD and VSS | 2.06%, 2.20% | 1.46%, 1.64% |
+| SLVT share, top and block | 3.7%, 3.7% | 12.2%, 7.6% |
+| die area, top and partition | 122,203 um2, 7,578 um2 | 122,203 um2, 7,578 um2 |
+
+The power split comes from `make power-split` on each release's top power
+check: release 1.1's closing run, and for release 1.0 its layouts rebuilt
+from commit 505b9b8 with the power check alone, whose groups equal those of
+the 1.0 closing run's report (run record "Release 1.1: clock gating at the
+top", section Power on the workload). The synthesized and placed cells of
+release 1.0 come from sign-off's size and placement checks on that rebuild;
+its hold buffers from `make hold-causes` on it. The SRAM gates save 183 mW on
+the workload because no holding buffer is written or read there; traffic
+that fails and is reissued opens them. The SLVT share rose in the setup repair
+after global routing (plan, section Threshold voltages and layers). The
+partition is byte for byte that of release 1.0.
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-commit 331c8ce ran in 3 h 32 min and ended in SIGNOFF PASS for the partition
-(27 checks passed) and for the top (29 checks passed, its timing audit and
-its record of 21 figures among them), and every own check passed (run record
-"Closing sign-off run"). The lock check is not applicable in a clean
-checkout, which holds no locked copy of the limits; the release runs, in the
-working tree, passed it. No item is open in sign-off.
+Release 1.1 is signed off at both levels. One `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit cb3067b ended in
+SIGNOFF PASS for the partition (27 checks passed) and for the top (29 checks
+passed, its timing audit among them), every own check passed, and the record
+of figures was renewed. The release runs are listed under Release below.
+`make handoff` then rebuilt the hand-off views from the closing run's reports,
+and each view passed its check by use. The test command passed from a clean
+checkout of commit e82a6ad in 19 min.
 
-Closed in the closing work (run records in runs/):
+Closed in release 1.1 (run record "Release 1.1: clock gating at the top"):
 
-- The partition's timing views carry the shift-mode tclk arcs as well as the
-  functional ones, so the top's sign-off times the scan links, `scan_en` and
-  the resets at the partition pins in shift mode (run record "Top level:
-  shift-mode paths through the partition pins").
-- The top's timing audit ends inside the run: its search from each input took
-  4 to 7 s in shift mode on the landed layout and about 1 s on the top rebuilt
-  on the new views (run record "Top level: timing audit time").
-- tclk enters beside cclk, which cut 1,659 hold buffers.
-- The router's 170 markers at the notch's pins break no rule of the kit's deck
-  (run record "Top level: router markers at the notch's pins").
-- A stage reruns only on a change of its inputs' content, also where one
-  level's build follows the other's, since the Makefile marks no file as
-  intermediate (commit 2c167c6, run record "Make: reruns and run time").
-- The testbench's credit run now uses its small credit pools, and directed
-  phases cover every bench case of the protocol models (commit 505b9b8). After
-  the release, checks for the four control mutants that survived at the top
-  raised the control mutants caught there from 16 to 20 of 20 (commit
-  9ccf732). The closing run judged that bench at both levels.
+- The SRAMs' clocks are gated: 16 ICGx8DC gates, one for the four write
+  clocks and one for the four read clocks of each holding buffer, each with a
+  BUFx12f leaf, enabled from registers by the conditions of design review
+  SC-1, with `scan_en` as test enable. The delay buffer ahead of the SRAM tree
+  is gone. The block's power on the workload fell from 406.9 to 223.9 mW.
+- A proof that every SRAM write and read has its gate open, for every
+  register value of the aligner, runs in CI and in `make signoff`; its
+  self-test sees it fail on four bad copies.
+- The partition's layout is byte for byte that of release 1.0, and every
+  1.0 target still holds (table above).
 
-Known limits, none of them a sign-off item: the top's hold buffers on the PHY
-inputs (14,016 of 17,403, run record "Top level: hold buffers by cause"), the
+Open, none of them a sign-off item:
+
+- The aligners' arrays are not gated. A trial with coarse gates on the three
+  arrays took the cclk skew over the hierarchy to 114.4 ps against 100 ps,
+  and release 1.1 carries the SRAM gates alone (design review CG-4).
+- No run of the locked testbench writes a holding buffer while the attempt
+  limit is 1, so the case of design review SC-1 is covered by the proof alone
+  and stays open for the next bench change.
+- One top mutant survives the locked bench: the write gate's enable of
+  channel 1 held at 1, which changes power alone. It is listed in
+  `tb/pending` under a key of the project's own, with the test it needs; the
+  mutant check passes (27 of 30 and 20 of 20).
+- The top's SLVT share rose from 3.7% to 12.2% (35% allowed), and its setup
+  slack at SS fell from +32.6 to +16.9 ps, both from the setup repair after
+  global routing; why that repair took another course was not traced.
+- Flat timing over the hierarchy puts two output paths of the reissue port
+  below their port budget (-19.7 ps and -10.2 ps at SS), which it leaves to
+  sign-off by design; in release 1.0 no path was left. Sign-off passes them.
+- The top has 21,871 hold buffers against 17,403 in release 1.0, 14,078 of
+  them on the PHY inputs.
+
+Known limits from release 1.0, none of them a sign-off item: the top's hold
+buffers on the PHY inputs (run record "Top level: hold buffers by cause"), the
 M8 and M9 straps' wide-metal spacing that the router reports and the deck
 counts among stock-block rules, traffic outside the PHY rules that is not
 detected (design review VF-1), the stale-pop guard that the testbench
@@ -110,8 +176,8 @@ says which tool runs each step. `build/` holds every result and starts empty.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: limits, design description, bench, coverage and mutants of both levels beside the partition through placement with its equivalence proof, early sign-off and floorplan check, and the top's early sign-off on its placed layout (about 15 min) |
-| `make signoff` | every level from the sources to GDS, the partition's sign-off beside the top's build, then the top's sign-off and the project's own checks below; it fails unless every run ends in SIGNOFF PASS and every check passes (3 h 32 min from a clean checkout of commit 331c8ce) |
+| `make ci` | the test command, which CI runs: limits, design description, bench, coverage and mutants of both levels, the SRAM clock gate proof and its self-test, beside the partition through placement with its equivalence proof, early sign-off and floorplan check, and the top's early sign-off on its placed layout (about 15 min) |
+| `make signoff` | every level from the sources to GDS, the partition's sign-off beside the top's build, then the top's sign-off and the project's own checks below; it fails unless every run ends in SIGNOFF PASS and every check passes (2 h 47 min from a clean checkout of commit cb3067b on this machine) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF with both modes' arcs, netlists with their scan chains, SPEF, each mode's constraints as sign-off read them, and the pin orders, each view checked by use (`handoff-check`, `handoff-selftest`) |
 | `make bench`, `make bench-selftest` | every bench run in Verilator; every bad RTL copy in `tests/cases` must fail its named run |
 | `make model` | the two Murphi models of the reissue and release protocol (outside CI) |
@@ -121,33 +187,51 @@ says which tool runs each step. `build/` holds every result and starts empty.
 | `make flat-timing`, `make gray-spread` | flat timing of the top with its eight partitions, and the Gray pointer spread per bus, on the sign-off runs' netlists and parasitics |
 | `make clock-tree`, `make slvt-share`, `make layout-figures`, `make ir-sum`, `make notch-drc` | clock insertion and skew per domain and over the hierarchy, SLVT share, partition utilization and channel width, the two levels' summed IR drop, and the kit's deck along the notch's inner edges |
 | `make hold-causes` | the top's hold buffers by the source and sinks of their chains |
+| `make sram-clock-path` | the routed top's clock path from the block pin to an SRAM, stage by stage at SS and FF, and the arrival range over all 64 SRAM clock pins (part of `make layout-checks`) |
+| `make sram-gate-proof`, `make sram-gate-proof-selftest` | the proof that every SRAM write and read of every aligner has its clock gate open, and its four bad RTL copies in `tests/cases`, each of which must fail |
+| `make power-split` | the top's power on the workload by group (partitions, SRAMs, the aligners' arrays, clock tree, SRAM clock gates, logic), from the top's sign-off power check |
 | `make scan-sim`, `make xcheck` | scan shift simulation of the routed netlists, and the four-state check that no control output is unknown after reset |
 | `make check-floorplan` | the placed levels against the planned floorplan and scan rules |
 
 A stage reruns only when the content of one of its inputs changes. Each own
 check has a self-test target (`timing-checks-selftest`,
 `layout-checks-selftest`, `notch-drc-selftest`, `scan-sim-selftest`,
-`check-floorplan-selftest`, `handoff-selftest`) that requires its bad inputs to
-fail.
+`check-floorplan-selftest`, `handoff-selftest`, `sram-gate-proof-selftest`)
+that requires its bad inputs to fail. `make signoff SIGNOFF_ARGS=--record`
+renews the record of sign-off figures in `runs/signoff.csv` instead of
+comparing with it, and `SIGNOFF_ARGS=--release` makes both runs release runs.
 
 ## Release
 
-Release 1.0 is the design of commit 505b9b8, with the figures of the table
-above.
+| release | design | level | release run | result |
+|---|---|---|---|---|
+| 1.1 | commit cb3067b: the 1.0 partition and a top with 16 SRAM clock gates | `rra_channel` | `signoff run signoff/rra_channel.toml --release`, commit 3814fb9 | SIGNOFF PASS, 28 checks passed |
+| 1.1 | | `rra_top` | `signoff run signoff/rra_top.toml --release`, commit e82a6ad | SIGNOFF PASS, 30 checks passed |
+| 1.0 | commit 505b9b8 | `rra_channel` | `signoff run signoff/rra_channel.toml --release`, commit 505b9b8 | SIGNOFF PASS, 28 checks passed |
+| 1.0 | | `rra_top` | `signoff run signoff/rra_top.toml --release`, commit 505b9b8 | SIGNOFF PASS, 30 checks passed |
 
-| level | release run | result |
-|---|---|---|
-| `rra_channel` | `signoff run signoff/rra_channel.toml --release`, commit 505b9b8 | SIGNOFF PASS, 28 checks passed |
-| `rra_top` | `signoff run signoff/rra_top.toml --release`, commit 505b9b8 | SIGNOFF PASS, 30 checks passed |
+Release 1.1 is the design of commit cb3067b; the commits after it, up to the
+release runs, change the record of figures, the list of open items and the
+documents, not the design, its constraints or its layout flow. Its release
+runs ran in a working tree of their commits on the layouts of the closing run
+(the same `final.def` files, partition sha256 d5f84cc2..., top fe2084c6...),
+and the hand-off views (`make handoff`) were rebuilt from the closing run's
+sign-off reports. The integration notes give its power and clock tree.
 
-Both ran on the layouts of the closing run (run record "Closing sign-off run",
-section Release). No item is open in sign-off. The known limits above stay
-with the release, and the integration notes list them with their figures.
-Commits after 505b9b8 change the testbench, the documents, the number of
-cores that `make` gives the top's sign-off (commit 331c8ce) and the Makefile's
-handling of intermediate files (commit 2c167c6), not the design, its
-constraints or its layout flow. The closing run at commit 331c8ce signed
-off the same layouts with the later testbench.
+Release 1.0 is the design of commit 505b9b8, signed off by the closing run at
+commit 331c8ce and the release runs above (run record "Closing sign-off run",
+section Release). To build it:
+
+    git checkout 505b9b8
+    make signoff
+
+On 2026-12-22, `make views gds-channel top-gds` at commit 505b9b8 rebuilt both
+layouts byte for byte (partition d5f84cc2..., top e6a308df...) with the tools
+of `tools/README.rst`, and the top's power check alone on them gave the groups
+of the 1.0 power baseline (run record "Release 1.1: clock gating at the top").
+The whole `make signoff` of that commit was not run again.
+Release 1.0's own known limits stay with release 1.1, and the integration
+notes list them with their figures.
 
 ## Documents
 
