@@ -11,9 +11,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the srams have only a typical view, so their arcs carry twice the cell derate
+# the srams have only a typical view, so their arcs carry twice the cell derate and their setup and hold
+# checks a margin of 10%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # shift mode
 # scan_mode high puts tclk on every clock entry and holds the reset synchronizers released, and scan_en stays free so that shift and capture paths are both timed
