@@ -8,7 +8,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # port buffers
 # buffer_ports leaves out clock inputs and ports under case analysis, so those get a buffer by hand
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-foreach port {scan_mode scan_en} {
+foreach port {scan_mode scan_en tclk} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[ord::get_db_block] findBTerm $port] getNet] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
