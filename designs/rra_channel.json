@@ -91,7 +91,8 @@
       "+test=ring_registers +seed=9",
       "+test=overflow +seed=10",
       "+test=skew_sweep +seed=11",
-      "+test=lone_faults +seed=12"
+      "+test=lone_faults +seed=12",
+      "+test=drain_resync +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -185,6 +185,18 @@ module rra_tag_tracker (
   assign fail_done = !lane_held && (count == 7'd0) && !arrival && (quiet > ({1'b0, window_end} - {1'b0, window_start} + LATE_MARGIN));
   assign drain_done = quiet >= ({1'b0, window_end} + LATE_MARGIN);
 
+  // tags kept through a drain are failed by the next start, so a start takes
+  // its quiet count from the last arrival of any phase
+  logic [8:0] since_arrival;
+
+  always_ff @(posedge clk) begin
+    if (!active_n || arrival || lane_held) begin
+      since_arrival <= 9'd1;
+    end else if (since_arrival != 9'h1ff) begin
+      since_arrival <= since_arrival + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!active_n) begin
       phase <= PHASE_FAIL;
@@ -192,6 +204,8 @@ module rra_tag_tracker (
     end else begin
       if ((arrival && (phase != PHASE_DRAIN)) || lane_held) begin
         quiet <= 9'd1;
+      end else if (start) begin
+        quiet <= (since_arrival == 9'h1ff) ? 9'h1ff : since_arrival + 9'd1;
       end else if (quiet != 9'h1ff) begin
         quiet <= quiet + 9'd1;
       end

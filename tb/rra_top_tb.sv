@@ -2568,6 +2568,326 @@ module rra_top_tb;
                         error_releases[n] - errors_before[n]));
   endtask
 
+  // roles of the tags, with their offsets in cclk cycles from A at the tracker
+  localparam int RESYNC_ROLES = 5;
+  localparam int RESYNC_A = 0;
+  localparam int RESYNC_F = 1;
+  localparam int RESYNC_C = 2;
+  localparam int RESYNC_D = 3;
+  localparam int RESYNC_E = 4;
+  localparam int RESYNC_NORMAL_AGE = 30;
+
+  int resync_offset [RESYNC_ROLES] = '{0, 43, 85, 98, 137};
+
+  // a lane write this close to a cclk edge could be taken on either side of it
+  localparam int RESYNC_EDGE_MARGIN_PS = 100;
+
+  // channel 0 at its partition ports and at L2
+  bit resync_watch = 1'b0;
+  bit resync_hold [longint];
+  longint resync_tag_cycle [256];
+  int resync_arrivals [256];
+  int resync_records [256];
+  longint resync_record_cycle [256];
+  logic [1:0] resync_record_status [256];
+  logic resync_record_hold [256];
+  int resync_releases [256];
+  logic resync_release_error [256];
+  bit resync_release_own [256];
+  logic [255:0] resync_data [256];
+
+  // cycles from the drive of a tag to the partition's tag port, and from the first cclk edge
+  // after the lanes write a burst to its record at the partition's burst port
+  int resync_tag_delay;
+  int resync_record_delay;
+
+  function automatic void resync_clear(logic [7:0] tag);
+    resync_tag_cycle[tag] = -1;
+    resync_arrivals[tag] = 0;
+    resync_records[tag] = 0;
+    resync_record_cycle[tag] = -1;
+    resync_releases[tag] = 0;
+    resync_release_own[tag] = 1'b0;
+    resync_data[tag] = model[0].data_of(tag);
+  endfunction
+
+  function automatic string resync_owner(logic [255:0] data);
+    for (int tag = 0; tag < 256; tag++)
+      if (resync_data[tag] === data) return $sformatf("tag %0d", tag);
+    return "no read";
+  endfunction
+
+  always @(negedge cclk) begin
+    logic [7:0] tag;
+    if (resync_watch) begin
+      resync_hold[last_rise] = dut.u_ch0.burst_hold;
+      if (dut.u_ch0.sched_tag_valid === 1'b1) begin
+        tag = dut.u_ch0.sched_tag;
+        if (resync_arrivals[tag] == 0) resync_tag_cycle[tag] = last_rise;
+        resync_arrivals[tag]++;
+      end
+      if (dut.u_ch0.burst_valid === 1'b1) begin
+        tag = dut.u_ch0.burst_tag;
+        if (resync_records[tag] == 0) begin
+          resync_record_cycle[tag] = last_rise;
+          resync_record_status[tag] = dut.u_ch0.burst_status;
+          resync_record_hold[tag] = dut.u_ch0.burst_hold;
+        end
+        resync_records[tag]++;
+        if (dut.u_ch0.burst_status === 2'd0 && dut.u_ch0.burst_data !== resync_data[tag])
+          error($sformatf("drain_resync: record of tag %0d is good with the data of %s", tag, resync_owner(dut.u_ch0.burst_data)));
+      end
+      if (l2_valid[0] === 1'b1) begin
+        tag = l2_tag[0];
+        resync_releases[tag]++;
+        resync_release_error[tag] = l2_error[0];
+        resync_release_own[tag] = (l2_data[0] === resync_data[tag]);
+      end
+    end
+  end
+
+  function automatic longint resync_rise(longint cycle);
+    return rise_ps[last_rise % 64] + (cycle - last_rise) * longint'(cclk_low_ps + cclk_high_ps);
+  endfunction
+
+  // the rise of channel 0's rclk that launches a burst whose record leaves the partition in the
+  // given cycle, or -1 where the lane write would come too close to a cclk edge
+  function automatic longint resync_launch(longint record_cycle);
+    longint first_edge;
+    longint write_offset;
+    longint earliest;
+    longint latest;
+    longint phase;
+    longint rise;
+    first_edge = record_cycle - resync_record_delay;
+    write_offset = longint'(edc_latency[0] + 3) * RCLK_PS;
+    earliest = resync_rise(first_edge - 1) + RESYNC_EDGE_MARGIN_PS - write_offset;
+    latest = resync_rise(first_edge) - RESYNC_EDGE_MARGIN_PS - write_offset;
+    phase = rclk_phase_ps[0][0];
+    rise = phase + ((earliest - phase + RCLK_PS - 1) / RCLK_PS) * RCLK_PS;
+    return rise < latest ? rise : -1;
+  endfunction
+
+  // the tracker registers a tag on arrival and its record on the way out
+  function automatic longint resync_record_for(longint drive_cycle, int age);
+    return drive_cycle + resync_tag_delay + 2 + age;
+  endfunction
+
+  function automatic int resync_read_delay(longint rise);
+    return int'(rise + RCLK_PS / 4 - resync_rise(last_rise + 1));
+  endfunction
+
+  task automatic resync_wait_until(longint cycle);
+    while (last_rise < cycle) begin
+      @(posedge cclk);
+      #0.01;
+    end
+  endtask
+
+  // one new read, driven in this cycle, with its burst launched on the given rise
+  task automatic resync_issue(longint rise, output logic [7:0] tag);
+    longint drive;
+    drive = last_rise;
+    read_delay_ps[0] = resync_read_delay(rise);
+    issue_request[0] = 1;
+    resync_wait_until(drive + 1);
+    if (issue_request[0] != 0) error("drain_resync: the scheduler did not issue the read in the cycle asked");
+    tag = model[0].reads[model[0].outstanding() - 1].tag;
+    resync_clear(tag);
+  endtask
+
+  task automatic resync_next_launch(int age, output longint rise);
+    rise = -1;
+    while (rise < 0) begin
+      resync_wait_until(last_rise + 1);
+      rise = resync_launch(resync_record_for(last_rise, age));
+    end
+  endtask
+
+  // clean reads, the first of which measures both delays while the others must leave at their age
+  task automatic resync_calibrate();
+    int ages [4] = '{0, 17, RESYNC_NORMAL_AGE, 47};
+    logic [7:0] tag;
+    longint drive;
+    longint rise;
+    int age;
+    resync_watch = 1'b1;
+    foreach (ages[i]) begin
+      if (i == 0) begin
+        resync_wait_until(last_rise + 1);
+        drive = last_rise;
+        issue_request[0] = 1;
+        resync_wait_until(drive + 1);
+        tag = model[0].reads[model[0].outstanding() - 1].tag;
+        resync_clear(tag);
+      end else begin
+        resync_next_launch(ages[i], rise);
+        drive = last_rise;
+        resync_issue(rise, tag);
+      end
+      for (int cycle = 0; cycle < 100 && resync_records[tag] == 0; cycle++) wait_cycles(1);
+      #0.01;
+      if (resync_records[tag] == 0 || resync_arrivals[tag] == 0) begin
+        finish_run($sformatf("drain_resync: clean read of tag %0d gave no record", tag));
+        return;
+      end
+      if (i == 0) begin
+        resync_tag_delay = int'(resync_tag_cycle[tag] - drive);
+        resync_record_delay = int'(resync_record_cycle[tag]
+                                   - first_edge_after(tag_launch_ps[0][tag] + longint'(edc_latency[0] + 3) * RCLK_PS));
+      end else begin
+        age = int'(resync_record_cycle[tag] - resync_tag_cycle[tag]) - 2;
+        if (age != ages[i] || resync_tag_cycle[tag] != drive + resync_tag_delay)
+          error($sformatf("drain_resync: clean read of tag %0d reached the partition %0d cycles after its drive and left at age %0d, expected %0d and %0d",
+                          tag, resync_tag_cycle[tag] - drive, age, resync_tag_delay, ages[i]));
+      end
+      wait_released(0, tag, 100);
+    end
+  endtask
+
+  task automatic drain_resync_case(int a_age, int c_age, int d_age, bit with_d);
+    int spread [5] = '{0, -1, 1, -2, 2};
+    string name [RESYNC_ROLES];
+    int age [RESYNC_ROLES];
+    longint rise [RESYNC_ROLES];
+    logic [7:0] tag [RESYNC_ROLES];
+    longint start;
+    longint last;
+    longint hold_from;
+    longint reissue_rise;
+    bit placed;
+    string label;
+    name = '{"A", "F", "C", "D", with_d ? "E" : "K"};
+    age = '{a_age, RESYNC_NORMAL_AGE, c_age, d_age, RESYNC_NORMAL_AGE};
+    label = with_d ? $sformatf("A %0d, C %0d, D %0d", a_age, c_age, d_age) : $sformatf("A %0d, C %0d, no D", a_age, c_age);
+
+    // first start from which every burst can be placed, A, C and D at their exact ages and F and
+    // E (or K) near the normal one
+    start = last_rise + 2;
+    placed = 1'b0;
+    for (int tries = 0; tries < 200 && !placed; tries++) begin
+      placed = 1'b1;
+      for (int role = 0; role < RESYNC_ROLES; role++) begin
+        if (role == RESYNC_D && !with_d) continue;
+        rise[role] = -1;
+        foreach (spread[i])
+          if (rise[role] < 0 && (i == 0 || role == RESYNC_F || role == RESYNC_E))
+            rise[role] = resync_launch(resync_record_for(start + resync_offset[role], age[role] + spread[i]));
+        if (rise[role] < 0) placed = 1'b0;
+      end
+      if (!placed) start++;
+    end
+    if (!placed) begin
+      finish_run($sformatf("drain_resync %s: no start places every burst at its age", label));
+      return;
+    end
+
+    // ready stays low until the case is over, so that no reissued tag arrives among its tags
+    ready_percent = 0;
+    for (int role = 0; role < RESYNC_ROLES; role++) begin
+      if (role == RESYNC_D && !with_d) continue;
+      resync_wait_until(start + resync_offset[role]);
+      resync_issue(rise[role], tag[role]);
+      if (role == RESYNC_A || role == RESYNC_C) begin
+        model[0].note_failure(tag[role], 1'b1);
+      end else if (role != RESYNC_E || with_d) begin
+        model[0].note_failure(tag[role], 1'b0);
+        expected_reissues[0].push_back('{tag: tag[role], since_ps: now_ps()});
+      end
+    end
+    resync_wait_until(start + resync_offset[RESYNC_E] + resync_tag_delay + 2 + window_end[0] + 16);
+
+    resync_next_launch(RESYNC_NORMAL_AGE, reissue_rise);
+    read_delay_ps[0] = resync_read_delay(reissue_rise);
+    ready_percent = 100;
+    drain(2000, $sformatf("drain_resync %s", label));
+    expect_all_reissues($sformatf("drain_resync %s", label));
+    if (finished) return;
+
+    // tags at the partition, which passes them to the tracker
+    for (int role = 0; role < RESYNC_ROLES; role++) begin
+      if (role == RESYNC_D && !with_d) continue;
+      if (resync_tag_cycle[tag[role]] - resync_tag_cycle[tag[RESYNC_A]] != resync_offset[role])
+        error($sformatf("drain_resync %s: %s reached the tracker %0d cycles after A, not %0d", label, name[role],
+                        resync_tag_cycle[tag[role]] - resync_tag_cycle[tag[RESYNC_A]], resync_offset[role]));
+      if (resync_arrivals[tag[role]] != ((role == RESYNC_A || role == RESYNC_C || (role == RESYNC_E && !with_d)) ? 1 : 2))
+        error($sformatf("drain_resync %s: %s reached the tracker %0d times", label, name[role], resync_arrivals[tag[role]]));
+      if (resync_records[tag[role]] != resync_arrivals[tag[role]])
+        error($sformatf("drain_resync %s: %s gave %0d records for %0d arrivals", label, name[role], resync_records[tag[role]],
+                        resync_arrivals[tag[role]]));
+    end
+
+    // first records
+    foreach (tag[role]) begin
+      if (role == RESYNC_D && !with_d) continue;
+      if (resync_records[tag[role]] == 0) begin
+        error($sformatf("drain_resync %s: no record of %s", label, name[role]));
+        continue;
+      end
+      if (role == RESYNC_A || role == RESYNC_C) begin
+        if (resync_record_status[tag[role]] !== 2'd2 || resync_record_hold[tag[role]] !== 1'b0
+            || resync_record_cycle[tag[role]] != resync_record_for(resync_tag_cycle[tag[role]] - resync_tag_delay, window_end[0] + 1))
+          error($sformatf("drain_resync %s: first record of %s at age %0d with status %0d and burst_hold %b, expected a timeout at age %0d with burst_hold low",
+                          label, name[role], resync_record_cycle[tag[role]] - resync_tag_cycle[tag[role]] - 2,
+                          resync_record_status[tag[role]], resync_record_hold[tag[role]], window_end[0] + 1));
+      end else if (role == RESYNC_E && !with_d) begin
+        if (resync_record_status[tag[role]] !== 2'd0 || resync_record_hold[tag[role]] !== 1'b0)
+          error($sformatf("drain_resync %s: first record of K with status %0d and burst_hold %b, expected its own burst",
+                          label, resync_record_status[tag[role]], resync_record_hold[tag[role]]));
+      end else if (resync_record_status[tag[role]] !== 2'd2 || resync_record_hold[tag[role]] !== 1'b1
+                   || (role != RESYNC_F && resync_record_cycle[tag[role]] <= resync_record_cycle[tag[RESYNC_C]])) begin
+        error($sformatf("drain_resync %s: first record of %s with status %0d and burst_hold %b, %0d cycles after C's, expected a fail in %s's fail phase",
+                        label, name[role], resync_record_status[tag[role]], resync_record_hold[tag[role]],
+                        resync_record_cycle[tag[role]] - resync_record_cycle[tag[RESYNC_C]], role == RESYNC_F ? "A" : "C"));
+      end
+    end
+
+    // burst_hold from the cycle after C's record to the end of the drain of the last failed tag
+    last = resync_tag_cycle[tag[with_d ? RESYNC_E : RESYNC_C]];
+    hold_from = resync_record_cycle[tag[RESYNC_C]] + 1;
+    for (longint cycle = hold_from; cycle <= last + 2 + window_end[0] + 8; cycle++) begin
+      if (!resync_hold.exists(cycle) || resync_hold[cycle] !== 1'b1) begin
+        error($sformatf("drain_resync %s: burst_hold low %0d cycles after C's record, before the drain from %s's arrival ended",
+                        label, cycle - hold_from + 1, with_d ? "E" : "C"));
+        break;
+      end
+    end
+    if (resync_hold[last + 2 + window_end[0] + 9] !== 1'b0)
+      error($sformatf("drain_resync %s: burst_hold still high after the drain from %s's arrival ended", label, with_d ? "E" : "C"));
+
+    // releases, with error for A and C and with its own data for every other read
+    foreach (tag[role]) begin
+      if (role == RESYNC_D && !with_d) continue;
+      if (resync_releases[tag[role]] != 1)
+        error($sformatf("drain_resync %s: %s reached L2 %0d times", label, name[role], resync_releases[tag[role]]));
+      else if ((role == RESYNC_A || role == RESYNC_C) && resync_release_error[tag[role]] !== 1'b1)
+        error($sformatf("drain_resync %s: %s reached L2 without error at an attempt limit of 1", label, name[role]));
+      else if (role != RESYNC_A && role != RESYNC_C && (resync_release_error[tag[role]] !== 1'b0 || !resync_release_own[tag[role]]))
+        error($sformatf("drain_resync %s: %s reached L2 with error %b and %s data", label, name[role],
+                        resync_release_error[tag[role]], resync_release_own[tag[role]] ? "its own" : "other"));
+    end
+  endtask
+
+  // run 13: reads A and F, then C and D in the drain of A's resynchronization, then C times out
+  // with D outstanding. The fail phase and drain that C starts must count from D and from E,
+  // which arrives in that fail phase, so E is failed and reissued and D's late burst is dropped.
+  // Without D, read K must keep its own burst. Each case varies the late bursts' ages.
+  task automatic test_drain_resync();
+    int ages_without_d [5] = '{49, 50, 51, 55, 56};
+    common_lane_phase(250);
+    power_on();
+    set_attempt_limit(1);
+    resync_calibrate();
+    if (finished) return;
+    for (int c_age = 49; c_age <= 51; c_age++)
+      for (int d_age = 55; d_age <= 56; d_age++)
+        drain_resync_case(49 + (c_age + d_age) % 3, c_age, d_age, 1'b1);
+    foreach (ages_without_d[i]) drain_resync_case(49 + i % 3, ages_without_d[i], 0, 1'b0);
+    expect_status(0, 16'h0008, 16'h003f, "after the drain_resync cases, a timeout and no burst outside its window");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the drain_resync cases");
+  endtask
+
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2598,6 +2918,7 @@ module rra_top_tb;
       "overflow": test_overflow();
       "skew_sweep": test_skew_sweep();
       "lone_faults": test_lone_faults();
+      "drain_resync": test_drain_resync();
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring_host.unasked != 0) error($sformatf("%0d ring responses came without a request", u_ring_host.unasked));
