@@ -41,7 +41,9 @@ module rra_lane_join (
 
   logic [3:0] offset;
   logic       offset_known;
-  logic [2:0] quiet_count;
+  localparam logic [3:0] OPEN_QUIET = 4'd12;
+
+  logic [3:0] quiet_count;
   logic       accept;
   logic       mismatch;
 
@@ -52,7 +54,7 @@ module rra_lane_join (
     if (!rst_n) begin
       join_open <= 1'b0;
       offset_known <= 1'b0;
-      quiet_count <= 3'd0;
+      quiet_count <= 4'd0;
       join_valid <= 1'b0;
       lane_error <= 1'b0;
     end else begin
@@ -60,21 +62,23 @@ module rra_lane_join (
       lane_error <= accept && mismatch;
 
       if (join_open) begin
-        quiet_count <= 3'd0;
+        quiet_count <= 4'd0;
         if (!both_open || (accept && mismatch)) begin
           join_open <= 1'b0;
         end else if (accept) begin
           offset_known <= 1'b1;
         end
       end else if (both_open && !lane0_valid && !lane1_valid) begin
-        quiet_count <= quiet_count + 3'd1;
-        // open on the eighth empty cycle in a row
-        if (quiet_count == 3'd7) begin
+        quiet_count <= quiet_count + 4'd1;
+        // a half taken by one lane while the other was still unconfigured
+        // reaches its buffer up to eleven cycles after both lanes show open,
+        // so the join waits twelve empty cycles and drops it on the way
+        if (quiet_count == OPEN_QUIET - 4'd1) begin
           join_open <= 1'b1;
           offset_known <= 1'b0;
         end
       end else begin
-        quiet_count <= 3'd0;
+        quiet_count <= 4'd0;
       end
     end
   end

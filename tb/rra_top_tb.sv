@@ -2888,6 +2888,219 @@ module rra_top_tb;
   endtask
 
 
+  // run 14: the lane join after the configuration refresh of a core or PHY reset
+  // Every channel is reset for 20 ns while idle and gets a tag on the first edge that takes it.
+  // The release steps from 0.3 to 1.5 ns after a ring_clk edge (1.3 ns for a PHY reset) and the
+  // burst's launch from 20.1 to 21.5 ns after the release (19.5 ns for a PHY reset). The lanes'
+  // refresh follows the ring_clk edge, so the burst crosses it about 60 ps per trial, and in some
+  // trials one lane takes its half while the other drops it. That half must be gone before the
+  // join opens, or it pairs with the next burst. After burst_hold falls a fresh read is issued,
+  // and only then is the first read's reissue accepted. The fresh read must reach L2 good with
+  // its own data, and the first read good after exactly one reissue.
+  localparam int JOIN_TRIALS = 48;
+
+  int join_latency [CHANNELS] = '{6, 6, 7, 7, 5, 5, 7, 7};
+  logic [7:0] join_tag [CHANNELS][2];
+  logic [255:0] join_data [CHANNELS][2];
+  bit join_watch [CHANNELS][2];
+  bit join_seen [CHANNELS][2];
+  logic [255:0] join_l2_data [CHANNELS][2];
+  logic join_l2_error [CHANNELS][2];
+  longint join_reissues [CHANNELS];
+  longint join_ring_edge_ps;
+  int join_read_delay_ps;
+  bit join_running;
+
+  function automatic logic join_burst_hold(int n);
+    case (n)
+      0: return dut.u_ch0.burst_hold;
+      1: return dut.u_ch1.burst_hold;
+      2: return dut.u_ch2.burst_hold;
+      3: return dut.u_ch3.burst_hold;
+      4: return dut.u_ch4.burst_hold;
+      5: return dut.u_ch5.burst_hold;
+      6: return dut.u_ch6.burst_hold;
+      default: return dut.u_ch7.burst_hold;
+    endcase
+  endfunction
+
+  // first and fresh reads of each channel at l2
+  task automatic join_watch_l2();
+    while (join_running) begin
+      @(negedge cclk);
+      for (int n = 0; n < CHANNELS; n++)
+        for (int read = 0; read < 2; read++)
+          if (join_watch[n][read] && l2_valid[n] === 1'b1 && l2_tag[n] == join_tag[n][read]) begin
+            join_watch[n][read] = 1'b0;
+            join_seen[n][read] = 1'b1;
+            join_l2_data[n][read] = l2_data[n];
+            join_l2_error[n][read] = l2_error[n];
+          end
+    end
+  endtask
+
+  function automatic void join_follow(int n, int read);
+    int index;
+    index = model[n].outstanding() - 1;
+    join_tag[n][read] = model[n].reads[index].tag;
+    join_data[n][read] = model[n].reads[index].data;
+    join_seen[n][read] = 1'b0;
+    join_watch[n][read] = 1'b1;
+  endfunction
+
+  task automatic join_fresh_read(int n, int trial);
+    int cycle;
+    int index;
+    for (cycle = 0; cycle < 300 && join_burst_hold(n) !== 1'b0; cycle++) wait_cycles(1);
+    if (cycle == 300) error($sformatf("channel %0d trial %0d: burst_hold still high 300 cycles after the release", n, trial));
+    issue_request[n] = 1;
+    while (issue_request[n] > 0) wait_cycles(1);
+    join_follow(n, 1);
+    // the refresh is over, so the model allows this read no failure and no other data
+    index = model[n].outstanding() - 1;
+    model[n].reads[index].disturbed = 1'b0;
+    model[n].reads[index].possible = 0;
+  endtask
+
+  function automatic string join_half(logic [127:0] half, logic [127:0] own);
+    return half === own ? "its own" : "another burst's";
+  endfunction
+
+  function automatic string join_result(int n, int read);
+    logic [255:0] data;
+    data = join_l2_data[n][read];
+    if (!join_seen[n][read]) return "never reached L2";
+    if (join_l2_error[n][read] !== 1'b0) return "reached L2 with error";
+    if (data === join_data[n][read]) return "";
+    return $sformatf("reached L2 marked good with %s lane 0 half and %s lane 1 half",
+                     join_half(data[127:0], join_data[n][read][127:0]), join_half(data[255:128], join_data[n][read][255:128]));
+  endfunction
+
+  function automatic string join_reset_name(bit phy);
+    return phy ? "PHY" : "core";
+  endfunction
+
+  task automatic refresh_trial(bit phy, int trial);
+    longint period;
+    longint phase_ps;
+    longint launch_ps;
+    longint release_ps;
+    bit leftover;
+
+    period = cclk_low_ps + cclk_high_ps;
+    phase_ps = 300 + (phy ? 1000 : 1200) * trial / (JOIN_TRIALS - 1);
+    launch_ps = phy ? 19500 + 2000 * trial / (JOIN_TRIALS - 1) : 20100 + 1400 * trial / (JOIN_TRIALS - 1);
+    ready_percent = 0;
+
+    // A cclk edge is placed 0.1 ns before the release, so that the cclk phase at the lanes'
+    // refresh steps with the release. The join opens on a cclk count and the half arrives on an
+    // rclk count, so that phase decides the race.
+    release_ps = join_ring_edge_ps + phase_ps + RING_CLK_PS * ((now_ps() + 30000 - join_ring_edge_ps - phase_ps) / RING_CLK_PS);
+    @(posedge cclk);
+    cclk_stretch_ps = int'((release_ps - 100 - now_ps()) % period);
+    #((release_ps - 20000 - now_ps()) / 1000.0);
+
+    // reset
+    if (phy) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        phy_rst_n[n] = 1'b0;
+        enter_disturbed(n);
+      end
+    end else begin
+      cclk_rst_n = 1'b0;
+      forget_traffic();
+    end
+    for (int n = 0; n < CHANNELS; n++) set_skew(n, (trial + n) % 2 == 0 ? 900 : -900);
+    #20;
+
+    // A core reset's tag is driven before the third edge and a PHY reset's before the first.
+    // The burst leaves on the first lane 0 falling edge at or after launch_ps from the release.
+    if (!phy) first_cycle_armed = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      read_delay_ps[n] = int'(phy ? launch_ps + 100 - period : launch_ps + 100 - 3 * period + cclk_low_ps);
+    if (phy) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        phy_rst_n[n] = 1'b1;
+        model[n].disturb();
+        issue_request[n] = 1;
+      end
+    end else begin
+      cclk_rst_n = 1'b1;
+      for (int n = 0; n < CHANNELS; n++) enter_disturbed(n);
+    end
+    wait_cycles(4);
+    for (int n = 0; n < CHANNELS; n++) begin
+      join_follow(n, 0);
+      join_reissues[n] = accepted_reissues[n];
+      read_delay_ps[n] = join_read_delay_ps;
+    end
+
+    // fresh reads, then the reissues
+    channels_done = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      automatic int channel = n;
+      fork
+        begin
+          join_fresh_read(channel, trial);
+          channels_done++;
+        end
+      join_none
+    end
+    wait (channels_done == CHANNELS);
+    ready_percent = 100;
+    for (int cycle = 0; cycle < 300 && outstanding_reads() > 0; cycle++) wait_cycles(1);
+
+    // checks
+    for (int n = 0; n < CHANNELS; n++) begin
+      string what;
+      string first;
+      string fresh;
+      what = $sformatf("channel %0d trial %0d (%s reset, EDC_LATENCY %0d, lane 1 skew %0d ps, release %0d ps after a ring_clk edge, launch %0d ps after the release)",
+                       n, trial, join_reset_name(phy), edc_latency[n], skew_ps[n], phase_ps, launch_ps);
+      first = join_result(n, 0);
+      fresh = join_result(n, 1);
+      if (fresh != "") error($sformatf("%s: fresh read tag %0d %s", what, join_tag[n][1], fresh));
+      if (first != "") error($sformatf("%s: first read tag %0d %s", what, join_tag[n][0], first));
+      else if (accepted_reissues[n] - join_reissues[n] != 1)
+        error($sformatf("%s: first read tag %0d reissued %0d times, not once", what, join_tag[n][0], accepted_reissues[n] - join_reissues[n]));
+    end
+
+    // a failed trial can leave reads in flight, which a core reset clears before the next trial
+    leftover = outstanding_reads() > 0;
+    if (leftover) begin
+      core_reset(20);
+      for (int n = 0; n < CHANNELS; n++) enter_disturbed(n);
+      for (int n = 0; n < CHANNELS; n++)
+        for (int cycle = 0; cycle < 300 && join_burst_hold(n) !== 1'b0; cycle++) wait_cycles(1);
+    end
+  endtask
+
+  task automatic test_refresh_join();
+    // Lane 0 rises 150 ps after ring_clk on channels 0 to 5 and 450 ps after it on channels 6
+    // and 7. At either skew the refresh then writes the lane that launches later 100 ps before
+    // the other, so one launch slot splits a burst. Few lane phases keep the simulator fast.
+    @(posedge ring_clk);
+    join_ring_edge_ps = now_ps();
+    for (int n = 0; n < CHANNELS; n++) begin
+      rclk_phase_ps[n][0] = int'((join_ring_edge_ps + (n < 6 ? 150 : 450)) % RCLK_PS);
+      set_skew(n, 900);
+    end
+    power_on();
+    for (int n = 0; n < CHANNELS; n++) set_edc_latency(n, join_latency[n]);
+    join_read_delay_ps = read_delay_ps[0];
+
+    join_running = 1'b1;
+    fork
+      join_watch_l2();
+    join_none
+    for (int trial = 0; trial < JOIN_TRIALS; trial++) refresh_trial(1'b0, trial);
+    for (int trial = 0; trial < JOIN_TRIALS; trial++) refresh_trial(1'b1, trial);
+    join_running = 1'b0;
+
+    for (int n = 0; n < CHANNELS; n++) expect_status(n, 16'h0000, 16'h0007, "overflow and lane error bits after the refreshes");
+    ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the refreshes");
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2919,6 +3132,7 @@ module rra_top_tb;
       "skew_sweep": test_skew_sweep();
       "lone_faults": test_lone_faults();
       "drain_resync": test_drain_resync();
+      "refresh_join": test_refresh_join();
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring_host.unasked != 0) error($sformatf("%0d ring responses came without a request", u_ring_host.unasked));
