@@ -13,17 +13,17 @@ target or a function in a case that the block must handle. A minor finding is
 a risk to closure or a fault with a bounded effect. A run of the testbench is
 named by its ``+test`` name (``workload``, ``edc_retry``, ``alignment``,
 ``credits``, ``reissue_contention``, ``core_reset``, ``phy_reset``,
-``ring_reset``, ``ring_registers``, ``overflow``, ``skew_sweep`` and
-``lone_faults``), and a variant of a protocol model by the model and its
-number, as the protocol models document lists them.
+``ring_reset``, ``ring_registers``, ``overflow``, ``skew_sweep``,
+``lone_faults``, ``drain_resync`` and ``refresh_join``), and a variant of a
+protocol model by the model and its number, as the protocol models document
+lists them.
 
-The state column gives what has run. All twelve testbench runs pass, both in
-Verilator and in the simulator, and every variant of the two protocol
-models passes or trips its named check as required. Layout and sign-off
-checks stand as the run records show them, the closing sign-off run of both
-levels among them (run record "Closing sign-off run"). The mutation check of
-sign-off catches 28 of 30 mutants on each level against a bar of 26, and the
-survivors change nothing at the ports. A row whose state is open says why.
+The state column gives what has run. All fourteen testbench runs pass in
+Verilator, and every variant of the two protocol models passes or trips its
+named check as required. Layout and sign-off checks stand as the run records show them, the
+closing sign-off run of both levels among them (run record "Closing sign-off
+run"). The mutation check of sign-off catches 28 of 30 mutants on each level
+against a bar of 26, and the survivors change nothing at the ports. A row whose state is open says why.
 
 First review
 ------------
@@ -184,7 +184,7 @@ First review
        would take a 65th slot.
      - major
      - A burst that matches a hole and fails again only counts one more attempt
-       and queues another reissue.
+       and, below the attempt limit, queues another reissue.
      - Message model variants 0 and 1, pipeline model variant 0,
        ``edc_retry`` (reads at attempt limits of 4 and 2)
      - fixed, models and run pass
@@ -192,14 +192,17 @@ First review
      - The SRAM clock offset shrinks at the fast corner to about 0.56 of its
        slow value and leaves almost no hold margin at the SRAM inputs.
      - minor
-     - The offset is derived for the fast corner and covers the 50 ps hold
-       there, 150 ps at the slow corner and about 84 ps at the fast one.
+     - The offset is derived for the fast corner and covers the SRAM hold
+       there (55 ps as timed), 150 ps at the slow corner and about 84 ps at
+       the fast one.
      - Signoff timing (hold at FF) at the top, SRAM offset line of the skew
        script
      - met. On the closing layout the SRAM pins come 141.6 ps before the
        top registers' mean at SS and 76.5 ps at FF, and the closing sign-off
        run meets hold at FF in both modes (+9.9 ps), with the partitions as
-       timing views (run record "Closing sign-off run").
+       timing views (run record "Closing sign-off run"). That run timed the
+       SRAM checks at the library's 50 ps, and hold against 55 ps has not been
+       run.
    * - DR-13
      - The corridor at the notch's west end carries about 588 wires, about 84%
        of its M4 and M6 tracks after the router's adjustment.
@@ -241,8 +244,10 @@ First review
      - During a long PHY reset the reissues fail again, and every read in
        flight ends with an L2 error.
      - minor
-     - While a channel's PHY reset is held, its reissues and attempt counts are
-       held.
+     - While a channel resynchronizes, which a PHY reset starts, no new
+       reissue of the channel is offered and its failed records count no
+       attempt. A reissue offered just after the assertion is failed by the
+       fail phase and counts none.
      - ``phy_reset``, whose last reset is held 300 ns, longer than the attempt
        limit times the timeout, with no L2 error allowed on the channel
      - fixed, run passes
@@ -311,10 +316,15 @@ configuration to the plan, and these changes were reviewed in the same way.
    * - SR-2
      - After a reset one lane could open while the other still waited for its
        configuration. The first pair then joined halves of two bursts and set
-       an offset one burst off, which every later pair matched.
+       an offset one burst off, which every later pair matched. A half burst
+       that the earlier-configured lane took alone does the same if it reaches
+       the join after the join opens.
      - blocker
      - The join opens only after both lanes are out of reset, configured and
-       empty together for 8 cclk cycles.
+       empty together for 12 cclk cycles. At the largest ``EDC_LATENCY`` a
+       lone half reaches the join at most about 10.6 cclk cycles after both
+       lanes show open (design plan, Loss of alignment and
+       resynchronization), and the closed join drops it.
      - ``phy_reset`` sends bursts from 8 to 12 rclk cycles after each release,
        and ends with three PHY resets on every channel in traffic, in each of
        which one lane clock restarts 20 to 110 ns after the other's, so that
@@ -323,9 +333,15 @@ configuration to the plan, and these changes were reviewed in the same way.
        lanes at the later lane's first edge, and every word after is checked
        strictly. The run ends with no lane error or overflow allowed in any
        channel's STATUS. The order in which the lanes are configured is not
-       observed at the ports.
-     - fixed, run passes. A copy whose join opens on lane 0 alone fails it
-       with mixed lane halves.
+       observed at the ports. ``refresh_join`` drives 48 core resets and 48
+       PHY resets held 20 ns, with ``EDC_LATENCY`` 6 on channel 0 and 5 to 7
+       on the others, lane 1 launched 900 ps before and after lane 0, and a
+       burst launched across the lanes' configuration writes. It checks that
+       the first burst is dropped on both lanes and that the next read
+       reaches L2 good with its own data in each lane.
+     - fixed, runs pass. A copy whose join opens on lane 0 alone fails
+       ``phy_reset`` with mixed lane halves, and a copy whose join opens after
+       8 empty cycles fails ``refresh_join``.
    * - SR-3
      - Asserting a PHY reset zeroed the write pointer while the read side was
        still open. The read side took the jump as new entries and popped stale
@@ -411,17 +427,23 @@ Findings since the reviews
      - A tag that arrives during a fail phase is failed, but the PHY still
        returns its burst. A burst of that tag a few cycles after its window
        closed is taken by the first read after the fail phase, with a good
-       EDC.
+       EDC. A tag kept during a drain and failed by the next
+       resynchronization does the same if that resynchronization counts from
+       the previous one's last failed tag.
      - blocker
      - The lateness margin of 8 cclk cycles. The fail phase ends only after a
-       pause in the tags of ``WINDOW_END - WINDOW_START + 8`` cycles, the drain
-       lasts until ``WINDOW_END + 8`` cycles after the last failed tag, and the
-       PHY must not deliver a burst later than 8 cycles after its window.
+       pause in the tags of more than ``WINDOW_END - WINDOW_START + 8``
+       cycles, the drain lasts until ``WINDOW_END + 8`` cycles after the last
+       tag arrival, and the PHY must not deliver a burst later than 8 cycles
+       after its window. Both count every tag arrival, kept tags included.
      - Message model variants 0 and 5, ``lone_faults`` (a failed tag's burst
        up to 7 cycles late beside the first read after the phase, and no
        reissue offer of the channel during the drain). A copy of the tracker
-       with a margin of 0 fails the run.
-     - fixed, model and run pass
+       with a margin of 0 fails the run. ``drain_resync`` starts a
+       resynchronization by a tag kept through the previous drain, and the
+       fail phase and the drain are counted from that tag. A copy of the
+       tracker that counts them from the previous resynchronization fails it.
+     - fixed, model and runs pass
 
 Release 1.1 review
 ------------------

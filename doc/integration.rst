@@ -50,8 +50,9 @@ Scheduler, for each channel:
 - It may hold ``sched_reissue_ready`` low for any time. The block keeps the
   request stable until it is accepted, offers the next request in the cycle
   after an acceptance at the earliest, and offers no new request of a channel
-  from the third cycle after the channel starts to resynchronize or closes a
-  lane. A request already offered stays until it is accepted.
+  while the channel resynchronizes or has a lane closed, from the edges that
+  the interface document's Reissue port and Resets sections give. A request
+  already offered stays until it is accepted.
 - At every core reset it forgets every outstanding read of the block.
 
 L2, for each channel:
@@ -78,13 +79,14 @@ Return window
 tracker, from a tag's arrival there to its burst leaving the lane join. The
 expected age is the read latency from issue to the PHY's launch, plus about 10
 cycles in the block (6 rclk cycles of capture and 3 to 4 cclk cycles of
-crossing and pop), minus the tag pipe's delay. The window must cover the
-spread around that age, which is the cclk phase (up to one cycle), the lane
-skew (up to 1.06 cycles) and the variation of the PHY. The reset values are 16
-and 48. A wide window costs time at every resynchronization, which waits for a
-pause in the tags longer than the window's width plus the lateness margin of 8
-cycles, and then drains until ``WINDOW_END + 8`` cycles after the last failed
-tag.
+crossing and pop), minus the tag pipe's delay. That delay is three cclk cycles
+from the edge that samples ``sched_ch<n>_tag`` to the tag's arrival at the
+tracker. The window must cover the spread around that age, which is the cclk
+phase (up to one cycle), the lane skew (up to 1.06 cycles) and the variation of
+the PHY. The reset values are 16 and 48. A wide window costs time at every
+resynchronization, which waits for a pause in the tags longer than the window's
+width plus the lateness margin of 8 cycles, and then drains until
+``WINDOW_END + 8`` cycles after the last tag arrival.
 
 Clocks and resets
 -----------------
@@ -502,8 +504,13 @@ partitions therefore count only in flat timing, which needs the netlists and
 SPEF of both levels. The view writer leaves out path exceptions given with
 ``-to`` (in func mode the bounds on the scan outputs and on the crossings
 between clocks). A view can therefore be tighter than the constraints where a
-boundary path meets one of them. Timing that involves the SRAMs rests on their
-typical-only view, with a 10% derate, and is an estimate.
+boundary path meets one of them.
+
+The SRAM macro has only a typical view. Its arcs are timed with a cell-delay
+derate of 0.90 early and 1.10 late, and its setup and hold checks with a derate
+of 1.10, so every SRAM input is timed against 55 ps of setup and hold, the
+library's 50 ps plus 10%. The floor of the SRAM clock offset at FF (74 ps) is
+derived from those 55 ps. Timing that involves the SRAMs is an estimate.
 
 Open points
 -----------

@@ -118,7 +118,7 @@ Top-level ports
      - out
      - 1
      - cclk
-     - the read failed ``ATTEMPT_LIMIT`` times, and the data is not specified
+     - the read's attempt count reached ``ATTEMPT_LIMIT``, and the data is not specified
    * - ``l2_ch<n>_credit``
      - in
      - 1
@@ -249,7 +249,7 @@ later pair must agree with that offset, and a pair that does not is a lane
 error. Both lanes are then emptied, and the tracker starts a resynchronization.
 
 The join opens, and learns the offset again, only when both lanes are out of
-reset, have received their configuration, and have been empty together for 8
+reset, have received their configuration, and have been empty together for 12
 cclk cycles. It closes after each reset of the channel and after each lane
 error, and drops whatever its lanes deliver while it is closed.
 
@@ -272,25 +272,32 @@ window is ``WINDOW_START`` to ``WINDOW_END`` inclusive.
   overflow bit in ``STATUS``. The scheduler must not let this happen.
 
 Resynchronization restores the pairing of bursts and tags after any loss of
-alignment or reset. It has two phases.
+alignment or reset. Both of its phases are timed from t_a, the arrival of the
+last tag before the drain. Every arrival counts, including a tag that was
+matched before the resynchronization started or kept during an earlier drain.
 
 1. Fail. Each outstanding tag, and each tag that arrives, leaves with status
    timeout (the cause's status for the first), at one record per cycle, and all
-   bursts are dropped. ``burst_hold`` is high. The phase ends when no tag is
-   outstanding and no tag has arrived for more than ``WINDOW_END -
-   WINDOW_START + 8`` cycles.
-2. Drain. Bursts are dropped until 8 cycles after the last failed tag's window
-   has closed (``WINDOW_END + 8`` cycles after its arrival). Tags that arrive are
-   kept and matched normally afterwards, because their windows open only after
-   the drain. ``burst_hold`` stays high.
+   bursts are dropped. ``burst_hold`` is high. The phase ends in the first
+   cycle in which no tag is outstanding, no tag arrives, and more than
+   ``WINDOW_END - WINDOW_START + 8`` cycles have passed since t_a. A tag that
+   arrives ``WINDOW_END - WINDOW_START + 9`` cycles after the last failed tag
+   is therefore failed and one at ``WINDOW_END - WINDOW_START + 10`` is kept.
+   A tag that arrives in the cycle after the last failed tag leaves the
+   tracker is failed too.
+2. Drain. Bursts that leave the join up to ``WINDOW_END + 8`` cycles after t_a
+   are dropped, which is 8 cycles after the last failed tag's window has
+   closed. Tags that arrive are kept and matched normally afterwards, because
+   their windows open only after the drain. ``burst_hold`` stays high.
 
 The 8 cycles are the lateness margin. A burst that arrives up to 8 cclk cycles
 after its window closed is dropped safely. The PHY must not deliver a burst
 later than that, because it could then be taken by a later read.
 
-A core reset, a PHY reset of the channel and its configuration refresh put the
-tracker into the fail phase with no tag outstanding, as if the last tag had
-arrived at the end of the reset.
+A core reset puts the tracker into the fail phase with no tag outstanding. A
+PHY reset of the channel and the configuration refresh hold it in the fail
+phase, which fails the tags outstanding and those that arrive, and both phases
+count as if a tag had arrived in the last cycle of the reset or refresh.
 
 Retry aligner and L2 port
 -------------------------
@@ -300,16 +307,16 @@ order of the tracker's records, except that a record whose tag belongs to a
 waiting hole fills that hole.
 
 - A record whose tag matches no hole is a new read, and takes the next slot. If
-  it is good, the slot holds its data. Otherwise the slot becomes a hole, one
-  attempt is counted, and the tag is queued for reissue.
+  it is good, the slot holds its data, and otherwise the slot becomes a hole.
 - A record whose tag matches a hole and is good fills that hole.
-- A record whose tag matches a hole and is not good counts one more attempt.
-  When the count reaches ``ATTEMPT_LIMIT`` the slot is released with
-  ``l2_ch<n>_error`` set, and otherwise the tag is queued for reissue again.
 - A record that is not good counts no attempt if ``burst_hold`` is high in its
   cycle. Such records are failed by a resynchronization, not by the read, so
   they only create or keep the hole and queue the reissue. The record that
   starts a resynchronization comes with ``burst_hold`` still low and counts.
+- Every other record that is not good counts one attempt of its read, and the
+  read's count is then compared with ``ATTEMPT_LIMIT``, at a new read's first
+  failure too. A count at or above the limit releases the slot with
+  ``l2_ch<n>_error`` set, and otherwise the tag is queued for reissue.
 - A new read that finds all 64 slots taken is dropped and sets the holding
   buffer overflow bit. This does not happen in correct use, because the
   scheduler must keep at most 64 reads of a channel between a read's first
@@ -344,16 +351,23 @@ Reissue port
 Each channel queues the tags to reissue in the order in which they failed. The
 arbiter offers one request at a time on ``sched_reissue_valid``,
 ``sched_reissue_channel`` and ``sched_reissue_tag``, and keeps all three stable
-until the scheduler accepts it. A channel is not offered from the third cycle
-after its ``burst_hold`` rises (two cycles pass through the aligner's and the
-arbiter's input registers), but a request already offered stays until
-accepted.
+until the scheduler accepts it. No new request of a channel is offered from
+the third cclk edge after the edge on which its ``burst_hold`` rises until
+``burst_hold`` falls, because the hold passes through the aligner's and the
+arbiter's input registers. A request already offered stays until accepted.
 
-Channels are served round robin. The pointer names the channel with the highest
+Channels are served round robin over the requests that have reached the
+arbiter's input register. The pointer names the channel with the highest
 priority. When the scheduler accepts a request of channel ``c``, the pointer
 moves to ``c + 1`` modulo 8. It does not move while a request waits, nor in a
 cycle with no request. The next request is offered in the cycle after an
 acceptance at the earliest.
+
+A failed read's reissue is offered at the earliest on the fourth cclk edge
+after the edge that sets its record at the partition output, and a channel's
+next queued reissue on the third edge after an acceptance. Until then the
+request is in the aligner's and the arbiter's input registers, and a channel
+that the pointer names is passed over.
 
 The scheduler sends a reissued read's tag again on ``sched_ch<n>_tag`` when it
 issues the read, and the tracker then treats it as any other tag.
@@ -412,10 +426,10 @@ gets the reset value.
 
 Until its refresh is done, a lane drops all bursts, and the tracker stays in
 the fail phase of a resynchronization. Tags that arrive meanwhile are accepted
-and failed, and later reissued, rather than lost. The top's credit counter and
-reissue port work from the first cycle after the core reset ends. Only the
-attempt count waits for the top's refresh, and records before it count no
-attempt.
+and failed, and later reissued, rather than lost. The top's credit counter works
+from the first cycle after the core reset ends. Until the top's refresh is
+done, records count no attempt and no new reissue request is offered, as while
+``burst_hold`` is high.
 
 Channel node (node ``1 + n``):
 
@@ -469,7 +483,7 @@ Top node (node 0):
      - ``ATTEMPT_LIMIT``
      - RW
      - 4
-     - bits 3 to 0 hold the number of times a read is issued in all before it is released with an error, 1 to 15
+     - bits 3 to 0 hold the attempt count at which a failed read is released with an error, 1 to 15
    * - 0x03
      - ``STATUS``
      - R, W1C
@@ -481,9 +495,19 @@ Top node (node 0):
      - ``0x0000``
      - node type (top)
 
-Writing a read-only register, or to an address not listed, returns the frame
-with error set and changes nothing. ``STATUS`` reads the sticky bits of every
+A write to a read-only register and any access to an address not listed return
+the frame with error set and change nothing. Every response with error set
+carries the request's data unchanged. ``STATUS`` reads the sticky bits of every
 destination, and a write clears the bits written as one.
+
+Channel ``STATUS`` bit 4 is set by a burst that starts a resynchronization
+because it arrives before its oldest tag's window or with no tag outstanding.
+The bursts that a resynchronization drops set no bit.
+
+``EDC_LATENCY``, ``WINDOW_START`` and ``WINDOW_END`` are written only while no
+read of the channel is outstanding. A change under traffic moves the lanes' EDC
+compare and the return windows of reads in flight, and the outcome of such a
+write is not specified.
 
 Resets
 ------
@@ -497,7 +521,7 @@ Resets
    * - ``cclk_rst_n``
      - Resets the cclk domain of both levels and every rclk domain. Slots, holes, reissue queues, credits and tags in flight are lost. L2 must clear its return buffer and return its credits again, and the scheduler must forget every outstanding read of the block, at each core reset.
    * - ``phy_rst_ch<n>_n``
-     - Resets both lanes of channel ``n``. The lane's read side closes as soon as the reset is asserted, before any pointer changes. The tracker then times out and resynchronizes. While the reset is held, the channel's reissues and attempt counts are held.
+     - Resets both lanes of channel ``n``. The lane's read side closes as soon as the reset is asserted, before any pointer changes. The tracker then times out and resynchronizes, and ``burst_hold`` rises on the third cclk edge after the assertion. No new reissue request of the channel is offered from the sixth edge after the assertion until ``burst_hold`` falls. A request offered before then can still be accepted, and its tag is failed by the fail phase and counts no attempt.
    * - ``ring_rst_n``
      - Resets the ring domain alone. Traffic continues with the configuration in use, which the nodes read back from the destinations.
 

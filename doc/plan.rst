@@ -217,9 +217,10 @@ PHY reset of channel n
    can stop during the reset. The write side therefore raises its open flag only
    after a running rclk has reset its pointers and its configuration has arrived,
    and the read side stays empty until that flag has crossed into cclk. The
-   tracker times out the channel's outstanding tags and resynchronizes, and while
-   the reset is held the channel's reissues and attempt counts are held. The
-   other channels see nothing.
+   tracker times out the channel's outstanding tags and resynchronizes, and its
+   ``burst_hold`` then holds the channel's new reissues and attempt counts, from
+   the edges that the interface document's Resets section gives. The other
+   channels see nothing.
 
 Ring reset
    Clears the ring domain alone. Traffic goes on with the configuration copies
@@ -256,8 +257,9 @@ is the one sampled on the third edge.
    * - ``l2_ch<n>_credit``, ``l2_ch<n>_valid``
      - core reset
    * - ``sched_reissue_valid``, ``sched_reissue_ready``
-     - core reset, and for one channel while its PHY reset is held or
-       ``burst_hold`` is high (no new request of that channel is offered)
+     - core reset, and for one channel while it resynchronizes or has a lane
+       closed (no new request of that channel is offered, from the edges that
+       the interface document's Reissue port and Resets sections give)
    * - ``ring_in_valid``, ``ring_out_valid``
      - ring reset
 
@@ -272,26 +274,35 @@ resynchronizes in two phases, as the interface document's Tag tracker section
 specifies.
 
 1. Fail. Every outstanding tag and every arriving tag leaves with status
-   timeout, one record a cycle, and every burst is dropped. The phase ends when
-   no tag is outstanding and no tag has arrived for more than
-   ``WINDOW_END - WINDOW_START + M`` cycles.
-2. Drain. Bursts are dropped until ``WINDOW_END + M`` cycles after the last
-   failed tag's arrival. Tags that arrive are kept.
+   timeout, one record a cycle, and every burst is dropped. The phase ends in
+   the first cycle in which no tag is outstanding, no tag arrives, and more
+   than ``WINDOW_END - WINDOW_START + M`` cycles have passed since the last tag
+   arrival.
+2. Drain. Bursts are dropped until ``WINDOW_END + M`` cycles after that
+   arrival. Tags that arrive are kept.
 
 M is the lateness margin, 8 cclk cycles. The PHY may deliver a burst up to M
 cycles after its window has closed, and not later. ``burst_hold`` is high in
-both phases. A core reset, a PHY reset of the channel and its refresh start the
-fail phase with no tag outstanding.
+both phases. A core reset starts the fail phase with no tag outstanding, and a
+PHY reset of the channel and its refresh hold the fail phase as if a tag
+arrived in every cycle.
 
-The rule separates the two sets of bursts in time. Let t_f be the arrival of
-the last failed tag. Every failed read's burst returns by t_f + WINDOW_END + M,
-which is the end of the drain. The first kept tag arrives at some t_k greater
-than t_f + WINDOW_END - WINDOW_START + M, so its burst returns no earlier than
-t_k + WINDOW_START, which is after t_f + WINDOW_END + M. No burst of a failed
-read can therefore take a kept tag.
+Both phases count from the last arrival of any tag, one kept during an earlier
+drain included. Such a tag is failed when a resynchronization starts before its
+burst returns, and its burst can come up to ``WINDOW_END + M`` cycles after its
+own arrival, whatever phase that arrival fell in.
 
-The margin was added after the message model showed the case without it. A
-tag that arrives during the fail phase is failed at once, but the PHY still
+The rule separates the two sets of bursts in time. Let t_f be the last tag
+arrival before the drain. Every failed read's burst returns by
+t_f + WINDOW_END + M, which is the end of the drain. The fail phase ends no
+earlier than cycle t_f + WINDOW_END - WINDOW_START + M + 1, and only in a cycle
+without an arrival, so the first kept tag arrives at
+t_k ≥ t_f + WINDOW_END - WINDOW_START + M + 2. Its burst returns no earlier
+than t_k + WINDOW_START ≥ t_f + WINDOW_END + M + 2, after the drain. No burst
+of a failed read can therefore take a kept tag.
+
+Without the margin the message model shows a failed read's burst taking a
+kept tag. A tag that arrives during the fail phase is failed at once, but the PHY still
 returns its burst, and a tag that arrives just after the phase opens its window
 right after the failed tag's window closes. A failed tag's burst a few cycles
 late then takes the new read with a good EDC. Both the quiet time and the drain
@@ -306,12 +317,42 @@ of 64 reads and must pause, at the latest after 64 further tags.
 
 Each lane stamps its bursts with a count of its rclk cycles, modulo 16.
 The join opens only when both lanes are out of reset, configured, and empty
-together for 8 cclk cycles, and the first pair after it opens sets the lane
-offset. Eight cycles (7.5 ns) exceed the lane skew limit of one rclk cycle plus
-the difference between the two lanes' crossing delays, so no half of a burst
-can still be on its way when the join opens. A pair that disagrees with the
-offset is a lane error, which empties both lanes, closes the join and starts a
-resynchronization.
+together for 12 cclk cycles, and the first pair after it opens sets the lane
+offset. A pair that disagrees with the offset is a lane error, which empties
+both lanes, closes the join and starts a resynchronization.
+
+The quiet time must outlast a half burst that one lane took alone. Each lane's
+capture unit starts accepting bursts on its own configuration write. The
+refresh reaches both lanes at the same ring_clk edge, and each lane's request
+synchronizer resolves it on its own rclk, so the two writes can lie one to two
+rclk cycles apart. A burst whose half in the earlier-configured lane is
+accepted while the other lane still drops its half leaves an orphan half. Its
+times, from the later lane's configuration write, are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - step
+     - time bound (ns)
+   * - the orphan half is taken, within the lane skew limit
+     - at most 1.0
+   * - the later lane's open flag rises
+     - 1.0
+   * - the orphan half is written into its elastic buffer, ``EDC_LATENCY + 2``
+       rclk cycles later (9 at the largest ``EDC_LATENCY``, 7)
+     - at most 10.0
+
+The orphan is therefore written at most 9 ns (9.6 cclk cycles) after the later
+lane's open flag rises. Its write pointer crosses into cclk through a two-stage
+synchronizer in one to three cclk cycles, and the open flag through the same
+kind of synchronizer and the read side's register in two to four. The orphan
+can thus appear at the join up to about 10.6 cclk cycles after both lanes show
+open. While the join is closed it drops every lane word and restarts its count,
+so a quiet time of at least 11 cycles drops the orphan, and 12 are used. The
+bound holds for core and PHY resets alike, because a core reset also resets
+both lane domains and the configuration is refreshed the same way after either
+reset.
 
 Retry-free latency
 ------------------
@@ -727,21 +768,24 @@ release 1.0. ``make sram-clock-path`` prints the path from the routed layout.
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
-The SRAM inputs (write data, mask, addresses and enables) need 50 ps of hold
-after the SRAM clock. On 32 SRAMs with 142 inputs each, meeting it by delay
-alone would take about 4,500 hold buffers. The SRAM clock pins are therefore
-clocked early by an offset Δ against the flops that drive them. The hold
-condition at an SRAM input is
+The SRAM inputs (write data, mask, addresses and enables) have 50 ps of setup
+and hold in the library. Because the macro has only a typical view, the
+constraints give its arcs a cell-delay derate of 0.90 early and 1.10 late, and
+its setup and hold checks a derate of 1.10 early and late. Sign-off therefore
+times every SRAM input against 55 ps of setup and of hold. On 32 SRAMs with 142
+inputs each, meeting the hold by delay alone would take about 4,500 hold
+buffers. The SRAM clock pins are therefore clocked early by an offset Δ against
+the flops that drive them. The hold condition at an SRAM input is
 
    Δ + t_cq + t_wire ≥ t_hold + u_hold + d_ocv
 
-with the SRAM's hold t_hold (50 ps, derated by 10% to 55 ps because the macro
-has only a typical view), the hold uncertainty u_hold (8 ps), and d_ocv, the 5%
-early and late derates on the two clock branches below their common point,
-about 11 ps for branches of up to 200 ps at the slow corner (112 ps at the
-fast one). The launching flop's clock-to-output and wire are left as margin.
-The offset is made of buffer stages, and at the fast corner buffer delays shrink
-to about 0.56 of their slow value, while the SRAM's hold does not. So
+with the SRAM's hold t_hold (55 ps as timed), the hold uncertainty u_hold
+(8 ps), and d_ocv, the 5% early and late derates on the two clock branches
+below their common point, about 11 ps for branches of up to 200 ps at the slow
+corner (112 ps at the fast one). The launching flop's clock-to-output and wire
+are left as margin. The offset is made of buffer stages, and at the fast corner
+buffer delays shrink to about 0.56 of their slow value, while the SRAM's hold
+does not. So
 
    Δ_fast ≥ 55 + 8 + 11 = 74 ps, and Δ_slow ≥ 74 / 0.56 = 132 ps
 
@@ -1041,7 +1085,7 @@ also at FF.
      - 350 ps for rclk from the partition pin, 595 ps for cclk from the block pin
      - skew script
    * - SRAM clock offset
-     - covers 50 ps hold at FF
+     - covers the SRAM hold at FF (55 ps as timed)
      - signoff timing at FF, skew script
    * - Gray pointer buses
      - spread 120 ps, source to synchronizer 500 ps
