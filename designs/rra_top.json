@@ -170,9 +170,7 @@
       "+test=ring_registers +seed=9",
       "+test=overflow +seed=10",
       "+test=skew_sweep +seed=11",
-      "+test=lone_faults +seed=12",
-      "+test=drain_resync +seed=13",
-      "+test=refresh_join +seed=14"
+      "+test=lone_faults +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2568,7 +2568,7 @@ module rra_top_tb;
                         error_releases[n] - errors_before[n]));
   endtask
 
-  // roles of the tags, with their offsets in cclk cycles from A at the tracker
+  // roles of the tags, with their offsets in cclk cycles from A
   localparam int RESYNC_ROLES = 5;
   localparam int RESYNC_A = 0;
   localparam int RESYNC_F = 1;
@@ -2579,98 +2579,95 @@ module rra_top_tb;
 
   int resync_offset [RESYNC_ROLES] = '{0, 43, 85, 98, 137};
 
+  // The tag pipe takes 3 cycles from the edge that samples sched_ch0_tag to the tracker, and a
+  // burst leaves the lane join 2 cycles after the first cclk edge that follows its lane write.
+  // The boundary reads of the calibration show both at L2.
+  localparam int RESYNC_TAG_PIPE = 3;
+  localparam int RESYNC_JOIN_DELAY = 2;
+
   // a lane write this close to a cclk edge could be taken on either side of it
   localparam int RESYNC_EDGE_MARGIN_PS = 100;
 
-  // channel 0 at its partition ports and at L2
+  // channel 0 at its scheduler, reissue and L2 ports
   bit resync_watch = 1'b0;
-  bit resync_hold [longint];
-  longint resync_tag_cycle [256];
-  int resync_arrivals [256];
-  int resync_records [256];
-  longint resync_record_cycle [256];
-  logic [1:0] resync_record_status [256];
-  logic resync_record_hold [256];
+  bit resync_known [256];
+  logic [255:0] resync_data [256];
+  longint resync_sample_cycle [256];
+  int resync_issues [256];
+  int resync_reissues [256];
   int resync_releases [256];
   logic resync_release_error [256];
   bit resync_release_own [256];
-  logic [255:0] resync_data [256];
-
-  // cycles from the drive of a tag to the partition's tag port, and from the first cclk edge
-  // after the lanes write a burst to its record at the partition's burst port
-  int resync_tag_delay;
-  int resync_record_delay;
+  bit resync_offered = 1'b0;
+  logic [2:0] resync_offer_channel;
+  logic [7:0] resync_offer_tag;
 
   function automatic void resync_clear(logic [7:0] tag);
-    resync_tag_cycle[tag] = -1;
-    resync_arrivals[tag] = 0;
-    resync_records[tag] = 0;
-    resync_record_cycle[tag] = -1;
+    resync_known[tag] = 1'b1;
+    resync_data[tag] = model[0].data_of(tag);
+    resync_sample_cycle[tag] = -1;
+    resync_issues[tag] = 0;
+    resync_reissues[tag] = 0;
     resync_releases[tag] = 0;
     resync_release_own[tag] = 1'b0;
-    resync_data[tag] = model[0].data_of(tag);
   endfunction
 
   function automatic string resync_owner(logic [255:0] data);
     for (int tag = 0; tag < 256; tag++)
-      if (resync_data[tag] === data) return $sformatf("tag %0d", tag);
+      if (resync_known[tag] && resync_data[tag] === data) return $sformatf("tag %0d", tag);
     return "no read";
   endfunction
 
+  // What is seen here on a falling edge was sampled on the rising edge last_rise. A reissue offer
+  // is accepted on the edge that sees it with ready high.
   always @(negedge cclk) begin
     logic [7:0] tag;
     if (resync_watch) begin
-      resync_hold[last_rise] = dut.u_ch0.burst_hold;
-      if (dut.u_ch0.sched_tag_valid === 1'b1) begin
-        tag = dut.u_ch0.sched_tag;
-        if (resync_arrivals[tag] == 0) resync_tag_cycle[tag] = last_rise;
-        resync_arrivals[tag]++;
+      if (tag_valid[0] === 1'b1) begin
+        tag = tag_value[0];
+        if (resync_issues[tag] == 0) resync_sample_cycle[tag] = last_rise;
+        resync_issues[tag]++;
       end
-      if (dut.u_ch0.burst_valid === 1'b1) begin
-        tag = dut.u_ch0.burst_tag;
-        if (resync_records[tag] == 0) begin
-          resync_record_cycle[tag] = last_rise;
-          resync_record_status[tag] = dut.u_ch0.burst_status;
-          resync_record_hold[tag] = dut.u_ch0.burst_hold;
-        end
-        resync_records[tag]++;
-        if (dut.u_ch0.burst_status === 2'd0 && dut.u_ch0.burst_data !== resync_data[tag])
-          error($sformatf("drain_resync: record of tag %0d is good with the data of %s", tag, resync_owner(dut.u_ch0.burst_data)));
-      end
+      if (resync_offered && resync_offer_channel == 3'd0 && sched_reissue_ready === 1'b1) resync_reissues[resync_offer_tag]++;
       if (l2_valid[0] === 1'b1) begin
         tag = l2_tag[0];
         resync_releases[tag]++;
         resync_release_error[tag] = l2_error[0];
         resync_release_own[tag] = (l2_data[0] === resync_data[tag]);
+        if (l2_error[0] === 1'b0 && !resync_release_own[tag])
+          error($sformatf("drain_resync: tag %0d reached L2 good with the data of %s", tag, resync_owner(l2_data[0])));
       end
     end
+    resync_offered = (sched_reissue_valid === 1'b1);
+    resync_offer_channel = sched_reissue_channel;
+    resync_offer_tag = sched_reissue_tag;
   end
 
   function automatic longint resync_rise(longint cycle);
     return rise_ps[last_rise % 64] + (cycle - last_rise) * longint'(cclk_low_ps + cclk_high_ps);
   endfunction
 
-  // the rise of channel 0's rclk that launches a burst whose record leaves the partition in the
-  // given cycle, or -1 where the lane write would come too close to a cclk edge
-  function automatic longint resync_launch(longint record_cycle);
+  // a tag driven in one cycle is sampled on the next edge
+  function automatic longint resync_arrival(longint drive_cycle);
+    return drive_cycle + 1 + RESYNC_TAG_PIPE;
+  endfunction
+
+  // the rise of channel 0's rclk that launches a burst which leaves the join in the given cycle,
+  // or -1 where the lane write would come too close to a cclk edge
+  function automatic longint resync_launch(longint join_cycle);
     longint first_edge;
     longint write_offset;
     longint earliest;
     longint latest;
     longint phase;
     longint rise;
-    first_edge = record_cycle - resync_record_delay;
+    first_edge = join_cycle - RESYNC_JOIN_DELAY;
     write_offset = longint'(edc_latency[0] + 3) * RCLK_PS;
     earliest = resync_rise(first_edge - 1) + RESYNC_EDGE_MARGIN_PS - write_offset;
     latest = resync_rise(first_edge) - RESYNC_EDGE_MARGIN_PS - write_offset;
     phase = rclk_phase_ps[0][0];
     rise = phase + ((earliest - phase + RCLK_PS - 1) / RCLK_PS) * RCLK_PS;
     return rise < latest ? rise : -1;
-  endfunction
-
-  // the tracker registers a tag on arrival and its record on the way out
-  function automatic longint resync_record_for(longint drive_cycle, int age);
-    return drive_cycle + resync_tag_delay + 2 + age;
   endfunction
 
   function automatic int resync_read_delay(longint rise);
@@ -2700,49 +2697,46 @@ module rra_top_tb;
     rise = -1;
     while (rise < 0) begin
       resync_wait_until(last_rise + 1);
-      rise = resync_launch(resync_record_for(last_rise, age));
+      rise = resync_launch(resync_arrival(last_rise) + age);
     end
   endtask
 
-  // clean reads, the first of which measures both delays while the others must leave at their age
+  // lone clean reads with the burst placed at each edge of the window and one cycle outside it,
+  // at an attempt limit of 1
   task automatic resync_calibrate();
-    int ages [4] = '{0, 17, RESYNC_NORMAL_AGE, 47};
+    int ages [5] = '{RESYNC_NORMAL_AGE, window_end[0], window_start[0], window_end[0] + 1, window_start[0] - 1};
+    logic [15:0] causes [5] = '{16'h0000, 16'h0000, 16'h0000, 16'h0008, 16'h0010};
     logic [7:0] tag;
-    longint drive;
     longint rise;
-    int age;
+    longint drive;
+    bit fails;
+    bit off;
     resync_watch = 1'b1;
+    off = 1'b0;
     foreach (ages[i]) begin
-      if (i == 0) begin
-        resync_wait_until(last_rise + 1);
-        drive = last_rise;
-        issue_request[0] = 1;
-        resync_wait_until(drive + 1);
-        tag = model[0].reads[model[0].outstanding() - 1].tag;
-        resync_clear(tag);
-      end else begin
-        resync_next_launch(ages[i], rise);
-        drive = last_rise;
-        resync_issue(rise, tag);
+      fails = (ages[i] < window_start[0] || ages[i] > window_end[0]);
+      resync_next_launch(ages[i], rise);
+      drive = last_rise;
+      resync_issue(rise, tag);
+      if (fails) model[0].note_failure(tag, 1'b1);
+      wait_released(0, tag, 200);
+      if (resync_sample_cycle[tag] != drive + 1 || resync_issues[tag] != 1) begin
+        error($sformatf("drain_resync: clean read of tag %0d was sampled %0d times, first %0d cycles after its drive",
+                        tag, resync_issues[tag], resync_sample_cycle[tag] - drive));
+        off = 1'b1;
       end
-      for (int cycle = 0; cycle < 100 && resync_records[tag] == 0; cycle++) wait_cycles(1);
-      #0.01;
-      if (resync_records[tag] == 0 || resync_arrivals[tag] == 0) begin
-        finish_run($sformatf("drain_resync: clean read of tag %0d gave no record", tag));
-        return;
+      if (resync_releases[tag] != 1 || resync_release_error[tag] !== fails) begin
+        error($sformatf("drain_resync: clean read of tag %0d with its burst at age %0d reached L2 %0d times with error %b, expected once with error %b",
+                        tag, ages[i], resync_releases[tag], resync_release_error[tag], fails));
+        off = 1'b1;
       end
-      if (i == 0) begin
-        resync_tag_delay = int'(resync_tag_cycle[tag] - drive);
-        resync_record_delay = int'(resync_record_cycle[tag]
-                                   - first_edge_after(tag_launch_ps[0][tag] + longint'(edc_latency[0] + 3) * RCLK_PS));
-      end else begin
-        age = int'(resync_record_cycle[tag] - resync_tag_cycle[tag]) - 2;
-        if (age != ages[i] || resync_tag_cycle[tag] != drive + resync_tag_delay)
-          error($sformatf("drain_resync: clean read of tag %0d reached the partition %0d cycles after its drive and left at age %0d, expected %0d and %0d",
-                          tag, resync_tag_cycle[tag] - drive, age, resync_tag_delay, ages[i]));
-      end
-      wait_released(0, tag, 100);
+
+      // the resynchronization of a failed read must be over before the next one
+      if (fails) wait_cycles(window_end[0] + 16);
+      expect_status(0, causes[i], 16'h003f, $sformatf("after a clean read with its burst at age %0d", ages[i]));
+      if (causes[i] != 16'h0000) ring_write(1, REG_STATUS, causes[i], 16'h0000);
     end
+    if (off) finish_run("drain_resync: the tag pipe or join delay that places the bursts is wrong");
   endtask
 
   task automatic drain_resync_case(int a_age, int c_age, int d_age, bit with_d);
@@ -2752,10 +2746,9 @@ module rra_top_tb;
     longint rise [RESYNC_ROLES];
     logic [7:0] tag [RESYNC_ROLES];
     longint start;
-    longint last;
-    longint hold_from;
     longint reissue_rise;
     bit placed;
+    bit failed;
     string label;
     name = '{"A", "F", "C", "D", with_d ? "E" : "K"};
     age = '{a_age, RESYNC_NORMAL_AGE, c_age, d_age, RESYNC_NORMAL_AGE};
@@ -2772,7 +2765,7 @@ module rra_top_tb;
         rise[role] = -1;
         foreach (spread[i])
           if (rise[role] < 0 && (i == 0 || role == RESYNC_F || role == RESYNC_E))
-            rise[role] = resync_launch(resync_record_for(start + resync_offset[role], age[role] + spread[i]));
+            rise[role] = resync_launch(resync_arrival(start + resync_offset[role]) + age[role] + spread[i]);
         if (rise[role] < 0) placed = 1'b0;
       end
       if (!placed) start++;
@@ -2795,7 +2788,7 @@ module rra_top_tb;
         expected_reissues[0].push_back('{tag: tag[role], since_ps: now_ps()});
       end
     end
-    resync_wait_until(start + resync_offset[RESYNC_E] + resync_tag_delay + 2 + window_end[0] + 16);
+    resync_wait_until(resync_arrival(start + resync_offset[RESYNC_E]) + window_end[0] + 16);
 
     resync_next_launch(RESYNC_NORMAL_AGE, reissue_rise);
     read_delay_ps[0] = resync_read_delay(reissue_rise);
@@ -2804,60 +2797,22 @@ module rra_top_tb;
     expect_all_reissues($sformatf("drain_resync %s", label));
     if (finished) return;
 
-    // tags at the partition, which passes them to the tracker
+    // tags at the scheduler port, where the case placed them
     for (int role = 0; role < RESYNC_ROLES; role++) begin
       if (role == RESYNC_D && !with_d) continue;
-      if (resync_tag_cycle[tag[role]] - resync_tag_cycle[tag[RESYNC_A]] != resync_offset[role])
-        error($sformatf("drain_resync %s: %s reached the tracker %0d cycles after A, not %0d", label, name[role],
-                        resync_tag_cycle[tag[role]] - resync_tag_cycle[tag[RESYNC_A]], resync_offset[role]));
-      if (resync_arrivals[tag[role]] != ((role == RESYNC_A || role == RESYNC_C || (role == RESYNC_E && !with_d)) ? 1 : 2))
-        error($sformatf("drain_resync %s: %s reached the tracker %0d times", label, name[role], resync_arrivals[tag[role]]));
-      if (resync_records[tag[role]] != resync_arrivals[tag[role]])
-        error($sformatf("drain_resync %s: %s gave %0d records for %0d arrivals", label, name[role], resync_records[tag[role]],
-                        resync_arrivals[tag[role]]));
+      if (resync_sample_cycle[tag[role]] - resync_sample_cycle[tag[RESYNC_A]] != resync_offset[role])
+        error($sformatf("drain_resync %s: %s was sampled %0d cycles after A, not %0d", label, name[role],
+                        resync_sample_cycle[tag[role]] - resync_sample_cycle[tag[RESYNC_A]], resync_offset[role]));
     end
 
-    // first records
+    // A and C reach L2 with error, every other read with its own data after one reissue if the
+    // resynchronization failed it
     foreach (tag[role]) begin
       if (role == RESYNC_D && !with_d) continue;
-      if (resync_records[tag[role]] == 0) begin
-        error($sformatf("drain_resync %s: no record of %s", label, name[role]));
-        continue;
-      end
-      if (role == RESYNC_A || role == RESYNC_C) begin
-        if (resync_record_status[tag[role]] !== 2'd2 || resync_record_hold[tag[role]] !== 1'b0
-            || resync_record_cycle[tag[role]] != resync_record_for(resync_tag_cycle[tag[role]] - resync_tag_delay, window_end[0] + 1))
-          error($sformatf("drain_resync %s: first record of %s at age %0d with status %0d and burst_hold %b, expected a timeout at age %0d with burst_hold low",
-                          label, name[role], resync_record_cycle[tag[role]] - resync_tag_cycle[tag[role]] - 2,
-                          resync_record_status[tag[role]], resync_record_hold[tag[role]], window_end[0] + 1));
-      end else if (role == RESYNC_E && !with_d) begin
-        if (resync_record_status[tag[role]] !== 2'd0 || resync_record_hold[tag[role]] !== 1'b0)
-          error($sformatf("drain_resync %s: first record of K with status %0d and burst_hold %b, expected its own burst",
-                          label, resync_record_status[tag[role]], resync_record_hold[tag[role]]));
-      end else if (resync_record_status[tag[role]] !== 2'd2 || resync_record_hold[tag[role]] !== 1'b1
-                   || (role != RESYNC_F && resync_record_cycle[tag[role]] <= resync_record_cycle[tag[RESYNC_C]])) begin
-        error($sformatf("drain_resync %s: first record of %s with status %0d and burst_hold %b, %0d cycles after C's, expected a fail in %s's fail phase",
-                        label, name[role], resync_record_status[tag[role]], resync_record_hold[tag[role]],
-                        resync_record_cycle[tag[role]] - resync_record_cycle[tag[RESYNC_C]], role == RESYNC_F ? "A" : "C"));
-      end
-    end
-
-    // burst_hold from the cycle after C's record to the end of the drain of the last failed tag
-    last = resync_tag_cycle[tag[with_d ? RESYNC_E : RESYNC_C]];
-    hold_from = resync_record_cycle[tag[RESYNC_C]] + 1;
-    for (longint cycle = hold_from; cycle <= last + 2 + window_end[0] + 8; cycle++) begin
-      if (!resync_hold.exists(cycle) || resync_hold[cycle] !== 1'b1) begin
-        error($sformatf("drain_resync %s: burst_hold low %0d cycles after C's record, before the drain from %s's arrival ended",
-                        label, cycle - hold_from + 1, with_d ? "E" : "C"));
-        break;
-      end
-    end
-    if (resync_hold[last + 2 + window_end[0] + 9] !== 1'b0)
-      error($sformatf("drain_resync %s: burst_hold still high after the drain from %s's arrival ended", label, with_d ? "E" : "C"));
-
-    // releases, with error for A and C and with its own data for every other read
-    foreach (tag[role]) begin
-      if (role == RESYNC_D && !with_d) continue;
+      failed = (role == RESYNC_F || role == RESYNC_D || (role == RESYNC_E && with_d));
+      if (resync_reissues[tag[role]] != int'(failed) || resync_issues[tag[role]] != 1 + int'(failed))
+        error($sformatf("drain_resync %s: %s was reissued %0d times and issued %0d times, expected %0d reissues",
+                        label, name[role], resync_reissues[tag[role]], resync_issues[tag[role]], int'(failed)));
       if (resync_releases[tag[role]] != 1)
         error($sformatf("drain_resync %s: %s reached L2 %0d times", label, name[role], resync_releases[tag[role]]));
       else if ((role == RESYNC_A || role == RESYNC_C) && resync_release_error[tag[role]] !== 1'b1)
@@ -2868,10 +2823,10 @@ module rra_top_tb;
     end
   endtask
 
-  // run 13: reads A and F, then C and D in the drain of A's resynchronization, then C times out
-  // with D outstanding. The fail phase and drain that C starts must count from D and from E,
-  // which arrives in that fail phase, so E is failed and reissued and D's late burst is dropped.
-  // Without D, read K must keep its own burst. Each case varies the late bursts' ages.
+  // Second part of run 12. Reads A and F, then C and D in the drain of A's resynchronization, then
+  // C times out with D outstanding. The fail phase and drain that C starts must count from D and
+  // from E, which arrives in that fail phase, so E is failed and reissued and D's late burst is
+  // dropped. Without D, read K must keep its own burst. Each case varies the late bursts' ages.
   task automatic test_drain_resync();
     int ages_without_d [5] = '{49, 50, 51, 55, 56};
     common_lane_phase(250);
@@ -2911,19 +2866,6 @@ module rra_top_tb;
   int join_read_delay_ps;
   bit join_running;
 
-  function automatic logic join_burst_hold(int n);
-    case (n)
-      0: return dut.u_ch0.burst_hold;
-      1: return dut.u_ch1.burst_hold;
-      2: return dut.u_ch2.burst_hold;
-      3: return dut.u_ch3.burst_hold;
-      4: return dut.u_ch4.burst_hold;
-      5: return dut.u_ch5.burst_hold;
-      6: return dut.u_ch6.burst_hold;
-      default: return dut.u_ch7.burst_hold;
-    endcase
-  endfunction
-
   // first and fresh reads of each channel at l2
   task automatic join_watch_l2();
     while (join_running) begin
@@ -2948,11 +2890,12 @@ module rra_top_tb;
     join_watch[n][read] = 1'b1;
   endfunction
 
-  task automatic join_fresh_read(int n, int trial);
-    int cycle;
+  // burst_hold is no port of the top, and it falls 76 to 78 cycles into this task after a core
+  // reset and 59 after a PHY reset, so the fresh read waits a few cycles more; a read issued before
+  // the drain ends is kept all the same, and one failed in the fail phase breaks the model's check
+  task automatic join_fresh_read(int n, bit phy);
     int index;
-    for (cycle = 0; cycle < 300 && join_burst_hold(n) !== 1'b0; cycle++) wait_cycles(1);
-    if (cycle == 300) error($sformatf("channel %0d trial %0d: burst_hold still high 300 cycles after the release", n, trial));
+    wait_cycles(phy ? 66 : 85);
     issue_request[n] = 1;
     while (issue_request[n] > 0) wait_cycles(1);
     join_follow(n, 1);
@@ -3041,7 +2984,7 @@ module rra_top_tb;
       automatic int channel = n;
       fork
         begin
-          join_fresh_read(channel, trial);
+          join_fresh_read(channel, phy);
           channels_done++;
         end
       join_none
@@ -3070,8 +3013,7 @@ module rra_top_tb;
     if (leftover) begin
       core_reset(20);
       for (int n = 0; n < CHANNELS; n++) enter_disturbed(n);
-      for (int n = 0; n < CHANNELS; n++)
-        for (int cycle = 0; cycle < 300 && join_burst_hold(n) !== 1'b0; cycle++) wait_cycles(1);
+      wait_cycles(100);
     end
   endtask
 
@@ -3101,6 +3043,13 @@ module rra_top_tb;
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the refreshes");
   endtask
 
+  // sign-off takes twelve runs at most, so a later case shares a run and starts again from reset
+  task automatic restart();
+    #200;
+    set_defaults();
+    #100;
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3124,15 +3073,21 @@ module rra_top_tb;
       "alignment": test_alignment();
       "credits": test_credits();
       "reissue_contention": test_reissue_contention();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        restart();
+        test_refresh_join();
+      end
       "phy_reset": test_phy_reset();
       "ring_reset": test_ring_reset();
       "ring_registers": test_ring_registers();
       "overflow": test_overflow();
       "skew_sweep": test_skew_sweep();
-      "lone_faults": test_lone_faults();
-      "drain_resync": test_drain_resync();
-      "refresh_join": test_refresh_join();
+      "lone_faults": begin
+        test_lone_faults();
+        restart();
+        test_drain_resync();
+      end
       default: finish_run($sformatf("unknown test %s", test_name));
     endcase
     if (u_ring_host.unasked != 0) error($sformatf("%0d ring responses came without a request", u_ring_host.unasked));
