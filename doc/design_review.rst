@@ -13,14 +13,14 @@ target or a function in a case that the block must handle. A minor finding is
 a risk to closure or a fault with a bounded effect. A run of the testbench is
 named by its ``+test`` name (``workload``, ``edc_retry``, ``alignment``,
 ``credits``, ``reissue_contention``, ``core_reset``, ``phy_reset``,
-``ring_reset``, ``ring_registers``, ``overflow``, ``skew_sweep``,
-``lone_faults``, ``drain_resync`` and ``refresh_join``), and a variant of a
+``ring_reset``, ``ring_registers``, ``overflow``, ``skew_sweep`` and
+``lone_faults``), and a variant of a
 protocol model by the model and its number, as the protocol models document
 lists them.
 
-The state column gives what has run. All fourteen testbench runs pass in
-Verilator, and every variant of the two protocol models passes or trips its
-named check as required. Layout and sign-off checks stand as the run records show them, the
+The state column gives what has run. All twelve testbench runs pass, both in
+Verilator and in the simulator, and every variant of the two protocol models
+passes or trips its named check as required. Layout and sign-off checks stand as the run records show them, the
 closing sign-off run of both levels among them (run record "Closing sign-off
 run"). The mutation check of sign-off catches 28 of 30 mutants on each level
 against a bar of 26, and the survivors change nothing at the ports. A row whose state is open says why.
@@ -333,15 +333,15 @@ configuration to the plan, and these changes were reviewed in the same way.
        lanes at the later lane's first edge, and every word after is checked
        strictly. The run ends with no lane error or overflow allowed in any
        channel's STATUS. The order in which the lanes are configured is not
-       observed at the ports. ``refresh_join`` drives 48 core resets and 48
-       PHY resets held 20 ns, with ``EDC_LATENCY`` 6 on channel 0 and 5 to 7
+       observed at the ports. ``core_reset`` ends with a refresh case of 48
+       core resets and 48 PHY resets held 20 ns, with ``EDC_LATENCY`` 6 on channel 0 and 5 to 7
        on the others, lane 1 launched 900 ps before and after lane 0, and a
        burst launched across the lanes' configuration writes. It checks that
        the first burst is dropped on both lanes and that the next read
        reaches L2 good with its own data in each lane.
      - fixed, runs pass. A copy whose join opens on lane 0 alone fails
        ``phy_reset`` with mixed lane halves, and a copy whose join opens after
-       8 empty cycles fails ``refresh_join``.
+       8 empty cycles fails ``core_reset`` in the refresh case.
    * - SR-3
      - Asserting a PHY reset zeroed the write pointer while the read side was
        still open. The read side took the jump as new entries and popped stale
@@ -439,10 +439,11 @@ Findings since the reviews
      - Message model variants 0 and 5, ``lone_faults`` (a failed tag's burst
        up to 7 cycles late beside the first read after the phase, and no
        reissue offer of the channel during the drain). A copy of the tracker
-       with a margin of 0 fails the run. ``drain_resync`` starts a
-       resynchronization by a tag kept through the previous drain, and the
-       fail phase and the drain are counted from that tag. A copy of the
-       tracker that counts them from the previous resynchronization fails it.
+       with a margin of 0 fails the run. The run ends with a drain case, in
+       which a tag kept through one drain times out with another kept tag
+       outstanding, and every read must reach L2 with its own data or, at an
+       attempt limit of 1, with error. A copy of the tracker that counts the
+       new fail phase and drain from the previous resynchronization fails it.
      - fixed, model and runs pass
 
 Release 1.1 review
