@@ -2577,6 +2577,7 @@ module rra_top_tb;
   localparam int RESYNC_E = 4;
   localparam int RESYNC_NORMAL_AGE = 30;
 
+  int resync_channel;
   int resync_offset [RESYNC_ROLES] = '{0, 43, 85, 98, 137};
 
   // The tag pipe takes 3 cycles from the edge that samples sched_ch0_tag to the tracker, and a
@@ -2588,7 +2589,7 @@ module rra_top_tb;
   // a lane write this close to a cclk edge could be taken on either side of it
   localparam int RESYNC_EDGE_MARGIN_PS = 100;
 
-  // channel 0 at its scheduler, reissue and L2 ports
+  // the case's channel at its scheduler, reissue and L2 ports
   bit resync_watch = 1'b0;
   bit resync_known [256];
   logic [255:0] resync_data [256];
@@ -2604,7 +2605,7 @@ module rra_top_tb;
 
   function automatic void resync_clear(logic [7:0] tag);
     resync_known[tag] = 1'b1;
-    resync_data[tag] = model[0].data_of(tag);
+    resync_data[tag] = model[resync_channel].data_of(tag);
     resync_sample_cycle[tag] = -1;
     resync_issues[tag] = 0;
     resync_reissues[tag] = 0;
@@ -2623,19 +2624,19 @@ module rra_top_tb;
   always @(negedge cclk) begin
     logic [7:0] tag;
     if (resync_watch) begin
-      if (tag_valid[0] === 1'b1) begin
-        tag = tag_value[0];
+      if (tag_valid[resync_channel] === 1'b1) begin
+        tag = tag_value[resync_channel];
         if (resync_issues[tag] == 0) resync_sample_cycle[tag] = last_rise;
         resync_issues[tag]++;
       end
-      if (resync_offered && resync_offer_channel == 3'd0 && sched_reissue_ready === 1'b1) resync_reissues[resync_offer_tag]++;
-      if (l2_valid[0] === 1'b1) begin
-        tag = l2_tag[0];
+      if (resync_offered && resync_offer_channel == 3'(resync_channel) && sched_reissue_ready === 1'b1) resync_reissues[resync_offer_tag]++;
+      if (l2_valid[resync_channel] === 1'b1) begin
+        tag = l2_tag[resync_channel];
         resync_releases[tag]++;
-        resync_release_error[tag] = l2_error[0];
-        resync_release_own[tag] = (l2_data[0] === resync_data[tag]);
-        if (l2_error[0] === 1'b0 && !resync_release_own[tag])
-          error($sformatf("drain_resync: tag %0d reached L2 good with the data of %s", tag, resync_owner(l2_data[0])));
+        resync_release_error[tag] = l2_error[resync_channel];
+        resync_release_own[tag] = (l2_data[resync_channel] === resync_data[tag]);
+        if (l2_error[resync_channel] === 1'b0 && !resync_release_own[tag])
+          error($sformatf("drain_resync: tag %0d reached L2 good with the data of %s", tag, resync_owner(l2_data[resync_channel])));
       end
     end
     resync_offered = (sched_reissue_valid === 1'b1);
@@ -2652,7 +2653,7 @@ module rra_top_tb;
     return drive_cycle + 1 + RESYNC_TAG_PIPE;
   endfunction
 
-  // the rise of channel 0's rclk that launches a burst which leaves the join in the given cycle,
+  // the rise of the case channel's lane 0 rclk that launches a burst which leaves the join in the given cycle,
   // or -1 where the lane write would come too close to a cclk edge
   function automatic longint resync_launch(longint join_cycle);
     longint first_edge;
@@ -2662,10 +2663,10 @@ module rra_top_tb;
     longint phase;
     longint rise;
     first_edge = join_cycle - RESYNC_JOIN_DELAY;
-    write_offset = longint'(edc_latency[0] + 3) * RCLK_PS;
+    write_offset = longint'(edc_latency[resync_channel] + 3) * RCLK_PS;
     earliest = resync_rise(first_edge - 1) + RESYNC_EDGE_MARGIN_PS - write_offset;
     latest = resync_rise(first_edge) - RESYNC_EDGE_MARGIN_PS - write_offset;
-    phase = rclk_phase_ps[0][0];
+    phase = rclk_phase_ps[resync_channel][0];
     rise = phase + ((earliest - phase + RCLK_PS - 1) / RCLK_PS) * RCLK_PS;
     return rise < latest ? rise : -1;
   endfunction
@@ -2685,11 +2686,11 @@ module rra_top_tb;
   task automatic resync_issue(longint rise, output logic [7:0] tag);
     longint drive;
     drive = last_rise;
-    read_delay_ps[0] = resync_read_delay(rise);
-    issue_request[0] = 1;
+    read_delay_ps[resync_channel] = resync_read_delay(rise);
+    issue_request[resync_channel] = 1;
     resync_wait_until(drive + 1);
-    if (issue_request[0] != 0) error("drain_resync: the scheduler did not issue the read in the cycle asked");
-    tag = model[0].reads[model[0].outstanding() - 1].tag;
+    if (issue_request[resync_channel] != 0) error("drain_resync: the scheduler did not issue the read in the cycle asked");
+    tag = model[resync_channel].reads[model[resync_channel].outstanding() - 1].tag;
     resync_clear(tag);
   endtask
 
@@ -2704,7 +2705,7 @@ module rra_top_tb;
   // lone clean reads with the burst placed at each edge of the window and one cycle outside it,
   // at an attempt limit of 1
   task automatic resync_calibrate();
-    int ages [5] = '{RESYNC_NORMAL_AGE, window_end[0], window_start[0], window_end[0] + 1, window_start[0] - 1};
+    int ages [5] = '{RESYNC_NORMAL_AGE, window_end[resync_channel], window_start[resync_channel], window_end[resync_channel] + 1, window_start[resync_channel] - 1};
     logic [15:0] causes [5] = '{16'h0000, 16'h0000, 16'h0000, 16'h0008, 16'h0010};
     logic [7:0] tag;
     longint rise;
@@ -2714,12 +2715,12 @@ module rra_top_tb;
     resync_watch = 1'b1;
     off = 1'b0;
     foreach (ages[i]) begin
-      fails = (ages[i] < window_start[0] || ages[i] > window_end[0]);
+      fails = (ages[i] < window_start[resync_channel] || ages[i] > window_end[resync_channel]);
       resync_next_launch(ages[i], rise);
       drive = last_rise;
       resync_issue(rise, tag);
-      if (fails) model[0].note_failure(tag, 1'b1);
-      wait_released(0, tag, 200);
+      if (fails) model[resync_channel].note_failure(tag, 1'b1);
+      wait_released(resync_channel, tag, 200);
       if (resync_sample_cycle[tag] != drive + 1 || resync_issues[tag] != 1) begin
         error($sformatf("drain_resync: clean read of tag %0d was sampled %0d times, first %0d cycles after its drive",
                         tag, resync_issues[tag], resync_sample_cycle[tag] - drive));
@@ -2732,9 +2733,9 @@ module rra_top_tb;
       end
 
       // the resynchronization of a failed read must be over before the next one
-      if (fails) wait_cycles(window_end[0] + 16);
-      expect_status(0, causes[i], 16'h003f, $sformatf("after a clean read with its burst at age %0d", ages[i]));
-      if (causes[i] != 16'h0000) ring_write(1, REG_STATUS, causes[i], 16'h0000);
+      if (fails) wait_cycles(window_end[resync_channel] + 16);
+      expect_status(resync_channel, causes[i], 16'h003f, $sformatf("after a clean read with its burst at age %0d", ages[i]));
+      if (causes[i] != 16'h0000) ring_write(1 + resync_channel, REG_STATUS, causes[i], 16'h0000);
     end
     if (off) finish_run("drain_resync: the tag pipe or join delay that places the bursts is wrong");
   endtask
@@ -2782,16 +2783,16 @@ module rra_top_tb;
       resync_wait_until(start + resync_offset[role]);
       resync_issue(rise[role], tag[role]);
       if (role == RESYNC_A || role == RESYNC_C) begin
-        model[0].note_failure(tag[role], 1'b1);
+        model[resync_channel].note_failure(tag[role], 1'b1);
       end else if (role != RESYNC_E || with_d) begin
-        model[0].note_failure(tag[role], 1'b0);
-        expected_reissues[0].push_back('{tag: tag[role], since_ps: now_ps()});
+        model[resync_channel].note_failure(tag[role], 1'b0);
+        expected_reissues[resync_channel].push_back('{tag: tag[role], since_ps: now_ps()});
       end
     end
-    resync_wait_until(resync_arrival(start + resync_offset[RESYNC_E]) + window_end[0] + 16);
+    resync_wait_until(resync_arrival(start + resync_offset[RESYNC_E]) + window_end[resync_channel] + 16);
 
     resync_next_launch(RESYNC_NORMAL_AGE, reissue_rise);
-    read_delay_ps[0] = resync_read_delay(reissue_rise);
+    read_delay_ps[resync_channel] = resync_read_delay(reissue_rise);
     ready_percent = 100;
     drain(2000, $sformatf("drain_resync %s", label));
     expect_all_reissues($sformatf("drain_resync %s", label));
@@ -2829,16 +2830,20 @@ module rra_top_tb;
   // dropped. Without D, read K must keep its own burst. Each case varies the late bursts' ages.
   task automatic test_drain_resync();
     int ages_without_d [5] = '{49, 50, 51, 55, 56};
+    int channels [2] = '{0, CHANNELS - 1};
     common_lane_phase(250);
     power_on();
     set_attempt_limit(1);
-    resync_calibrate();
-    if (finished) return;
-    for (int c_age = 49; c_age <= 51; c_age++)
-      for (int d_age = 55; d_age <= 56; d_age++)
-        drain_resync_case(49 + (c_age + d_age) % 3, c_age, d_age, 1'b1);
-    foreach (ages_without_d[i]) drain_resync_case(49 + i % 3, ages_without_d[i], 0, 1'b0);
-    expect_status(0, 16'h0008, 16'h003f, "after the drain_resync cases, a timeout and no burst outside its window");
+    foreach (channels[c]) begin
+      resync_channel = channels[c];
+      resync_calibrate();
+      if (finished) return;
+      for (int c_age = 49; c_age <= 51; c_age++)
+        for (int d_age = 55; d_age <= 56; d_age++)
+          drain_resync_case(49 + (c_age + d_age) % 3, c_age, d_age, 1'b1);
+      foreach (ages_without_d[i]) drain_resync_case(49 + i % 3, ages_without_d[i], 0, 1'b0);
+      expect_status(resync_channel, 16'h0008, 16'h003f, "after the drain_resync cases, a timeout and no burst outside its window");
+    end
     ring_expect(0, REG_STATUS, 16'h0000, 16'hffff, "top STATUS after the drain_resync cases");
   endtask
 
