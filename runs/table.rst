@@ -396,3 +396,19 @@ Runs
      - not read
      - 0 beyond stock (deck)
      - 85,107 (16,993 cells, 68,114 SRAMs)
+   * - channel, closing run at commit 5dbb389, ``make signoff`` from a clean checkout (run record "Tracker drain, lane join opening and SRAM check derate")
+     - sign-off PASS, 27 checks passed, 24 min
+     - +85.6
+     - 0
+     - +0.2 (func and shift FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 4,151
+   * - top, closing run at commit 5dbb389, the same ``make signoff``, SRAM checks at 55 ps (run record "Tracker drain, lane join opening and SRAM check derate")
+     - sign-off PASS, 29 checks passed, 2 h 34 min with the own checks; every own check passed; record renewed
+     - +35.6 (sign-off, views)
+     - 0
+     - +9.8 (FF)
+     - not read
+     - 0 beyond stock (deck)
+     - 85,242 (17,128 cells, 68,114 SRAMs)
