@@ -368,8 +368,8 @@ straps, and it carries an M7, M8 and M9 mesh. The static IR drop inside the
 block, from the bumps to any cell, is held to 2.5% of the supply (0.5% in a
 partition and 2.0% at the top), with each of the 32 SRAMs at 2.0 mW. The drop
 in the package and bumps is the chip's share and comes on top. The power
-check of sign-off puts the block at 224 mW on the sustained workload (closing
-run of release 1.1, TT), with the SRAMs at their Liberty power plus 2.0 mW
+check of sign-off puts the block at 227 mW on the sustained workload (closing
+run at commit 5dbb389, TT; 224 mW in release 1.1), with the SRAMs at their Liberty power plus 2.0 mW
 each; release 1.0 drew 407 mW. The difference is the SRAMs' clock pins, which
 release 1.1 gates: on the workload no holding buffer is written or read, and
 its gates stay closed. Traffic that fails and is reissued opens them, and a
@@ -532,7 +532,7 @@ reason in the run records.
        interval, is not detected (design review VF-1). The PHY must return
        exactly one burst per read.
    * - Hold buffers on the PHY inputs
-     - About 14,000 of the top's 21,871 hold buffers delay the PHY inputs by
+     - About 15,000 of the top's 24,839 hold buffers delay the PHY inputs by
        about the partition's rclk insertion (215 to 232 ps at SS), because the
        PHY's data may change at the rclk edge itself at the port.
    * - M8 and M9 straps

@@ -946,10 +946,11 @@ its buffer pass removed 1,053 buffers and its later passes met the target,
 while in 1.1 that pass was taken back and the repair ended
 by resizing 9,213 cells, 4,784 of them in threshold. The worst setup
 slack at SS fell from +32.6 ps to +16.9 ps. The 1.1 share stays well within
-the 35% bound (run record "Release 1.1: clock gating at the top").
+the 35% bound (run record "Release 1.1: clock gating at the top"). The top of commit 5dbb389, with the SRAM check derate, ends with
+19,234 SLVT cells of 135,732 (14.2%).
 
 The partition's repair sizes its 100 clock gates and four clock muxes like any
-other cell, and leaves 77 of the gates and all four muxes in SLVT. Each sits
+other cell, and leaves 90 of the gates and all four muxes in SLVT. Each sits
 in the first levels of its tree, so the SLVT cell shortens the whole domain's
 insertion. A build with those cells held to LVT (run record "Channel
 partition: clock gates and muxes held to LVT") lengthened the insertion by

@@ -14,55 +14,88 @@ pipe and the configuration ring master.
 
 ![rra_top after routing](doc/images/rra_top_routed.png)
 
-*The routed top of release 1.1, drawn by `make top-picture-routed` from the
-layout that the closing run at commit cb3067b built (the same `final.def`):
+*The routed top, drawn by `make top-picture-routed` from the layout that the
+closing run at commit 5dbb389 built (the same `final.def`):
 eight partitions along the south edge, the SRAM row and aligner logic in the
 band above, and the scheduler's notch at the north-east corner.*
 
 Release 1.1 gates the SRAMs' clocks at the top: each holding buffer's four
 write clocks and four read clocks go through one clock gate each, opened only
 when the aligner may write or read the buffer. On the sustained workload the
-block draws 224 mW against release 1.0's 407 mW.
+block draws 224 mW against release 1.0's 407 mW. The design of commit 5dbb389
+mends two data faults of the partition and times the SRAM's setup and hold
+checks with their 10% derate (section Changed since release 1.1).
 
 ## Results
 
-Every figure below comes from the closing run of release 1.1, one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cb3067b
-on 2026-12-22 (run record "Release 1.1: clock gating at the top"), unless the
+Every figure below comes from the closing run of commit 5dbb389, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout on 2026-12-22 (run
+record "Tracker drain, lane join opening and SRAM check derate"), unless the
 row names another run. It ended in SIGNOFF PASS at both levels, renewed the
-record of figures, and every own check passed. The partition's layout is
-byte for byte that of release 1.0.
+record of figures, and every own check passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | L2 throughput, sustained workload | at least 255 GB/s (256 GB/s) | 256.06 GB/s | bench `test=workload`, both levels' sign-off |
 | retry-free latency | at most 18 cclk | 15.5 cclk | bench `test=workload` |
-| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +106.5 ps (func SS), hold +0.6 ps (FF); top, partitions as timing views with both modes' arcs: setup +16.9 ps (func SS), hold +9.5 ps (FF) | closing run |
-| flat timing over the hierarchy, both modes, SS and FF | no negative slack | hold +0.6 ps at FF in both modes; shift setup +105.3 ps at SS; func setup at SS: no register, SRAM or input path below zero, and two output paths below their port budget (`sched_reissue_channel[2]` -19.7 ps, `sched_reissue_tag[2]` -10.2 ps), which the check leaves to sign-off, since flat timing counts the budget from a clock mean that takes in the partitions' registers; sign-off, which counts it from the top registers' mean, passes them | own check (`make flat-timing`) |
-| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 470.8 ps and 80.2 ps at SS | own check |
-| rclk insertion from the partition pin, skew in each domain | 350 ps, 80 ps | at most 223.5 ps and 14.2 ps at SS | own check |
-| cclk skew in each partition | 80 ps | 57.6 ps at SS, the read pointers' two delay buffers included | own check |
-| SRAM clock early offset | covers the 50 ps SRAM hold at FF | 134.8 ps at SS, 75.8 ps at FF (67.4 ps at the earliest pin) | own check |
-| Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | at most 9.9 ps and 104.7 ps over all 32 buses, at SS, TT and FF | own check |
-| SLVT share | at most 35% of cells | partition 3.7%, top 12.2%, block 7.6% | own check |
-| partition utilization | at most 58% | 56.5% routed | own check |
+| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | partition: setup +85.6 ps (func SS), hold +0.2 ps (FF); top, partitions as timing views with both modes' arcs, SRAM checks at 55 ps: setup +35.6 ps (func SS), hold +9.8 ps (FF) | closing run |
+| flat timing over the hierarchy, both modes, SS and FF | no negative slack | setup +25.1 ps (func SS) and +160.9 ps (shift SS), hold +0.2 ps at FF in both modes, no path left to sign-off | own check (`make flat-timing`) |
+| cclk insertion from the block pin, skew over the hierarchy | 595 ps, 100 ps | 478.5 ps and 86.6 ps at SS | own check |
+| rclk insertion from the partition pin, skew in each domain | 350 ps, 80 ps | at most 219.0 ps and 10.5 ps at SS | own check |
+| cclk skew in each partition | 80 ps | 58.3 ps at SS, the read pointers' two delay buffers included | own check |
+| SRAM clock early offset | covers the SRAM hold at FF (55 ps as timed) | 145.5 ps at SS, 85.2 ps at FF (69.2 ps at the earliest pin) | own check |
+| Gray pointer arrival spread, source to synchronizer | 120 ps, 500 ps | at most 23.1 ps and 117.1 ps over all 32 buses, at SS, TT and FF | own check |
+| SLVT share | at most 35% of cells | partition 1.3%, top 14.2%, block 7.2% | own check |
+| partition utilization | at most 58% | 56.6% routed | own check |
 | channels between partitions | at most 12 um | 10.42 um | own check |
 | die area | partition at most 7,600 um2, top at most 122,300 um2 | 7,578 um2 and 122,203 um2 | closing run |
-| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.26% on VDD and 0.24% on VSS; top 1.20% and 1.39%; sum 1.46% and 1.64% | closing run, `make ir-sum` |
+| static IR drop | 0.5% partition, 2.0% top, 2.5% in sum | partition 0.35% on VDD and 0.29% on VSS; top 0.76% and 1.17%; sum 1.11% and 1.46% | closing run, `make ir-sum` |
 | DRC, LVS, routing | clean, no class of DRC error beyond a stock block's | both levels clean | closing run |
 | scan chains, flushed in simulation | every chain | 8 of 8 partition chains, 96 of 96 top chains | own check |
 | every SRAM access with its clock gate open | every write and read | proved for every register value of the aligner; the proof fails each of four bad copies | own check (`make sram-gate-proof`) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 27 and 20 | closing run |
-| coverage | 90% of lines and branches | partition 99.0% and 98.8%, top 99.4% and 99.2% | closing run |
-| cell count | partition 66,000, top 225,000 (1.5 times the plan's) | 15,513 and 74,600 synthesized cells, buffers and ties aside | closing run |
-| power on the sustained workload | none set | 224 mW for the block, at TT (release 1.0: 407 mW) | closing run |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 20, top 26 and 20 (survivors under Status) | closing run |
+| coverage | 90% of lines and branches | partition 99.0% and 98.3%, top 99.4% and 98.9% | closing run |
+| cell count | partition 66,000, top 225,000 (1.5 times the plan's) | 15,611 and 74,828 synthesized cells, buffers and ties aside | closing run |
+| power on the sustained workload | none set | 227 mW for the block, at TT (release 1.1: 224 mW, release 1.0: 407 mW) | closing run, `make power-split` |
 
-The closing run took 2 h 47 min: the partition's build 1 min, the top's
-3 min beside the partition's sign-off (16 min), the top's sign-off 2 h 13 min
-and the own checks 17 min. Its record of figures came out as committed (commit
-f8c1c4e, from sign-off runs with `--only` and `--record` on the same layout)
-but for the top's timed endpoints, 101,065 against 101,017, which the record
-now holds.
+The closing run took 3 h 0 min: the partition's build 2 min, the top's 4 min
+beside the partition's sign-off (24 min), then the top's sign-off and the own
+checks 2 h 34 min. Its record of figures is commit da5197b.
+
+## Changed since release 1.1
+
+The design of commit 5dbb389 mends two faults of the partition that gave a
+read another read's data with a good status, and times the SRAM's checks with
+their derate (run record "Tracker drain, lane join opening and SRAM check
+derate"):
+
+- The tag tracker counts a new resynchronization's fail phase and drain from
+  the last tag arrival of any phase, so that tags kept through the previous
+  drain keep their own resynchronization open. The case ends the bench run
+  `lone_faults`.
+- The lane join opens after 12 empty cycles in a row, where it opened after 8,
+  so that a half burst taken by one lane while the other was still
+  unconfigured is dropped before the join opens. The plan derives the bound
+  of about 10.6 cycles. The case ends the bench run `core_reset`.
+- Both modes' top constraints derate the SRAM's setup and hold checks by 10%,
+  so that sign-off times every SRAM input against 55 ps.
+
+| figure | release 1.1 | commit 5dbb389 |
+|---|---|---|
+| partition setup, func SS; hold, FF | +106.5 ps; +0.6 ps | +85.6 ps; +0.2 ps |
+| top setup, func SS; hold, FF | +16.9 ps; +9.5 ps (SRAM checks at 50 ps) | +35.6 ps; +9.8 ps (SRAM checks at 55 ps) |
+| flat timing, func SS setup | two output paths left to sign-off | +25.1 ps, none left |
+| synthesized cells, partition and top | 15,513 and 74,600 | 15,611 and 74,828 |
+| top's placed cells, routed; hold buffers | 133,081; 21,871 | 135,732; 24,839 |
+| SLVT share, partition, top and block | 3.7%, 12.2%, 7.6% | 1.3%, 14.2%, 7.2% |
+| cclk skew over the hierarchy, SS | 80.2 ps | 86.6 ps |
+| SRAM clock early offset, FF (earliest pin) | 75.8 ps (67.4 ps) | 85.2 ps (69.2 ps) |
+| block power on the workload, TT | 223.9 mW | 226.7 mW (partitions 93.1, top logic 28.6) |
+| mutants caught, top | 27 of 30 | 26 of 30 |
+
+Release 1.1 figures come from its closing run at commit cb3067b, and those of
+commit 5dbb389 from its closing run; the hold buffers from `make
+hold-causes` on each layout.
 
 ## Release 1.1 against release 1.0
 
@@ -110,47 +143,63 @@ partition is byte for byte that of release 1.0.
 
 ## Status
 
-Release 1.1 is signed off at both levels. One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit cb3067b ended in
-SIGNOFF PASS for the partition (27 checks passed) and for the top (29 checks
-passed, its timing audit among them), every own check passed, and the record
-of figures was renewed. The release runs are listed under Release below.
-`make handoff` then rebuilt the hand-off views from the closing run's reports,
-and each view passed its check by use. The test command passed from a clean
-checkout of commit e82a6ad in 19 min.
+The design of commit 5dbb389 is signed off at both levels. One `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit ended in SIGNOFF
+PASS for the partition (27 checks passed) and for the top (29 checks passed,
+its timing audit among them), every own check passed, and the record of
+figures was renewed (commit da5197b). It has no release run; releases 1.1 and
+1.0 stand as listed under Release. Commit c2e07a2, after the closing run, runs
+the drain case on channel 7 as well, to catch a mutant that the closing run's
+mutant check left (below); its testbench passed `make bench`, and the whole
+sign-off has not run on it. The test command passed
+from a clean checkout of commit 0096082 in 13 min.
 
-Closed in release 1.1 (run record "Release 1.1: clock gating at the top"):
+Closed since release 1.1 (run record "Tracker drain, lane join opening and
+SRAM check derate"):
 
-- The SRAMs' clocks are gated: 16 ICGx8DC gates, one for the four write
-  clocks and one for the four read clocks of each holding buffer, each with a
-  BUFx12f leaf, enabled from registers by the conditions of design review
-  SC-1, with `scan_en` as test enable. The delay buffer ahead of the SRAM tree
-  is gone. The block's power on the workload fell from 406.9 to 223.9 mW.
-- A proof that every SRAM write and read has its gate open, for every
-  register value of the aligner, runs in CI and in `make signoff`; its
-  self-test sees it fail on four bad copies.
-- The partition's layout is byte for byte that of release 1.0, and every
-  1.0 target still holds (table above).
+- The tag tracker counts a resynchronization's fail phase and drain from the
+  last tag arrival of any phase. The drain case at the end of `lone_faults`
+  fails on the unmended tracker and passes.
+- The lane join waits 12 empty cycles before it opens. The refresh case at the
+  end of `core_reset` fails with 8 cycles and passes with 12.
+- Sign-off times every SRAM input against 55 ps of setup and hold, and both
+  levels meet it.
+- Flat timing leaves no path to sign-off (release 1.1 left two reissue port
+  outputs below their budget).
 
 Open, none of them a sign-off item:
 
+- The join's quiet time of 12 cycles rests on the plan's bound of about 10.6
+  cycles. In simulation 10 cycles already drop every lone half, because the
+  open flag passes one register more than the pointer; the eleventh cycle
+  covers a synchronizer that resolves late, which no simulation shows. The
+  refresh case depends on the refresh's timing as built, and would pass
+  without splitting a burst if that timing moved.
+- Of the drain case's eleven variants, two (C's burst at ages 49 and 50,
+  without D) fail the unmended tracker only at the partition's ports, which
+  the testbench may not read; from the top's ports they are regression checks.
+- The partition's hold slack at FF is +0.2 ps (+0.6 ps in release 1.1), on a
+  scan path between two bits of lane 1's Gray write pointer.
 - The aligners' arrays are not gated. A trial with coarse gates on the three
-  arrays took the cclk skew over the hierarchy to 114.4 ps against 100 ps,
-  and release 1.1 carries the SRAM gates alone (design review CG-4).
-- No run of the locked testbench writes a holding buffer while the attempt
-  limit is 1, so the case of design review SC-1 is covered by the proof alone
-  and stays open for the next bench change.
-- One top mutant survives the locked bench: the write gate's enable of
-  channel 1 held at 1, which changes power alone. It is listed in
-  `tb/pending` under a key of the project's own, with the test it needs; the
-  mutant check passes (27 of 30 and 20 of 20).
-- The top's SLVT share rose from 3.7% to 12.2% (35% allowed), and its setup
-  slack at SS fell from +32.6 to +16.9 ps, both from the setup repair after
-  global routing; why that repair took another course was not traced.
-- Flat timing over the hierarchy puts two output paths of the reissue port
-  below their port budget (-19.7 ps and -10.2 ps at SS), which it leaves to
-  sign-off by design; in release 1.0 no path was left. Sign-off passes them.
-- The top has 21,871 hold buffers against 17,403 in release 1.0, 14,078 of
+  arrays took the cclk skew over the hierarchy to 114.4 ps against 100 ps
+  (design review CG-4).
+- The case of design review SC-1 (a holding buffer written while the attempt
+  limit is 1) is covered by the proof alone: no counted run wrote a buffer at
+  that limit, and the drain case, which runs at it, was not counted.
+- One top mutant survives the bench: the write gate's enable of channel 1
+  held at 1, which changes power alone. It is listed in `tb/pending` under a
+  key of the project's own, with the test it needs.
+- Mutants that survived the closing run's mutant check, which passed (top 26
+  of 30 and 20 of 20, partition 28 of 30 and 20 of 20): at the top, the
+  tracker's new count not restarting on an arrival in channel 7 (caught by
+  the testbench of commit c2e07a2), the write gate's enable of channel 1 held
+  at 1, lane 1's reset term of channel 0's buffer write request held at 1, and
+  the head-hit term of channel 1's `allocate_near` held at 1; in the
+  partition, the write side's open condition on a zero read pointer held at 1,
+  and the ring node's `op_write` inverted on a frame answered without an
+  operation. `tb/pending` lists them with what each changes and the test it
+  needs; the better tests were not written.
+- The top has 24,839 hold buffers against 21,871 in release 1.1, 14,850 of
   them on the PHY inputs.
 
 Known limits from release 1.0, none of them a sign-off item: the top's hold
@@ -177,7 +226,7 @@ says which tool runs each step. `build/` holds every result and starts empty.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which CI runs: limits, design description, bench, coverage and mutants of both levels, the SRAM clock gate proof and its self-test, beside the partition through placement with its equivalence proof, early sign-off and floorplan check, and the top's early sign-off on its placed layout (about 15 min) |
-| `make signoff` | every level from the sources to GDS, the partition's sign-off beside the top's build, then the top's sign-off and the project's own checks below; it fails unless every run ends in SIGNOFF PASS and every check passes (2 h 47 min from a clean checkout of commit cb3067b on this machine) |
+| `make signoff` | every level from the sources to GDS, the partition's sign-off beside the top's build, then the top's sign-off and the project's own checks below; it fails unless every run ends in SIGNOFF PASS and every check passes (3 h 0 min from a clean checkout of commit 5dbb389 on this machine) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF with both modes' arcs, netlists with their scan chains, SPEF, each mode's constraints as sign-off read them, and the pin orders, each view checked by use (`handoff-check`, `handoff-selftest`) |
 | `make bench`, `make bench-selftest` | every bench run in Verilator; every bad RTL copy in `tests/cases` must fail its named run |
 | `make model` | the two Murphi models of the reissue and release protocol (outside CI) |
