@@ -22,8 +22,9 @@ The state column gives what has run. All twelve testbench runs pass, both in
 Verilator and in the simulator, and every variant of the two protocol models
 passes or trips its named check as required. Layout and sign-off checks stand as the run records show them, the
 closing sign-off run of both levels among them (run record "Closing sign-off
-run"). The mutation check of sign-off catches 28 of 30 mutants on each level
-against a bar of 26, and the survivors change nothing at the ports. A row whose state is open says why.
+run"). The mutation check of sign-off caught 28 of 30 mutants in the partition and
+26 of 30 at the top in the closing run at commit 5dbb389, against a bar of 26,
+and ``tb/pending`` lists the survivors. A row whose state is open says why.
 
 First review
 ------------
@@ -197,12 +198,12 @@ First review
        the fast one.
      - Signoff timing (hold at FF) at the top, SRAM offset line of the skew
        script
-     - met. On the closing layout the SRAM pins come 141.6 ps before the
-       top registers' mean at SS and 76.5 ps at FF, and the closing sign-off
-       run meets hold at FF in both modes (+9.9 ps), with the partitions as
-       timing views (run record "Closing sign-off run"). That run timed the
-       SRAM checks at the library's 50 ps, and hold against 55 ps has not been
-       run.
+     - met. On the layout of the closing run at commit 5dbb389 the SRAM pins
+       come 145.5 ps before the top registers' mean at SS and 85.2 ps at FF
+       (69.2 ps at the earliest pin), and that run, which times the SRAM
+       checks at 55 ps, meets hold at FF in both modes (+9.8 ps), with the
+       partitions as timing views (run record "Tracker drain, lane join
+       opening and SRAM check derate").
    * - DR-13
      - The corridor at the notch's west end carries about 588 wires, about 84%
        of its M4 and M6 tracks after the router's adjustment.
