@@ -150,9 +150,9 @@ its timing audit among them), every own check passed, and the record of
 figures was renewed (commit da5197b). It has no release run; releases 1.1 and
 1.0 stand as listed under Release. Commit c2e07a2, after the closing run, runs
 the drain case on channel 7 as well, to catch a mutant that the closing run's
-mutant check left (below); its testbench passed `make bench`, and the whole
-sign-off has not run on it. The test command passed
-from a clean checkout of commit 0096082 in 13 min.
+mutant check left (below). The test command passed from a clean checkout of
+commit ab65161 in 11 min, and its top mutant check, on that testbench, caught
+27 of 30 with that mutant among them; the whole sign-off has not run on it.
 
 Closed since release 1.1 (run record "Tracker drain, lane join opening and
 SRAM check derate"):
@@ -192,7 +192,7 @@ Open, none of them a sign-off item:
 - Mutants that survived the closing run's mutant check, which passed (top 26
   of 30 and 20 of 20, partition 28 of 30 and 20 of 20): at the top, the
   tracker's new count not restarting on an arrival in channel 7 (caught by
-  the testbench of commit c2e07a2), the write gate's enable of channel 1 held
+  the testbench of commit c2e07a2 in the test command's mutant check), the write gate's enable of channel 1 held
   at 1, lane 1's reset term of channel 0's buffer write request held at 1, and
   the head-hit term of channel 1's `allocate_near` held at 1; in the
   partition, the write side's open condition on a zero read pointer held at 1,
